@@ -1,0 +1,317 @@
+.. =============================================================================
+.. specification.rst      Igualada-FHC block specification
+.. =============================================================================
+
+==========================
+Igualada-FHC specification
+==========================
+
+1 Design
+========
+
+Igualada-FHC is the O-RAN fronthaul compression engine of the radio-unit chip. It serves a 64T64R radio with two
+100 MHz carriers of 16 layers each. On the downlink it parses eCPRI U-plane packets from the 100GbE MAC, buffers and
+reorders their sections, unpacks the mantissas and rebuilds 16-bit IQ for the beamformer. On the uplink it
+compresses each PRB from the beamformer with block floating point and packs the result into eCPRI packets for the
+MAC. The ports, frame formats, registers and the outcome of every transfer are given in the Igualada-FHC interface
+specification. This document gives the implementation: clocks, units, memories, floorplan, power and timing.
+
+The block is one flat level, `fhc`, in ASAP7. No partition is hardened, so the sign-off timing of the level is
+flat timing of the whole block. The process corners are SS (0.63 V, 100 C) for setup and SS and FF (0.77 V, 25 C)
+for hold.
+
+2 Sizing
+========
+
+2.1 Lanes and throughput
+------------------------
+
+The datapath width is the parameter `LANES`, the resource elements (RE) handled per core cycle on each direction.
+A PRB of 12 RE takes 12 / LANES core cycles. The load of two carriers of 16 layers is
+2 x 16 x 273 PRB x 28,000 symbols/s = 244.6 M PRB/s each way. The capacity at each lane count is listed below.
+
+====== ===================== =================== ===========================
+LANES  Capacity (M PRB/s)    Margin over load    Layers served at 2 carriers
+====== ===================== =================== ===========================
+2      187.5                 -23%                24 (183.5 M PRB/s)
+3      281.25                15%                 32
+4      375.0                 53%                 32
+====== ===================== =================== ===========================
+
+`LANES` is chosen at the first synthesis so that the synthesized cell count comes nearest 50,000. The runs record
+holds each count tried and the choice.
+
+2.2 Fronthaul rates
+-------------------
+
+At 9-bit block floating point a PRB is 3 x 9 + 1 = 28 bytes, so the downlink load is 244.6 M x 28 B = 6.85 GB/s
+(54.8 Gb/s). The MAC ports move 32 bytes per half_clk cycle, 18.0 GB/s, and the unpack funnel consumes at most
+6 x 16 + 8 = 104 bits a core cycle at three lanes. One packet-buffer line write every second core cycle and one line
+read every second to third cycle use under a quarter of the buffer's access slots.
+
+2.3 Packet buffer
+-----------------
+
+The buffer holds 1,024 lines of 256 bits (32 KiB). A 273-PRB packet at 9 bits is 18 + 12 + 273 x 28 = 7,674 bytes
+with its headers, 240 lines, so four such packets fit. The reorder window of four sequence IDs per eAxC and the
+packet ring of 32 entries limit what may wait for a missing packet, and the lost-gap rule of the interface
+specification, section 4.2, keeps the buffer from filling for good.
+
+3 Clocks, modes and resets
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below. SDC clock names equal these names.
+
+============ ============================================== =========== ===================================
+Clock        Source                                         Period (ps) Domain contents
+============ ============================================== =========== ===================================
+core_clk     port `core_clk` (chip PLL)                     888.889     all processing, SRAMs, dividers
+half_clk     divide by 2 of core_clk, on-block              1777.78     MAC port registers, AXI4-Lite front end
+quarter_clk  divide by 4 of core_clk, on-block              3555.56     beamformer port registers
+scan_clk     port `scan_clk`, asynchronous                  5000        every flip-flop in scan shift
+fh_clk       output port, half_clk forwarded to the MAC     1777.78     none
+axi_aclk     output port, half_clk forwarded to AXI master  1777.78     none
+ant_clk      output port, quarter_clk forwarded             3555.56     none
+============ ============================================== =========== ===================================
+
+Two modes are signed off. In `func`, `scan_mode` and `scan_en` are 0. In `shift`, both are 1, and the scan clock
+mux at the core root and one at each divided root select `scan_clk`, so the divider flops shift too.
+
+3.2 Dividers and phase
+----------------------
+
+A 2-bit counter, `phase`, runs on the core root. It has no reset and is never reloaded, so that a reset never
+shortens a divided clock period seen by the MAC or the beamformer. After core edge k it holds k mod 4. Two retime
+flops of one cell type (DFFHQNx2, SLVT) clocked by the core root drive the half and quarter roots through their
+scan clock muxes. half_clk rises on the core edges on which `phase` becomes 0 or 2, and quarter_clk on the edge on
+which it becomes 0, so both rise together on every fourth core edge.
+
+No false path, multicycle path or clock group is set among the three functional clocks. Every crossing between
+core_clk and a divided clock is an ordinary single-cycle path of one core period. The core side of each crossing
+knows the slow edges from `phase`, as the next table shows.
+
+============================= ========================= ===========================================
+Transfer                      Core register enable      Timing
+============================= ========================= ===========================================
+capture from half_clk         phase[0] = 0              launched on a half edge, captured one core cycle later
+launch into half_clk          phase[0] = 0              launched one core cycle before the next half edge
+capture from quarter_clk      phase = 0                 launched on a quarter edge, captured one core cycle later
+launch into quarter_clk       phase = 2                 launched one core cycle before the next quarter edge
+============================= ========================= ===========================================
+
+Setup of each crossing has one core period less the tree mismatch. Hold at the slow edge, where both sides switch,
+depends only on the match between the core tree and the divided tree at the crossing registers, which the 40 ps
+inter-tree skew target bounds.
+
+3.3 Resets
+----------
+
+Each reset input is asserted asynchronously and released through a two-flop synchronizer (DFFASRHQNx1) in its
+own domain. Only the synchronizers have asynchronous clears, because no ASAP7 scan flip-flop has one. Every other
+flip-flop uses a synchronous reset or none.
+
+The core synchronizer's output releases the core reset only on a core edge on which `phase` becomes 0. The
+divided clocks therefore rise together on the fourth core edge after every release, and no reload of the divider is
+needed. The half and quarter synchronizers are cleared by their own reset or by `core_rst_n`, and their domains'
+resets are also held while the core is in reset. Ready and valid outputs are ANDed with the synchronizer output of
+their domain, which falls at once when a reset is asserted, so no transfer completes on the edge after assertion.
+The effect of each reset alone is given in the interface specification, section 7.
+
+4 Units
+=======
+
+4.1 Unit list
+-------------
+
+The block contains the units below, one module per file. SRAMs, clock muxes, divider flops and synchronizers sit
+behind wrappers.
+
+================= ============ ===========================================================================
+Unit              Clock        Function
+================= ============ ===========================================================================
+clock_reset       core, scan   clock muxes, dividers, reset synchronizers, phase
+fh_rx_port        half, core   MAC receive port registers, core capture and skid buffer
+parser            core         header and section parsing, section lookup, buffer line writes, descriptors
+section_table     core         two 256x64 tables, lookups first, AXI access in free cycles
+packet_buffer     core         16 banks in 4 groups, write bus, per-group channel registers, AND-OR read bus
+reorder           core         descriptors, packet ring, sequence windows, lost-gap rule, readout schedule
+unpack_funnel     core         running bit offset, line window, 2 x LANES mantissas a cycle
+decompressor      core         block floating point and modulation decompression to 16-bit IQ
+ant_dl_port       core, quarter PRB assembly and beamformer downlink port registers
+ant_ul_port       quarter, core beamformer uplink port registers and core capture
+compressor        core         peak by OR of sign-folded values, exponent, shift and round
+packer            core         header from the layout registers, running bit offset, mantissa crossbar
+ul_staging        core         skid FIFO of 256 x 128 bits in two macros, with a bypass
+fh_tx_port        core, half   core launch registers and MAC transmit port registers
+axi_front         half         AXI4-Lite handshakes, requests passed to the core
+control_regs      core         configuration, uplink layouts, section-table holding register, counters, IRQ
+================= ============ ===========================================================================
+
+4.2 Uplink pipeline and latency
+-------------------------------
+
+The uplink latency limit is 26 core cycles from the core edge on which a PRB is accepted at the beamformer port to
+the edge on which the MAC accepts the beat holding its last bit, with `fh_tx_ready` high. The budget at three lanes
+and the worst header alignment is given below. Uplink widths are 6 to 16 bits, because below 6 bits a 256-bit word
+spans more PRBs than can arrive within the limit.
+
+===================================================== ===========
+Step                                                  Core cycles
+===================================================== ===========
+quarter port register to core capture                 1
+OR of sign-folded values and leading one              1
+shift and udCompParam                                 1
+shift and round, last of four RE groups               4
+packer offset and crossbar                            2
+transfer up the east column, word assembly            2
+fill of the word that holds the PRB's last bit        7 at most
+core launch, slow-edge wait, port register, MAC accept 5 at most
+Total                                                 23 at most
+===================================================== ===========
+
+The packer's and the funnel's running bit offsets are one-cycle loops. Each adds an increment computed a cycle
+ahead from the section's width and method (6W for an RE group at three lanes, plus 8 at the start of a block
+floating point PRB), so each loop is an 8-bit add and a mux, and the crossbars are pipelined after it.
+
+5 Memories
+==========
+
+The memories are the ASAP7 platform's `fakeram_256x64` (16.72 x 42 um) and `fakeram7_256x34` (8.93 x 42 um),
+single-port, one read or write a cycle, clocked by core_clk. Their timing views are typical-only, so figures that rest
+on them are estimates and they carry a 10% derate. The memories and their conflict rules are listed below.
+
+===================== ==================== ======================================== =======================================
+Memory                Macros               Organization                             Conflict rule
+===================== ==================== ======================================== =======================================
+packet buffer         16 x fakeram_256x64  1,024 lines of 256 bits, line L in group  a write and a read to one group in one
+                                           L mod 4 at address L / 4                 cycle: the write wins, the read retries
+reassembly            2 x fakeram7_256x34  256 descriptors of 68 bits, both macros  a write and a read in one cycle: the
+descriptors                                at one address                           write wins, the read waits one cycle;
+                                                                                    never one descriptor (section 6.2)
+section table         2 x fakeram_256x64   one table a carrier, 256 entries         a lookup wins, an AXI access waits
+uplink staging        2 x fakeram_256x64   256 entries of 128 bits                  one access a cycle; fill first
+===================== ==================== ======================================== =======================================
+
+The macro area is 20 x 702.24 + 2 x 375.06 = 14,795 um2.
+
+6 Downlink reorder
+==================
+
+6.1 Rules
+---------
+
+The rules of the sequence window, duplicates, late and far packets, buffer space and lost gaps are those of the
+interface specification, section 4. They were model-checked before the reorder unit was written (section 6.3).
+
+6.2 Storage
+-----------
+
+Lines, section descriptors and packet entries are allocated in arrival order from rings and freed in arrival
+order. A frame's lines and descriptors are written while it arrives and become visible to readout only when the
+frame commits at its last beat. A bad frame rewinds the rings to its start. Because readout reads only committed
+packets, a descriptor write and a descriptor read never address the same descriptor.
+
+6.3 Model checking
+------------------
+
+The reorder rules are checked by Murphi models under `make model`, outside CI. Their size, what they leave out and
+what they found are given in the model's README.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline follows from a starting utilization of 48% (standard cells, taps and macros over the core) and an
+aspect ratio of 1.4:1 wide. The outline is fixed at RTL freeze from the frozen netlist.
+
+7.2 Regions
+-----------
+
+The data flow runs north to south on the downlink and south to north on the uplink, so the floorplan is in three
+bands, and the two directions use opposite halves. The regions are listed below, with y from the south core edge.
+
+=================== =========================================== =========================================================
+Region              Place                                       Contents
+=================== =========================================== =========================================================
+PLL keep-out        southwest corner, 35 x 35 um                no cell, no signal or clock wire, no core strap below M8
+clock entry         west edge just north of the keep-out        `core_clk`, `scan_clk`, resets, test pins; clock_reset
+south band          below the macro rows, east of the keep-out  antenna port registers and their core partners; funnel and
+                                                                decompressor under `ant_dl_`, compressor under `ant_ul_`
+macro rows          two rows of macros                          per row, west to east: one descriptor macro, four facing
+                                                                pairs of packet-buffer banks, one staging macro
+north band          above the macro rows                        section tables at the northwest corner; MAC port
+                                                                registers along the edge; parser west, packer east
+west strip          between the bands at the west edge          axi_front, control_regs, reorder control
+east strip          between the bands at the east edge          uplink pipeline from compressor to packer, staging control
+=================== =========================================== =========================================================
+
+A facing pair is one bank mirrored (MY, pins east), a 10 um channel and one bank unmirrored (R0, pins west). The
+pairs above and below one channel form one 4-bank group, and the channel holds that group's address, write-data and
+read-data registers. The macros block M1 to M4 only, so wires cross them on M5 to M7.
+
+8 Power grid
+============
+
+The grid uses M1 and M2 rails, M5 and M6 straps and an M7 to M9 mesh, and connects each macro's M4 rails from M5.
+Static drop is analysed with feed points where the chip's bumps land: a VDD and a VSS bump each on a 50 um pitch,
+each a 16 um pad whose feed points spread across the M9 straps under it. Each SRAM counts 1.5 mW.
+
+The limit is 2% of the supply on each rail. The block is the only level below the chip's bumps, so it takes the
+whole 2%, at the typical corner 14 mV. It is split between the layers as below, and the strap widths are derived
+from that split.
+
+========================================= ============ ==========
+Part of the path                          Budget (mV)  Share
+========================================= ============ ==========
+M9 to M7 mesh from the bumps              3            21%
+M6 and M5 straps with their vias          5            36%
+M2 and M1 rails to the cells              6            43%
+Total                                     14           100%
+========================================= ============ ==========
+
+9 Timing and clock trees
+========================
+
+9.1 Budgets
+-----------
+
+Setup is signed off at SS and hold at SS and FF, with 5% OCV on cells and nets, 10% on the typical-only SRAMs,
+setup uncertainty of 3% of each period (26.7 ps on core_clk) and hold uncertainty of 8 ps. Port delays are counted
+from the mean clock arrival at the port registers: fronthaul 711 ps (40% of half_clk), beamformer 1,778 ps (50% of
+quarter_clk) and AXI4-Lite 978 ps (55% of half_clk).
+
+9.2 Clock trees
+---------------
+
+The targets are 80 ps of skew within a clock, 40 ps between core_clk and either divided clock at crossing
+registers, and insertion delay of at most 350 ps for core_clk and 420 ps for the divided clocks, measured from
+`core_clk` at both corners. All three trees start at the southwest corner. The planned insertion at SS is given
+below in ps.
+
+============================================== ========== =========================
+Segment                                        core_clk   half_clk, quarter_clk
+============================================== ========== =========================
+port, input buffer and scan clock mux          60         60
+divider clock-to-output and root mux                      100
+trunk to the far band (about 400 um, M5 to M7) 170        170
+branches and leaves                            100        60
+Total                                          330        390
+============================================== ========== =========================
+
+The divided path carries a divider clock-to-output and a root mux that the core path lacks, so the scan clock
+muxes, the divider flops and the trunk buffers are SLVT, and the divided trees, with about a tenth of the core
+tree's sinks, use fewer levels. The 40 ps match is closed at each crossing band by one delay adjustment on the core
+partners' leaf cluster or on the divided branch, inside both insertion limits.
+
+10 Test
+=======
+
+Flip-flops are swapped for scan flip-flops and stitched by location in an OpenROAD script, because the kit's scan
+replacement fails on ASAP7. The 16 chains do not mix clock trees, and their lengths differ by at most 10%. The
+ASAP7 scan flip-flop has only an inverted output, so each chain inverts where the script records it. Clock gates are
+the kit's ICG with the test enable tied to `scan_en`, inserted by Yosys on the units' pipeline enables.
