@@ -172,14 +172,14 @@ saturation to -32768 and 32767.
 ========================= =========================================================================
 Method (table code)       Output I or Q
 ========================= =========================================================================
-uncompressed (0)          m, with W = 16; no udCompParam
+uncompressed (0)          m, with W = 16 whatever the table holds; no udCompParam
 block floating point (1)  sat16(m x 2^S), S = udCompParam bits 3 to 0; bits 7 to 4 are ignored
 modulation (2)            sat16(floor((2m + csf) x scaler x 2^(4 - W))), scaler and csf from the table
 ========================= =========================================================================
 
 udCompParam on the downlink carries the shift S, as on the uplink, not the bit count of the peak. For example a PRB
 with W = 9, udCompParam 0x07 and a mantissa of 100 gives 100 x 128 = 12,800. Under modulation compression the
-scaler is an unsigned 12-bit number of 2^-11 units, so 2048 is 1.0. A 2-bit mantissa of -2 with csf 1 and scaler
+scaler is the unsigned 12-bit integer of the table entry. A 2-bit mantissa of -2 with csf 1 and scaler
 2048 gives (2 x -2 + 1) x 2048 x 4 = -24,576.
 
 4 Downlink packet order and loss
@@ -199,11 +199,14 @@ d            Outcome                                                      Counte
 ============ ============================================================ =====================
 0 to 3       stored in slot d; a packet already in slot d makes this one  dl_duplicate
              a duplicate, which is dropped
-4 to 127     dropped; the lowest missing ID of the eAxC is declared lost  dl_far, dl_lost
-128 to 255   late or repeated, dropped                                    dl_late
+4 to 127     dropped; the lowest missing ID in the window, if any, is     dl_far, dl_lost
+             declared lost
+128 to 255   dropped as a duplicate if a packet of this eAxC with this ID dl_duplicate
+             is still being read out, else dropped as late                dl_late
 ============ ============================================================ =====================
 
-The packet in slot 0 is readable. When it has been read out, X advances by one and the slots move down by one.
+The packet in slot 0 is readable. When its readout starts, X advances by one and the slots move down by one. A
+packet is being read out from then until its last PRB has been handed to the beamformer port.
 A packet is delivered to the beamformer only in sequence order within its eAxC. Between eAxCs, readable packets are
 read out in round-robin order, whole packets at a time, so PRBs of two packets never interleave on `ant_dl_`.
 
@@ -212,14 +215,18 @@ read out in round-robin order, whole packets at a time, so PRBs of two packets n
 
 A frame is checked for space when its headers have been received: it needs ceil(ecpriPayload / 32) + 1 buffer
 lines, one of 32 packet entries and 32 section descriptors. While any of these is short, `fh_rx_ready` stays low
-and readout goes on. If nothing is readable and nothing is being read out, the block declares lost every missing
-sequence ID before the oldest stored packet of the eAxC that owns it, counts each in dl_lost, and so makes that
-packet readable. A packet that arrives after its ID was declared lost is late. Lines, descriptors and packet
+and readout goes on. If a frame is waiting for space, nothing is readable and nothing is being read out, the block
+declares lost every missing sequence ID before the oldest stored packet, in the eAxC that owns it, counts each in
+dl_lost, and so makes that packet readable. A gap is never declared lost while no frame waits for space, because
+the missing packet may still arrive. A packet that arrives after its ID was declared lost is late. Lines, descriptors and packet
 entries are freed in arrival order, once a packet and every older packet have been read out or dropped.
 
 A frame is dropped whole, as bad, when a header field is wrong, a section is bad, `fh_rx_error` is 1 on its last
 beat, or its length disagrees with ecpriPayload. It is then counted in dl_bad and its lines are returned at once.
-A frame with its eAxC's downlink disabled is dropped and counted in dl_bad.
+A frame is also bad when it needs more than 1,024 lines, when its ecpriPayload is below 12 or when it holds no
+section. While `dl_enable` is 0 every frame is dropped and counted in dl_bad, the lost-gap rule runs without
+waiting for a frame, so stored packets drain, and an eAxC with nothing stored forgets its expected ID, so its next
+packet starts a new window.
 
 5 Registers
 ===========
@@ -228,7 +235,10 @@ A frame with its eAxC's downlink disabled is dropped and counted in dl_bad.
 ----------------
 
 Registers are listed below. Unlisted addresses read 0 and answer SLVERR; writes to them are ignored and answer
-SLVERR. RO registers ignore writes and answer OKAY. Counters are 32 bits, wrap, and clear on any write.
+SLVERR. RO registers ignore writes and answer OKAY. Counters are 32 bits, wrap, and clear on any write. An event
+in the cycle of a clear leaves the counter at 1, and an event in the cycle of a W1C write leaves its IRQ_STATUS
+bit set. The block takes one AXI transaction at a time. A write whose address and data have both arrived goes
+before a pending read, and a read waits while a write address is held without its data.
 
 =============== ================= ==== ======== =======================================================
 Address         Name              Type Reset    Fields
@@ -282,7 +292,9 @@ Bits       Field            Meaning
 A write to SECTION_LO goes to a holding register only. A write to SECTION_HI writes {SECTION_HI data, holding
 register} to the entry in one memory write, so a lookup sees either the old or the new entry whole, whatever
 happens between the two AXI writes. A lookup in the cycle of the commit sees the old entry. A read of either half
-reads the entry from the table. Parser lookups have priority, and an AXI access waits for a free cycle.
+reads the entry from the table. Parser lookups have priority, and an AXI access waits for a free cycle. After core
+reset both tables are cleared to 0 in 256 core cycles, during which AXI table accesses wait. A table access that has
+reached the table completes even if a half reset abandons its AXI transaction.
 
 5.3 Uplink layout
 -----------------
@@ -331,7 +343,10 @@ The PRBs follow in arrival order, each as its udCompParam byte and 24 mantissas 
 ----------------------
 
 With `fh_tx_ready` held at 1, the beat holding the last bit of a PRB is accepted by the MAC at most 26 core cycles
-after the core edge on which the PRB is accepted on `ant_ul_`.
+after the core edge on which the PRB is accepted on `ant_ul_`. This holds while the uplink offers no more than one
+beat every two core cycles on average, which every packet of 2 PRBs or more does. Back-to-back single-PRB packets
+at wide widths offer more (a 1-PRB packet at W = 12 is 3 beats per `ant_clk` cycle against 2 that the MAC takes),
+and then beats queue and wait.
 
 A packet whose PRB count or numbers disagree with its layout is ended with a beat carrying `fh_tx_last` and
 `fh_tx_error`, and counted in UL_LAYOUT_ERROR. A PRB number must equal startPrbu plus its position in the packet.
@@ -340,7 +355,7 @@ without `ant_ul_last`, the last beat is held until the next PRB arrives, which i
 `ant_ul_last`, and the held beat then ends the frame with `fh_tx_error`.
 
 While the MAC holds `fh_tx_ready` low, finished words go into the uplink staging memory, in order. While the staging
-memory holds data, `ant_ul_ready` is 0, so it drains.
+memory holds data, `ant_ul_ready` is 0, so it drains. While `ul_enable` is 0, `ant_ul_ready` is 0.
 
 7 Resets
 ========
