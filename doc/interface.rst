@@ -172,7 +172,7 @@ saturation to -32768 and 32767.
 ========================= =========================================================================
 Method (table code)       Output I or Q
 ========================= =========================================================================
-uncompressed (0)          m, with W = 16 whatever the table holds; no udCompParam
+uncompressed (0)          m, with W = 16; the width field is ignored; no udCompParam
 block floating point (1)  sat16(m x 2^S), S = udCompParam bits 3 to 0; bits 7 to 4 are ignored
 modulation (2)            sat16(floor((2m + csf) x scaler x 2^(4 - W))), scaler and csf from the table
 ========================= =========================================================================
@@ -189,8 +189,9 @@ scaler is the unsigned 12-bit integer of the table entry. A 2-bit mantissa of -2
 -------------------
 
 The block keeps, for each of the 32 eAxCs, the sequence ID that it expects next, and a window of four slots for
-that ID and the three after it. An eAxC whose first packet since core reset arrives, or since the downlink was
-enabled, takes that packet's sequence ID as its expected ID.
+that ID and the three after it. The first good packet of an eAxC since core reset, or since the downlink was
+enabled, sets its expected ID. Packets are classified when they commit at their last beat, so a bad frame never
+moves a window.
 
 A good packet of an eAxC with expected ID X and sequence ID s, with d = (s - X) mod 256, is handled as follows.
 
@@ -199,14 +200,19 @@ d            Outcome                                                      Counte
 ============ ============================================================ =====================
 0 to 3       stored in slot d; a packet already in slot d makes this one  dl_duplicate
              a duplicate, which is dropped
-4 to 127     dropped; the lowest missing ID in the window, if any, is     dl_far, dl_lost
-             declared lost
+4 to 127     far: the missing IDs at the bottom of the window are         dl_far, dl_lost
+             declared lost one at a time, each advancing X, until the
+             packet fits the window; it is then stored as above
 128 to 255   dropped as a duplicate if a packet of this eAxC with this ID dl_duplicate
              is still being read out, else dropped as late                dl_late
 ============ ============================================================ =====================
 
 The packet in slot 0 is readable. When its readout starts, X advances by one and the slots move down by one. A
-packet is being read out from then until its last PRB has been handed to the beamformer port.
+packet is being read out from then until its last PRB has been handed to the beamformer port. A far packet whose
+way is held by a stored packet in slot 0 waits, with `fh_rx_ready` low, until that packet's readout starts, so a
+single lost packet never costs a later one. An ID declared lost is behind X, so a packet that arrives with it later
+is late. After 128 or more consecutive losses on one eAxC every new packet of it looks late until its IDs come
+round again, which the block does not detect.
 A packet is delivered to the beamformer only in sequence order within its eAxC. Between eAxCs, readable packets are
 read out in round-robin order, whole packets at a time, so PRBs of two packets never interleave on `ant_dl_`.
 
