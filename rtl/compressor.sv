@@ -15,7 +15,7 @@ module compressor #(
   output logic                  capture_start,
   output logic [2:0]            engine_wait,
 
-  // width and frame control of the starting PRB, from the packer
+  // width of the starting PRB, and its frame control one cycle later
   input  logic [4:0]            prb_width,
   input  logic [TAG_BITS-1:0]   prb_tag,
 
@@ -76,10 +76,9 @@ module compressor #(
     end
   end
 
-  logic                exponent_valid;
-  logic [4:0]          exponent;
-  logic [4:0]          exponent_width;
-  logic [TAG_BITS-1:0] exponent_tag;
+  logic       exponent_valid;
+  logic [4:0] exponent;
+  logic [4:0] exponent_width;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -93,7 +92,6 @@ module compressor #(
     if (capture_start) begin
       exponent       <= 5'(bit_count) + 5'd1;
       exponent_width <= prb_width;
-      exponent_tag   <= prb_tag;
     end
   end
 
@@ -101,23 +99,27 @@ module compressor #(
   // Shift and rounding constants
   // ===========================================================================
 
+  // half_bit_next marks the bit worth half a step after the shift and
+  // sticky_next the bits below it. Both are zero when nothing is shifted out.
   logic [3:0]  shift_next;
-  logic [15:0] half_step_next;
-  logic [15:0] top_bit_next;
+  logic [15:0] half_bit_next;
+  logic [15:0] sticky_next;
+  logic [15:0] limit_next;
   logic [7:0]  bits_next;
 
-  assign shift_next     = exponent > exponent_width ? 4'(exponent - exponent_width) : 4'd0;
-  assign half_step_next = shift_next == 4'd0 ? 16'd0 : 16'd1 << (shift_next - 4'd1);
-  assign top_bit_next   = 16'd1 << (exponent_width - 5'd1);
-  assign bits_next      = 8'(2 * LANES) * 8'(exponent_width);
+  assign shift_next    = exponent > exponent_width ? 4'(exponent - exponent_width) : 4'd0;
+  assign half_bit_next = shift_next == 4'd0 ? 16'd0 : 16'd1 << (shift_next - 4'd1);
+  assign sticky_next   = half_bit_next == 16'd0 ? 16'd0 : half_bit_next - 16'd1;
+  assign limit_next    = (16'd1 << (exponent_width - 5'd1)) - 16'd1;
+  assign bits_next     = 8'(2 * LANES) * 8'(exponent_width);
 
   logic                active;
   logic [2:0]          group_index;
   logic [383:0]        hold;
   logic [3:0]          shift;
-  logic [15:0]         round_up;
-  logic [15:0]         round_down;
-  logic [15:0]         top_bit;
+  logic [15:0]         half_bit;
+  logic [15:0]         sticky;
+  logic [15:0]         limit;
   logic [4:0]          width;
   logic [7:0]          bits_rest;
   logic [TAG_BITS-1:0] tag;
@@ -135,20 +137,20 @@ module compressor #(
     end
   end
 
-  // Capture data still holds this PRB: the next capture is at least one
-  // cycle after the start.
+  // Capture data still holds this PRB, because the next capture comes at
+  // least one cycle after the start.
   always_ff @(posedge clk_core) begin
     if (exponent_valid) begin
-      hold       <= capture_data;
-      shift      <= shift_next;
-      round_up   <= half_step_next;
-      round_down <= half_step_next - 16'(shift_next != 4'd0);
-      top_bit    <= top_bit_next;
-      width      <= exponent_width;
-      bits_rest  <= bits_next;
-      tag        <= exponent_tag;
+      hold      <= capture_data;
+      shift     <= shift_next;
+      half_bit  <= half_bit_next;
+      sticky    <= sticky_next;
+      limit     <= limit_next;
+      width     <= exponent_width;
+      bits_rest <= bits_next;
+      tag       <= prb_tag;
     end else if (active) begin
-      hold       <= hold >> (32 * LANES);
+      hold      <= hold >> (32 * LANES);
     end
   end
 
@@ -156,33 +158,41 @@ module compressor #(
   // Shift and round
   // ===========================================================================
 
-  // Ties round away from zero: positive values add half a step, negative
-  // values half a step less one, before the arithmetic shift.
+  // The arithmetic shift rounds down. One is added when the bits shifted out
+  // are above half a step, or exactly half for a positive value, so ties go
+  // away from zero. The shifted value never exceeds the limit, and the only
+  // overflow is a round-up from the limit itself, which is kept instead.
   function automatic logic [15:0] round_value(
     input logic [15:0] value,
     input logic [3:0]  amount,
-    input logic [15:0] up,
-    input logic [15:0] down,
+    input logic [15:0] half,
+    input logic [15:0] below,
     input logic [15:0] top
   );
-    logic [16:0] sum;
-    logic [16:0] scaled;
-    logic        overflow;
-    sum    = {value[15], value} + {1'b0, value[15] ? down : up};
-    scaled = sum;
-    if (amount[0]) scaled = {scaled[16], scaled[16:1]};
-    if (amount[1]) scaled = {{2{scaled[16]}}, scaled[16:2]};
-    if (amount[2]) scaled = {{4{scaled[16]}}, scaled[16:4]};
-    if (amount[3]) scaled = {{8{scaled[16]}}, scaled[16:8]};
-    overflow = ~scaled[16] & ((scaled[15:0] & top) != 16'd0);
-    return overflow ? top - 16'd1 : scaled[15:0];
+    logic [15:0] scaled;
+    logic        round_up;
+    scaled = value;
+    if (amount[0]) begin
+      scaled = {scaled[15], scaled[15:1]};
+    end
+    if (amount[1]) begin
+      scaled = {{2{scaled[15]}}, scaled[15:2]};
+    end
+    if (amount[2]) begin
+      scaled = {{4{scaled[15]}}, scaled[15:4]};
+    end
+    if (amount[3]) begin
+      scaled = {{8{scaled[15]}}, scaled[15:8]};
+    end
+    round_up = ((value & half) != 16'd0) & (((value & below) != 16'd0) | ~value[15]);
+    return round_up & (scaled != top) ? scaled + 16'd1 : scaled;
   endfunction
 
   logic [32*LANES-1:0] mantissas;
 
   always_comb begin
     for (int k = 0; k < VALUES; k++) begin
-      mantissas[16*k +: 16] = round_value(hold[16*k +: 16], shift, round_up, round_down, top_bit);
+      mantissas[16*k +: 16] = round_value(hold[16*k +: 16], shift, half_bit, sticky, limit);
     end
   end
 

@@ -96,8 +96,8 @@ module fh_tx_port (
   // ===========================================================================
 
   // The half registers are read in the core cycle after each half edge.
-  // frame_open: the port took a word whose frame the MAC has not finished.
-  // took_last: the last word the port took ended its frame.
+  // frame_open is set while the port has taken a word of a frame that the MAC
+  // has not finished, and took_last when the last word taken ended a frame.
   logic launch;
   logic terminator_taken;
   logic word_taken;

@@ -66,6 +66,7 @@ module packer #(
   localparam int VALUES      = 2 * LANES;
   localparam int PACKED_BITS = 16 * VALUES;
   localparam int CHUNK_BITS  = 8 + PACKED_BITS;
+  localparam int NUDGED_BITS = CHUNK_BITS + 7;
   localparam int HEADER_BITS = 240;
 
   // frame control bits carried with each PRB through the compressor
@@ -76,7 +77,7 @@ module packer #(
   localparam int TAG_END_ERROR   = 4;
   localparam int TAG_HOLD_AFTER  = 5;
 
-  // Internal words are in wire order: bit p is the p-th bit sent, so byte i
+  // Internal words are in wire order, with bit p the p-th bit sent, so byte i
   // holds bits 8i (its MSB) to 8i+7. This swaps to and from the MAC layout.
   function automatic logic [255:0] swap_bits_in_bytes(input logic [255:0] value);
     logic [255:0] result;
@@ -172,7 +173,7 @@ module packer #(
   // ===========================================================================
 
   // The width is fixed for a packet, so each width is one fixed wiring of the
-  // 2 x LANES mantissas, MSB first; the width selects one of them.
+  // 2 x LANES mantissas, MSB first, and the width picks one wiring.
   logic [PACKED_BITS-1:0] candidate [6:16];
   logic [PACKED_BITS-1:0] packed_bits;
   logic [10:0]            width_select;
@@ -214,8 +215,8 @@ module packer #(
   // Running bit offset
   // ===========================================================================
 
-  // One-cycle loop: the increment is the group's bit count, registered by the
-  // compressor, so the loop is the start mux and one 8-bit add.
+  // The offset is a one-cycle loop. The compressor registers each group's bit
+  // count a cycle ahead, so the loop is the start mux and one 8-bit add.
   logic       entry_valid;
   logic       frame_start;
   logic [7:0] offset;
@@ -238,7 +239,7 @@ module packer #(
   end
 
   // ===========================================================================
-  // Pipeline: offset, crossbar, transfer
+  // Offset, crossbar and transfer stages
   // ===========================================================================
 
   typedef struct packed {
@@ -253,16 +254,16 @@ module packer #(
     logic [7:0] finish;
   } step_t;
 
-  step_t                 entry_step;
-  logic                  offset_valid;
-  step_t                 offset_step;
-  logic [CHUNK_BITS-1:0] offset_chunk;
-  logic                  crossbar_valid;
-  step_t                 crossbar_step;
-  logic [255:0]          crossbar_word;
-  logic                  transfer_valid;
-  step_t                 transfer_step;
-  logic [255:0]          transfer_word;
+  step_t                  entry_step;
+  logic                   offset_valid;
+  step_t                  offset_step;
+  logic [NUDGED_BITS-1:0] offset_chunk;
+  logic                   crossbar_valid;
+  step_t                  crossbar_step;
+  logic [255:0]           crossbar_word;
+  logic                   transfer_valid;
+  step_t                  transfer_step;
+  logic [255:0]           transfer_word;
 
   always_comb begin
     entry_step.frame_start = frame_start;
@@ -276,18 +277,32 @@ module packer #(
     entry_step.finish      = sum[7:0];
   end
 
-  // Rotate toward later wire positions; bits that pass bit 255 wrap to the
-  // start, where they belong to the next word.
-  function automatic logic [255:0] rotate_word(input logic [255:0] value, input logic [7:0] amount);
+  // The chunk moves toward later wire positions by the low three bits of its
+  // position in the offset stage, which has time to spare, and by whole bytes
+  // in the crossbar. Bits that pass bit 255 wrap to the start, where they
+  // belong to the next word.
+  logic [NUDGED_BITS-1:0] nudged;
+
+  always_comb begin
+    nudged = NUDGED_BITS'(chunk);
+    for (int s = 0; s < 3; s++) begin
+      if (base[s]) begin
+        nudged = nudged << (1 << s);
+      end
+    end
+  end
+
+  function automatic logic [255:0] rotate_bytes(input logic [255:0] value, input logic [4:0] amount);
     logic [255:0] result;
     result = value;
-    for (int s = 0; s < 8; s++) begin
+    for (int s = 0; s < 5; s++) begin
       if (amount[s]) begin
-        result = (result << (1 << s)) | (result >> (256 - (1 << s)));
+        result = (result << (8 << s)) | (result >> (256 - (8 << s)));
       end
     end
     return result;
   endfunction
+
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -304,11 +319,11 @@ module packer #(
   always_ff @(posedge clk_core) begin
     if (entry_valid) begin
       offset_step  <= entry_step;
-      offset_chunk <= chunk;
+      offset_chunk <= nudged;
     end
     if (offset_valid) begin
       crossbar_step <= offset_step;
-      crossbar_word <= rotate_word(256'(offset_chunk), offset_step.position);
+      crossbar_word <= rotate_bytes(256'(offset_chunk), offset_step.position[7:3]);
     end
     if (crossbar_valid) begin
       transfer_step <= crossbar_step;
@@ -387,24 +402,39 @@ module packer #(
   // Word assembly
   // ===========================================================================
 
+  // Bits at or after the position belong to the open word, the others to the
+  // next one. The mask is decoded by nibbles to keep it shallow. Bit 16a + b
+  // is set when a is above the high nibble, or equal to it with b at or above
+  // the low one.
+  logic [15:0]  high_above;
+  logic [15:0]  high_equal;
+  logic [15:0]  low_at_or_above;
+  logic [255:0] at_or_after;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      high_above[i]      = 4'(i) > transfer_step.position[7:4];
+      high_equal[i]      = 4'(i) == transfer_step.position[7:4];
+      low_at_or_above[i] = 4'(i) >= transfer_step.position[3:0];
+    end
+    for (int a = 0; a < 16; a++) begin
+      for (int b = 0; b < 16; b++) begin
+        at_or_after[16*a+b] = high_above[a] | (high_equal[a] & low_at_or_above[b]);
+      end
+    end
+  end
+
   logic [255:0] assembly;
   logic         assembly_full;
-  logic [255:0] at_or_after;
   logic [255:0] base_word;
   logic [255:0] merged;
   logic [255:0] carried;
-
-  always_comb begin
-    for (int p = 0; p < 256; p++) begin
-      at_or_after[p] = 8'(p) >= transfer_step.position;
-    end
-  end
 
   assign base_word = transfer_step.frame_start ? {16'd0, header_wire} : assembly;
   assign merged    = base_word | (transfer_word & at_or_after);
   assign carried   = transfer_word & ~at_or_after;
 
-  // Up to two words leave in one cycle: a full word and the final part of the
+  // Up to two words leave in one cycle, a full word and the final part of the
   // packet's last PRB. A full word at the end of the PRB that reached numPrbu
   // without ant_ul_last is held, so the extra PRB can end the frame with it.
   logic         first_valid;

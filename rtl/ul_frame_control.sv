@@ -22,7 +22,7 @@ module ul_frame_control (
   input  logic [7:0]  layout_sequence,
   output logic        layout_sequence_advance,
 
-  // decision for the starting PRB
+  // width of the starting PRB, and the decision on it one cycle later
   output logic [4:0]  prb_width,
   output logic        prb_pack,
   output logic        prb_frame_start,
@@ -58,46 +58,80 @@ module ul_frame_control (
   logic [9:0] expected_prb;
   logic [8:0] remaining;
   logic [4:0] packet_width;
+  logic [5:0] packet_prb_bytes;
 
   // ===========================================================================
   // Layout lookup
   // ===========================================================================
 
-  // The lookup is used only for the first PRB of a packet, whose layer is the
-  // packet's eAxC; the sequence ID advances in the same cycle.
-  logic [4:0] layout_bits;
-  logic       layout_enabled;
+  // The lookup is registered when a PRB starts and the decision follows one
+  // cycle later, so the register file's read mux is not in series with the
+  // checks. Starts are at least three cycles apart. Only the width is needed
+  // at once, for the exponent stage.
+  logic        decide;
+  logic [4:0]  decide_layer;
+  logic [23:0] decide_symbol;
+  logic [8:0]  decide_prb;
+  logic        decide_last;
+  logic [11:0] found_section_id;
+  logic [9:0]  found_start_prb;
+  logic [8:0]  found_prb_count;
+  logic [3:0]  found_width;
+  logic [7:0]  found_sequence;
+  logic        opening;
 
-  assign layout_index   = capture_layer;
-  assign layout_bits    = layout_width == 4'd0 ? 5'd16 : {1'b0, layout_width};
-  assign layout_enabled = (layout_width == 4'd0 | layout_width >= 4'd6) & (layout_prb_count != 9'd0);
+  assign layout_index = decide ? decide_layer : capture_layer;
+  assign opening      = state == IDLE;
+  assign prb_width    = ~opening ? packet_width : layout_width == 4'd0 ? 5'd16 : {1'b0, layout_width};
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      decide <= 1'b0;
+    end else begin
+      decide <= capture_start;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (capture_start) begin
+      decide_layer     <= capture_layer;
+      decide_symbol    <= capture_symbol;
+      decide_prb       <= capture_prb;
+      decide_last      <= capture_last;
+      found_section_id <= layout_section_id;
+      found_start_prb  <= layout_start_prb;
+      found_prb_count  <= layout_prb_count;
+      found_width      <= layout_width;
+      found_sequence   <= layout_sequence;
+    end
+  end
 
   // ===========================================================================
   // PRB decision
   // ===========================================================================
 
   // count_left is the number of PRBs the frame still takes, this one included
-  logic       opening;
+  logic       layout_enabled;
   logic       in_frame;
   logic       number_ok;
   logic [8:0] count_left;
   logic       final_prb;
 
-  assign opening    = state == IDLE;
-  assign in_frame   = opening ? layout_enabled : state == SEND;
-  assign number_ok  = {1'b0, capture_prb} == (opening ? layout_start_prb : expected_prb);
-  assign count_left = opening ? layout_prb_count : remaining;
-  assign final_prb  = count_left == 9'd1;
+  assign layout_enabled = (found_width == 4'd0 | found_width >= 4'd6) & (found_prb_count != 9'd0);
+  assign in_frame       = opening ? layout_enabled : state == SEND;
+  assign number_ok      = {1'b0, decide_prb} == (opening ? found_start_prb : expected_prb);
+  assign count_left     = opening ? found_prb_count : remaining;
+  assign final_prb      = count_left == 9'd1;
 
-  assign prb_width       = opening ? layout_bits : packet_width;
   assign prb_pack        = in_frame & number_ok & (count_left != 9'd0);
   assign prb_frame_start = opening & layout_enabled;
   assign prb_end_before  = in_frame & ~prb_pack;
-  assign prb_end_after   = prb_pack & capture_last;
+  assign prb_end_after   = prb_pack & decide_last;
   assign prb_end_error   = prb_end_after & ~final_prb;
-  assign prb_hold_after  = prb_pack & ~capture_last & final_prb;
+  assign prb_hold_after  = prb_pack & ~decide_last & final_prb;
 
-  assign layout_sequence_advance = capture_start & prb_frame_start;
+  // the sequence ID is read with the lookup and advanced at the decision
+  assign layout_sequence_advance = decide & prb_frame_start;
 
   // ===========================================================================
   // Frame state
@@ -105,15 +139,15 @@ module ul_frame_control (
 
   logic cut_accept;
 
-  assign cut_accept = cut_pending & upstream_idle & ~capture_start;
+  assign cut_accept = cut_pending & upstream_idle & ~capture_start & ~decide;
   assign cut_done   = cut_accept;
   assign cut_marker = cut_accept & (state == SEND);
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       state <= IDLE;
-    end else if (capture_start) begin
-      if (capture_last) begin
+    end else if (decide) begin
+      if (decide_last) begin
         state <= IDLE;
       end else if (prb_pack) begin
         state <= SEND;
@@ -126,8 +160,8 @@ module ul_frame_control (
   end
 
   always_ff @(posedge clk_core) begin
-    if (capture_start & prb_pack) begin
-      expected_prb <= (opening ? layout_start_prb : expected_prb) + 10'd1;
+    if (decide & prb_pack) begin
+      expected_prb <= (opening ? found_start_prb : expected_prb) + 10'd1;
       remaining    <= count_left - 9'd1;
     end
   end
@@ -136,36 +170,37 @@ module ul_frame_control (
     if (core_reset) begin
       layout_error <= 1'b0;
     end else begin
-      layout_error <= capture_start & ((opening & ~layout_enabled) | prb_end_before | prb_end_error);
+      layout_error <= decide & ((opening & ~layout_enabled) | prb_end_before | prb_end_error);
     end
   end
 
-  assign frame_busy = state != IDLE;
+  assign frame_busy = (state != IDLE) | decide;
 
   // ===========================================================================
   // Header fields
   // ===========================================================================
 
+  logic [4:0] found_bits;
+
+  assign found_bits = found_width == 4'd0 ? 5'd16 : {1'b0, found_width};
+
   always_ff @(posedge clk_core) begin
-    if (capture_start & prb_frame_start) begin
-      packet_eaxc       <= capture_layer;
-      packet_symbol     <= capture_symbol;
-      packet_section_id <= layout_section_id;
-      packet_start_prb  <= layout_start_prb;
-      packet_prb_count  <= layout_prb_count;
-      packet_sequence   <= layout_sequence;
-      packet_width      <= layout_bits;
+    if (decide & prb_frame_start) begin
+      packet_eaxc       <= decide_layer;
+      packet_symbol     <= decide_symbol;
+      packet_section_id <= found_section_id;
+      packet_start_prb  <= found_start_prb;
+      packet_prb_count  <= found_prb_count;
+      packet_sequence   <= found_sequence;
+      packet_width      <= found_bits;
+      packet_prb_bytes  <= 6'd3 * 6'(found_bits) + 6'd1;
     end
   end
 
   // ecpriPayload counts the application and section headers (12 bytes) and
-  // 3W + 1 bytes a PRB. It settles one cycle after the first PRB starts.
-  logic [5:0] prb_bytes;
-
-  assign prb_bytes = 6'd3 * 6'(packet_width) + 6'd1;
-
+  // 3W + 1 bytes a PRB. It settles two cycles after the first PRB starts.
   always_ff @(posedge clk_core) begin
-    packet_payload <= 16'd12 + 16'(packet_prb_count) * 16'(prb_bytes);
+    packet_payload <= 16'd12 + 16'(packet_prb_count) * 16'(packet_prb_bytes);
   end
 
 endmodule
