@@ -67,7 +67,10 @@
       "tb/fhc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/compression.hex",
+      "tests/cases/decompression.hex"
+    ],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -261,7 +261,7 @@ Address         Name              Type Reset    Fields
 0x0040          DL_PACKETS        RC   0        downlink packets read out whole
 0x0044          DL_LATE           RC   0        late packets dropped
 0x0048          DL_DUPLICATE      RC   0        duplicate packets dropped
-0x004C          DL_FAR            RC   0        packets dropped beyond the window
+0x004C          DL_FAR            RC   0        packets that arrived beyond the window
 0x0050          DL_LOST           RC   0        sequence IDs declared lost
 0x0054          DL_BAD            RC   0        frames dropped as bad or disabled
 0x0058          DL_RX_CUT         RC   0        frames cut by a half_clk reset
@@ -290,7 +290,7 @@ Bits       Field            Meaning
 36:33      width            mantissa width W; 0 means 16
 38:37      method           0 uncompressed, 1 block floating point, 2 modulation, 3 reserved
 39         csf              constellation shift flag (modulation only)
-51:40      scaler           modulation scaler, unsigned, 2^-11 units
+51:40      scaler           modulation scaler, unsigned integer
 62:52      reserved         read as written
 63         valid            entry in use
 ========== ================ ================================================================
