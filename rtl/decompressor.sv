@@ -40,36 +40,37 @@ module decompressor #(
   localparam int VALUES   = 2 * LANES;
   localparam int META     = 3 + 1 + 5 + 24 + 9 + 15 + 1;
   localparam int DIGITS   = 7;
+  localparam int STAGES   = 5;
 
   // ===========================================================================
   // Control and meta pipeline
   // ===========================================================================
 
-  logic [3:0]      stage_valid;
-  logic [META-1:0] stage_meta [4];
-  logic [3:1]      stage_modulation;
+  logic [STAGES-1:0] stage_valid;
+  logic [META-1:0]   stage_meta [STAGES];
+  logic [STAGES-1:1] stage_modulation;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= '0;
     end else if (chain_ready) begin
-      stage_valid <= {stage_valid[2:0], unpack_valid};
+      stage_valid <= {stage_valid[STAGES-2:0], unpack_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     if (chain_ready) begin
-      stage_meta[0]    <= {unpack_group, unpack_prb_end, unpack_layer, unpack_symbol, unpack_prb,
-                           unpack_beam, unpack_last};
-      stage_meta[1]    <= stage_meta[0];
-      stage_meta[2]    <= stage_meta[1];
-      stage_meta[3]    <= stage_meta[2];
-      stage_modulation <= {stage_modulation[2:1], unpack_method == 2'd2};
+      stage_meta[0] <= {unpack_group, unpack_prb_end, unpack_layer, unpack_symbol, unpack_prb,
+                        unpack_beam, unpack_last};
+      for (int i = 1; i < STAGES; i++) begin
+        stage_meta[i] <= stage_meta[i - 1];
+      end
+      stage_modulation <= {stage_modulation[STAGES-2:1], unpack_method == 2'd2};
     end
   end
 
-  assign iq_valid = stage_valid[3];
-  assign {iq_group, iq_prb_end, iq_layer, iq_symbol, iq_prb, iq_beam, iq_last} = stage_meta[3];
+  assign iq_valid = stage_valid[STAGES-1];
+  assign {iq_group, iq_prb_end, iq_layer, iq_symbol, iq_prb, iq_beam, iq_last} = stage_meta[STAGES-1];
 
   // ===========================================================================
   // Scaler recoding
@@ -96,11 +97,12 @@ module decompressor #(
     end
   end
 
+  // Other methods multiply by zero and pass their value through the spare row
   always_ff @(posedge clk) begin
     if (chain_ready) begin
-      booth_one      <= digit_one;
-      booth_two      <= digit_two;
-      booth_negative <= digit_negative;
+      booth_one      <= (unpack_method == 2'd2) ? digit_one : '0;
+      booth_two      <= (unpack_method == 2'd2) ? digit_two : '0;
+      booth_negative <= (unpack_method == 2'd2) ? digit_negative : '0;
     end
   end
 
@@ -123,13 +125,17 @@ module decompressor #(
   for (genvar v = 0; v < VALUES; v++) begin : g_value
     logic signed [16:0] operand;
     logic        [31:0] shifted;
-    logic        [28:0] rows [9];
-    logic        [28:0] level1 [6];
-    logic        [28:0] level2 [4];
-    logic        [28:0] level3 [3];
-    logic        [28:0] level4 [2];
-    logic        [31:0] partial_sum;
-    logic        [31:0] partial_carry;
+    logic        [31:0] rows [9];
+    logic        [31:0] level1 [6];
+    logic        [31:0] level2 [4];
+    logic        [31:0] level3 [3];
+    logic        [31:0] partial [3];
+    logic        [31:0] level4 [2];
+    logic        [16:0] low_sum;
+    logic        [15:0] low_half;
+    logic               low_carry;
+    logic        [15:0] high_sum;
+    logic        [15:0] high_carry;
     logic        [31:0] total;
     logic        [31:0] scaled;
     logic        [15:0] value;
@@ -144,21 +150,20 @@ module decompressor #(
       end
     end
 
-    // Stage 2: Booth rows and carry-save tree, or the shifted value alone. The
-    // product is below 2^28 in magnitude, so 29-bit rows wrap harmlessly.
+    // Stage 2: Booth rows and three carry-save levels
     always_comb begin
-      logic signed [28:0] multiplicand;
-      logic        [28:0] selected;
-      logic        [28:0] correction;
-      multiplicand = 29'($signed(shifted[16:0]));
+      logic signed [31:0] multiplicand;
+      logic        [31:0] selected;
+      logic        [31:0] correction;
+      multiplicand = 32'($signed(shifted[16:0]));
       correction   = '0;
       for (int i = 0; i < DIGITS; i++) begin
-        selected = booth_two[i] ? 29'(multiplicand <<< 1) : (booth_one[i] ? 29'(multiplicand) : 29'd0);
+        selected = booth_two[i] ? (multiplicand <<< 1) : (booth_one[i] ? multiplicand : 32'd0);
         rows[i]  = (booth_negative[i] ? ~selected : selected) << (2 * i);
         correction[2 * i] = booth_negative[i];
       end
       rows[7] = correction;
-      rows[8] = '0;
+      rows[8] = stage_modulation[1] ? 32'd0 : shifted;
     end
 
     always_comb begin
@@ -175,26 +180,39 @@ module decompressor #(
       level3[0] = level2[0] ^ level2[1] ^ level2[2];
       level3[1] = ((level2[0] & level2[1]) | (level2[0] & level2[2]) | (level2[1] & level2[2])) << 1;
       level3[2] = level2[3];
-      level4[0] = level3[0] ^ level3[1] ^ level3[2];
-      level4[1] = ((level3[0] & level3[1]) | (level3[0] & level3[2]) | (level3[1] & level3[2])) << 1;
     end
 
     always_ff @(posedge clk) begin
       if (chain_ready) begin
-        partial_sum   <= stage_modulation[1] ? 32'(level4[0]) : shifted;
-        partial_carry <= stage_modulation[1] ? 32'(level4[1]) : 32'd0;
+        partial <= level3;
       end
     end
 
-    // Stage 3: carry-propagate add
+    // Stage 3: last carry-save level and the low half of the carry-propagate
+    // add. The product is below 2^28 in magnitude, so the 32-bit sum of the
+    // wrapped rows is exact.
+    assign level4[0] = partial[0] ^ partial[1] ^ partial[2];
+    assign level4[1] = ((partial[0] & partial[1]) | (partial[0] & partial[2]) | (partial[1] & partial[2])) << 1;
+    assign low_sum   = {1'b0, level4[0][15:0]} + {1'b0, level4[1][15:0]};
+
     always_ff @(posedge clk) begin
       if (chain_ready) begin
-        total <= partial_sum + partial_carry;
+        low_half   <= low_sum[15:0];
+        low_carry  <= low_sum[16];
+        high_sum   <= level4[0][31:16];
+        high_carry <= level4[1][31:16];
       end
     end
 
-    // Stage 4: modulation scale and saturation; the product sits in bits 28:0
-    assign scaled = stage_modulation[3] ? 32'($signed(total[28:12])) : total;
+    // Stage 4: high half
+    always_ff @(posedge clk) begin
+      if (chain_ready) begin
+        total <= {high_sum + high_carry + 16'(low_carry), low_half};
+      end
+    end
+
+    // Stage 5: modulation drops the product's low 12 bits, then saturation
+    assign scaled = stage_modulation[4] ? 32'($signed(total[28:12])) : total;
 
     always_comb begin
       if (!scaled[31] && (scaled[30:15] != 16'h0000)) begin

@@ -1,5 +1,5 @@
 // =============================================================================
-// funnel_crossbar.sv     Two-stage mantissa crossbar of the unpack funnel
+// funnel_crossbar.sv     Three-stage mantissa crossbar of the unpack funnel
 // =============================================================================
 
 module funnel_crossbar #(
@@ -29,11 +29,11 @@ module funnel_crossbar #(
 
   localparam int VALUES = 2 * LANES;
   localparam int CHUNK  = 16 * VALUES;
-  localparam int COARSE = CHUNK + 15;
+  localparam int COARSE = CHUNK + 31;
   localparam int SPAN   = $clog2(COARSE);
 
   // ===========================================================================
-  // Coarse stage
+  // Coarse stage, 32-bit steps
   // ===========================================================================
 
   logic [511:0]        window_stream;
@@ -44,13 +44,13 @@ module funnel_crossbar #(
 
   logic                coarse_valid;
   logic [COARSE-1:0]   coarse_data;
-  logic [3:0]          coarse_base;
+  logic [4:0]          coarse_base;
   logic [3:0]          coarse_width;
   logic [3:0]          coarse_param;
   logic [TAG_BITS-1:0] coarse_tag;
 
   assign window_stream  = {window_low, window_high};
-  assign coarse_shifted = window_stream << {mantissa_offset[8:4], 4'b0000};
+  assign coarse_shifted = window_stream << {mantissa_offset[8:5], 5'b00000};
 
   // udCompParam bits 3:0, from the byte the PRB starts on
   assign param_nibble = window_low[{~param_byte, 3'b000} +: 4];
@@ -66,7 +66,7 @@ module funnel_crossbar #(
   always_ff @(posedge clk) begin
     if (enable) begin
       coarse_data  <= coarse_shifted[511 -: COARSE];
-      coarse_base  <= ~mantissa_offset[3:0];
+      coarse_base  <= ~mantissa_offset[4:0];
       coarse_width <= width;
       coarse_tag   <= tag_in;
       if (issue && param_load) begin
@@ -76,13 +76,41 @@ module funnel_crossbar #(
   end
 
   // ===========================================================================
-  // Fine stage and field split
+  // Fine stage
   // ===========================================================================
 
-  logic [CHUNK-1:0] fine;
-  logic [15:0]      mantissa [VALUES];
+  logic                fine_valid;
+  logic [CHUNK-1:0]    fine_data;
+  logic [15:0]         fine_width_select;
+  logic [3:0]          fine_param;
+  logic [TAG_BITS-1:0] fine_tag;
 
-  assign fine = coarse_data[{(SPAN - 4)'(0), coarse_base} +: CHUNK];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fine_valid <= 1'b0;
+    end else if (enable) begin
+      fine_valid <= coarse_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      fine_data  <= coarse_data[{(SPAN - 5)'(0), coarse_base} +: CHUNK];
+      for (int code = 0; code < 16; code++) begin
+        fine_width_select[code] <= coarse_width == 4'(code);
+      end
+      fine_param <= coarse_param;
+      fine_tag   <= coarse_tag;
+    end
+  end
+
+  // ===========================================================================
+  // Field split
+  // ===========================================================================
+
+  // The width arrives decoded, so each select bit drives one term of each field
+
+  logic [15:0] mantissa [VALUES];
 
   for (genvar v = 0; v < VALUES; v++) begin : g_value
     logic [15:0] candidate [16];
@@ -92,18 +120,23 @@ module funnel_crossbar #(
 
       logic signed [W-1:0] field;
 
-      assign field           = fine[CHUNK - 1 - v * W -: W];
+      assign field           = fine_data[CHUNK - 1 - v * W -: W];
       assign candidate[code] = 16'(field);
     end
 
-    assign mantissa[v] = candidate[coarse_width];
+    always_comb begin
+      mantissa[v] = '0;
+      for (int code = 0; code < 16; code++) begin
+        mantissa[v] = mantissa[v] | (candidate[code] & {16{fine_width_select[code]}});
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
     end else if (enable) begin
-      out_valid <= coarse_valid;
+      out_valid <= fine_valid;
     end
   end
 
@@ -112,8 +145,8 @@ module funnel_crossbar #(
       for (int v = 0; v < VALUES; v++) begin
         out_mantissa[16 * v +: 16] <= mantissa[v];
       end
-      out_shift <= coarse_param;
-      out_tag   <= coarse_tag;
+      out_shift <= fine_param;
+      out_tag   <= fine_tag;
     end
   end
 

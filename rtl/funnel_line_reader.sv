@@ -91,11 +91,19 @@ module funnel_line_reader #(
     end
   end
 
+  logic [INDEX_BITS:0] read_pointer_next;
+  logic [DEPTH-1:0]    window_select;
+
+  assign read_pointer_next = read_pointer + (INDEX_BITS + 1)'(line_pop);
+
+  // The window select is kept one-hot in its own register, because it fans
+  // out to both 256-bit window muxes.
   always_ff @(posedge clk) begin
     if (reset) begin
       reserve_pointer <= '0;
       fill_pointer    <= '0;
       read_pointer    <= '0;
+      window_select   <= DEPTH'(1);
     end else begin
       if (granted) begin
         reserve_pointer <= reserve_pointer + 1'b1;
@@ -103,7 +111,10 @@ module funnel_line_reader #(
       if (read_valid) begin
         fill_pointer <= fill_pointer + 1'b1;
       end
-      read_pointer <= read_pointer + (INDEX_BITS + 1)'(line_pop);
+      read_pointer <= read_pointer_next;
+      for (int i = 0; i < DEPTH; i++) begin
+        window_select[i] <= read_pointer_next[INDEX_BITS-1:0] == INDEX_BITS'(i);
+      end
     end
   end
 
@@ -116,19 +127,22 @@ module funnel_line_reader #(
     end
   end
 
-  logic [INDEX_BITS:0]   filled;
-  logic [INDEX_BITS-1:0] low_index;
-  logic [INDEX_BITS-1:0] high_index;
+  logic [INDEX_BITS:0] filled;
 
   assign filled     = fill_pointer - read_pointer;
-  assign low_index  = read_pointer[INDEX_BITS-1:0];
-  assign high_index = low_index + 1'b1;
-
   assign low_valid  = filled != '0;
   assign high_valid = filled > (INDEX_BITS + 1)'(1);
-  assign low_last   = last_store[low_index];
-  assign low_data   = line_store[low_index];
-  assign high_data  = line_store[high_index];
+
+  always_comb begin
+    low_last  = 1'b0;
+    low_data  = '0;
+    high_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      low_last  = low_last | (window_select[i] & last_store[i]);
+      low_data  = low_data | (line_store[i] & {256{window_select[i]}});
+      high_data = high_data | (line_store[(i + 1) % DEPTH] & {256{window_select[i]}});
+    end
+  end
 
   // ===========================================================================
   // Section release

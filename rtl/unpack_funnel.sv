@@ -58,23 +58,23 @@ module unpack_funnel #(
   // Job intake
   // ===========================================================================
 
-  logic [9:0]  queue_line       [QUEUE_DEPTH];
-  logic [8:0]  queue_line_count [QUEUE_DEPTH];
-  logic [7:0]  queue_offset     [QUEUE_DEPTH];
-  logic [8:0]  queue_mantissa   [QUEUE_DEPTH];
-  logic [7:0]  queue_group_bits [QUEUE_DEPTH];
-  logic [3:0]  queue_width      [QUEUE_DEPTH];
-  logic [1:0]  queue_method     [QUEUE_DEPTH];
-  logic        queue_csf        [QUEUE_DEPTH];
-  logic [11:0] queue_scaler     [QUEUE_DEPTH];
-  logic [8:0]  queue_prbs       [QUEUE_DEPTH];
-  logic [8:0]  queue_start_prb  [QUEUE_DEPTH];
-  logic [14:0] queue_beam       [QUEUE_DEPTH];
-  logic [4:0]  queue_layer      [QUEUE_DEPTH];
-  logic [23:0] queue_symbol     [QUEUE_DEPTH];
-  logic        queue_packet_last[QUEUE_DEPTH];
+  logic [9:0]  queue_line        [QUEUE_DEPTH];
+  logic [8:0]  queue_line_count  [QUEUE_DEPTH];
+  logic [7:0]  queue_offset      [QUEUE_DEPTH];
+  logic [8:0]  queue_mantissa    [QUEUE_DEPTH];
+  logic [7:0]  queue_group_bits  [QUEUE_DEPTH];
+  logic [3:0]  queue_width       [QUEUE_DEPTH];
+  logic [1:0]  queue_method      [QUEUE_DEPTH];
+  logic        queue_csf         [QUEUE_DEPTH];
+  logic [11:0] queue_scaler      [QUEUE_DEPTH];
+  logic [8:0]  queue_prbs        [QUEUE_DEPTH];
+  logic [8:0]  queue_start_prb   [QUEUE_DEPTH];
+  logic [14:0] queue_beam        [QUEUE_DEPTH];
+  logic [4:0]  queue_layer       [QUEUE_DEPTH];
+  logic [23:0] queue_symbol      [QUEUE_DEPTH];
+  logic        queue_packet_last [QUEUE_DEPTH];
 
-  // Entries pass write -> counted -> taken by the line reader -> loaded by the engine
+  // Queue pointers, in the order an entry passes them
   logic [2:0]  queue_write;
   logic [2:0]  queue_counted;
   logic [2:0]  queue_taken;
