@@ -207,10 +207,12 @@ d            Outcome                                                      Counte
              is still being read out, else dropped as late                dl_late
 ============ ============================================================ =====================
 
-The packet in slot 0 is readable. When its readout starts, X advances by one and the slots move down by one. A
-packet is being read out from then until its last PRB has been handed to the beamformer port. A far packet whose
-way is held by a stored packet in slot 0 waits, with `fh_rx_ready` low, until that packet's readout starts, so a
-single lost packet never costs a later one. An ID declared lost is behind X, so a packet that arrives with it later
+The packet in slot 0 is readable. Its readout starts when the block takes it into the readout queue, which holds
+up to four packets of any eAxCs and hands their sections to the unpack funnel in order. X then advances by one and
+the slots move down by one. A packet is being read out from then until the last line of its last section has been
+read from the packet buffer, which is before its last PRBs reach the beamformer port. A far packet whose way is held
+by a stored packet in slot 0 waits, with `fh_rx_ready` low, until that packet's readout starts, so a single lost
+packet never costs a later one. Such a wait lasts only while the readout queue is full. An ID declared lost is behind X, so a packet that arrives with it later
 is late. After 128 or more consecutive losses on one eAxC every new packet of it looks late until its IDs come
 round again, which the block does not detect.
 A packet is delivered to the beamformer only in sequence order within its eAxC. Between eAxCs, readable packets are

@@ -324,8 +324,10 @@ module parser (
     end
   end
 
+  // The packet fields change only with a good frame, so they hold from a
+  // commit until the next one, which the reorder unit reads without a copy.
   always_ff @(posedge clk) begin
-    if (frame_close) begin
+    if (frame_close & frame_good) begin
       packet_eaxc     <= frame_eaxc;
       packet_sequence <= frame_sequence;
       packet_symbol   <= frame_symbol;

@@ -55,46 +55,58 @@ module reorder (
   output logic         event_dl_lost
 );
 
-  localparam logic [1:0] SLOT_EMPTY  = 2'd0;
-  localparam logic [1:0] SLOT_STORED = 2'd1;
-  localparam logic [1:0] SLOT_LOST   = 2'd2;
-
   typedef enum logic [1:0] {
     OP_COMMIT,
     OP_ADVANCE,
     OP_GAP
   } operation_t;
 
+  typedef enum logic [1:0] {
+    EXPECT_SHIFTED,
+    EXPECT_SEQUENCE,
+    EXPECT_FAR
+  } expect_t;
+
   typedef enum logic [2:0] {
     READ_IDLE,
-    READ_FETCH,
-    READ_ENTRY,
-    READ_ISSUE,
+    READ_START,
     READ_ADVANCE,
-    READ_WAIT
+    READ_LOAD,
+    READ_ISSUE
   } read_state_t;
 
   // ===========================================================================
   // Sequence windows, one per eAxC
   // ===========================================================================
 
-  logic       window_started  [32];
-  logic [7:0] window_expected [32];
-  logic [1:0] window_slot     [32][4];
-  logic [4:0] window_entry    [32][4];
+  // Slots are indexed by sequence ID modulo 4, so a stored packet stays in
+  // its slot while the window moves, and a move only clears the slots that
+  // it passes. IDs declared lost always sit at the bottom of a window and
+  // leave it at once, so a slot is stored or empty.
+  logic        window_started  [32];
+  logic [7:0]  window_expected [32];
+  logic [3:0]  window_stored   [32];
+  logic [4:0]  window_entry    [32][4];
+  logic [4:0]  window_head     [32];
+  logic [31:0] readable;
+
+  always_comb begin
+    for (int e = 0; e < 32; e++) begin
+      window_head[e] = window_entry[e][window_expected[e][1:0]];
+      readable[e]    = window_stored[e][window_expected[e][1:0]];
+    end
+  end
 
   // ===========================================================================
   // Packet ring, in arrival order
   // ===========================================================================
 
   logic [4:0]  entry_eaxc       [32];
-  logic [7:0]  entry_sequence   [32];
   logic [23:0] entry_symbol     [32];
   logic [7:0]  entry_descriptor [32];
-  logic [5:0]  entry_sections   [32];
-  logic [10:0] entry_line_end   [32];
-  logic        entry_done       [32];
-  logic [31:0] entry_done_vector;
+  logic [4:0]  entry_sections   [32];
+  logic [9:0]  entry_line_end   [32];
+  logic [31:0] entry_done;
 
   logic [5:0]  entry_head;
   logic [5:0]  entry_tail;
@@ -112,31 +124,39 @@ module reorder (
   assign space_descriptor = descriptor_head[7:0];
 
   // window operation pipeline
-  operation_t operation_kind;
-  logic       operation_read;
-  logic       operation_classify;
-  logic       operation_shift;
-  logic       operation_write;
-  logic       operation_settle;
-  logic       operation_busy;
-  logic       operation_start;
+  operation_t  operation_kind;
+  logic        operation_read;
+  logic        operation_classify;
+  logic        operation_shift;
+  logic        operation_write;
+  logic        operation_settle;
+  logic        operation_busy;
+  logic        operation_start;
   logic [31:0] operation_select;
-  logic [7:0] operation_sequence;
-  logic       advance_request;
-  logic       gap_ready;
-  logic [4:0] read_eaxc;
+  logic        advance_request;
+  logic        gap_ready;
+  logic [4:0]  read_eaxc;
+  logic [7:0]  lost_pending;
+  logic        in_readout;
+  logic        allocate;
+  logic        shifted_store;
+  logic        shifted_wait;
+  logic        shifted_started;
+  logic [7:0]  shifted_expected;
+  logic [3:0]  shifted_stored;
 
   // ===========================================================================
   // Space grant
   // ===========================================================================
 
+  // The parser holds packet_eaxc, packet_sequence, packet_symbol,
+  // packet_lines and packet_sections from a commit until its next good frame
+  // ends, which needs a grant after this commit is settled, so they are read
+  // here without a copy.
   logic        frame_open;
   logic        commit_pending;
-  logic [4:0]  commit_eaxc;
-  logic [7:0]  commit_sequence;
-  logic [23:0] commit_symbol;
-  logic [10:0] commit_lines;
-  logic [5:0]  commit_sections;
+  logic        commit_hold;
+  logic        commit_retry;
   logic        allocate_settle;
   logic        space_ok;
   logic        space_short;
@@ -170,19 +190,28 @@ module reorder (
 
       if (packet_commit) begin
         commit_pending <= 1'b1;
-      end else if (operation_write & (operation_kind == OP_COMMIT)) begin
+      end else if (operation_write & (operation_kind == OP_COMMIT) & ~shifted_wait) begin
         commit_pending <= 1'b0;
       end
     end
   end
 
+  // A far packet held back by a stored packet in slot 0 waits for the next
+  // readout start and then is classified again. It counts as far only once.
   always_ff @(posedge clk) begin
-    if (packet_commit) begin
-      commit_eaxc     <= packet_eaxc;
-      commit_sequence <= packet_sequence;
-      commit_symbol   <= packet_symbol;
-      commit_lines    <= packet_lines;
-      commit_sections <= packet_sections;
+    if (reset | packet_commit) begin
+      commit_hold  <= 1'b0;
+      commit_retry <= 1'b0;
+    end else begin
+      if (operation_write & (operation_kind == OP_COMMIT) & shifted_wait) begin
+        commit_hold <= 1'b1;
+      end else if (operation_write & (operation_kind == OP_ADVANCE)) begin
+        commit_hold <= 1'b0;
+      end
+
+      if (operation_classify & (operation_kind == OP_COMMIT)) begin
+        commit_retry <= 1'b1;
+      end
     end
   end
 
@@ -191,9 +220,16 @@ module reorder (
   // ===========================================================================
 
   // Every change of a window passes through this pipeline, one operation at
-  // a time: start, read, classify, shift, write back.
+  // a time: start, read, classify, shift, write back. A readout start has
+  // the first claim. Commits and gap declarations wait while lost events are
+  // backed up, since a far packet can declare up to 124 IDs lost.
+  logic commit_ready;
+  logic lost_backlog;
+
+  assign lost_backlog    = lost_pending[7];
+  assign commit_ready    = commit_pending & ~commit_hold;
   assign operation_busy  = operation_read | operation_classify | operation_shift | operation_write;
-  assign operation_start = ~operation_busy & (advance_request | commit_pending | gap_ready);
+  assign operation_start = ~operation_busy & (advance_request | (~lost_backlog & (commit_ready | gap_ready)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -214,13 +250,12 @@ module reorder (
   // start
   logic [4:0] start_eaxc;
   logic [4:0] tail_eaxc;
-  logic [7:0] tail_sequence;
 
   always_comb begin
     if (advance_request) begin
       start_eaxc = read_eaxc;
-    end else if (commit_pending) begin
-      start_eaxc = commit_eaxc;
+    end else if (commit_ready) begin
+      start_eaxc = packet_eaxc;
     end else begin
       start_eaxc = tail_eaxc;
     end
@@ -232,208 +267,197 @@ module reorder (
         operation_select[e] <= start_eaxc == 5'(e);
       end
       if (advance_request) begin
-        operation_kind     <= OP_ADVANCE;
-        operation_sequence <= '0;
-      end else if (commit_pending) begin
-        operation_kind     <= OP_COMMIT;
-        operation_sequence <= commit_sequence;
+        operation_kind <= OP_ADVANCE;
+      end else if (commit_ready) begin
+        operation_kind <= OP_COMMIT;
       end else begin
-        operation_kind     <= OP_GAP;
-        operation_sequence <= tail_sequence;
+        operation_kind <= OP_GAP;
       end
     end
   end
 
-  // read
-  logic       current_started;
-  logic [7:0] current_expected;
-  logic [1:0] current_slot  [4];
-  logic [4:0] current_entry [4];
-
-  // AND-OR selection by the one-hot eAxC
+  // read, by an AND-OR select on the one-hot eAxC
   logic       selected_started;
   logic [7:0] selected_expected;
-  logic [1:0] selected_slot  [4];
-  logic [4:0] selected_entry [4];
+  logic [3:0] selected_stored;
+  logic [4:0] selected_head;
 
   always_comb begin
     selected_started  = 1'b0;
     selected_expected = '0;
-    for (int k = 0; k < 4; k++) begin
-      selected_slot[k]  = '0;
-      selected_entry[k] = '0;
-    end
+    selected_stored   = '0;
+    selected_head     = '0;
     for (int e = 0; e < 32; e++) begin
       selected_started  = selected_started | (window_started[e] & operation_select[e]);
       selected_expected = selected_expected | (window_expected[e] & {8{operation_select[e]}});
-      for (int k = 0; k < 4; k++) begin
-        selected_slot[k]  = selected_slot[k] | (window_slot[e][k] & {2{operation_select[e]}});
-        selected_entry[k] = selected_entry[k] | (window_entry[e][k] & {5{operation_select[e]}});
-      end
+      selected_stored   = selected_stored | (window_stored[e] & {4{operation_select[e]}});
+      selected_head     = selected_head | (window_head[e] & {5{operation_select[e]}});
     end
   end
+
+  logic       current_started;
+  logic [7:0] current_expected;
+  logic [3:0] current_stored;
+  logic [4:0] current_head;
 
   always_ff @(posedge clk) begin
     if (operation_read) begin
       current_started  <= selected_started;
       current_expected <= selected_expected;
-      for (int k = 0; k < 4; k++) begin
-        current_slot[k]  <= selected_slot[k];
-        current_entry[k] <= selected_entry[k];
-      end
+      current_stored   <= selected_stored;
+      current_head     <= selected_head;
     end
   end
 
-  // classify
+  // classify, with the slots in window order from the expected ID up
+  logic [3:0] ordered_stored;
   logic [7:0] distance;
+  logic [6:0] beyond;
   logic       near;
   logic       far;
-  logic [1:0] near_state;
-  logic [3:0] empty_slot;
-  logic [3:0] lowest_empty;
-
-  assign distance   = operation_sequence - current_expected;
-  assign near       = distance[7:2] == 6'd0;
-  assign far        = ~near & ~distance[7];
-  assign near_state = current_slot[distance[1:0]];
+  logic [2:0] leading_empty;
+  logic       far_fits;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      empty_slot[k] = current_slot[k] == SLOT_EMPTY;
+      ordered_stored[k] = current_stored[2'(current_expected[1:0] + 2'(k))];
     end
-    lowest_empty[0] = empty_slot[0];
-    lowest_empty[1] = empty_slot[1] & ~empty_slot[0];
-    lowest_empty[2] = empty_slot[2] & ~|empty_slot[1:0];
-    lowest_empty[3] = empty_slot[3] & ~|empty_slot[2:0];
   end
 
-  logic       marked_started;
-  logic [7:0] marked_expected;
-  logic [1:0] marked_slot  [4];
-  logic [4:0] marked_entry [4];
-  logic       marked_store;
-  logic       store;
-  logic       duplicate;
-  logic       late;
-  logic       far_drop;
-  logic [3:0] declared_lost;
-  logic [2:0] lost_count;
+  assign distance = packet_sequence - current_expected;
+  assign beyond   = 7'(distance - 8'd3);
+  assign near     = distance[7:2] == 6'd0;
+  assign far      = ~near & ~distance[7];
 
   always_comb begin
-    store         = 1'b0;
-    duplicate     = 1'b0;
-    late          = 1'b0;
-    far_drop      = 1'b0;
-    declared_lost = 4'd0;
+    if (ordered_stored[0]) begin
+      leading_empty = 3'd0;
+    end else if (ordered_stored[1]) begin
+      leading_empty = 3'd1;
+    end else if (ordered_stored[2]) begin
+      leading_empty = 3'd2;
+    end else if (ordered_stored[3]) begin
+      leading_empty = 3'd3;
+    end else begin
+      leading_empty = 3'd4;
+    end
+  end
+
+  // A far packet fits once the IDs below it are gone: all of them when the
+  // window is empty, otherwise only while they are all empty slots.
+  assign far_fits = leading_empty[2] | (beyond <= 7'(leading_empty));
+
+  logic       store;
+  logic       wait_far;
+  logic       duplicate;
+  logic       late;
+  logic       far_new;
+  logic [2:0] shift_count;
+  logic [6:0] lost_count;
+  expect_t    expect_mode;
+
+  always_comb begin
+    store       = 1'b0;
+    wait_far    = 1'b0;
+    duplicate   = 1'b0;
+    late        = 1'b0;
+    far_new     = 1'b0;
+    shift_count = 3'd0;
+    lost_count  = 7'd0;
+    expect_mode = EXPECT_SHIFTED;
 
     case (operation_kind)
       OP_COMMIT: begin
         if (~current_started) begin
-          store = 1'b1;
+          store       = 1'b1;
+          expect_mode = EXPECT_SEQUENCE;
         end else if (near) begin
-          store     = near_state == SLOT_EMPTY;
-          duplicate = near_state == SLOT_STORED;
-          late      = near_state == SLOT_LOST;
+          store     = ~current_stored[packet_sequence[1:0]];
+          duplicate = current_stored[packet_sequence[1:0]];
         end else if (far) begin
-          far_drop      = 1'b1;
-          declared_lost = lowest_empty;
+          far_new = ~commit_retry;
+          if (far_fits) begin
+            store       = 1'b1;
+            shift_count = (beyond[6:2] != 5'd0) ? 3'd4 : 3'(beyond[1:0]);
+            lost_count  = beyond;
+            expect_mode = EXPECT_FAR;
+          end else begin
+            wait_far    = 1'b1;
+            shift_count = leading_empty;
+            lost_count  = 7'(leading_empty);
+          end
         end else begin
-          late = 1'b1;
+          duplicate = in_readout;
+          late      = ~in_readout;
         end
       end
 
-      OP_GAP: begin
-        for (int k = 0; k < 4; k++) begin
-          declared_lost[k] = empty_slot[k] & near & (2'(k) < distance[1:0]);
-        end
+      OP_ADVANCE: begin
+        shift_count = 3'd1;
       end
 
       default: begin
+        if (~leading_empty[2]) begin
+          shift_count = leading_empty;
+          lost_count  = 7'(leading_empty);
+        end
       end
     endcase
   end
 
-  assign lost_count = 3'(declared_lost[0]) + 3'(declared_lost[1]) + 3'(declared_lost[2]) + 3'(declared_lost[3]);
+  logic       decided_store;
+  logic       decided_wait;
+  logic       decided_first;
+  logic [4:0] decided_shift;
+  expect_t    decided_expect;
 
   always_ff @(posedge clk) begin
     if (operation_classify) begin
-      marked_store <= store;
-      if ((operation_kind == OP_COMMIT) & ~current_started) begin
-        marked_started  <= 1'b1;
-        marked_expected <= operation_sequence;
-        for (int k = 0; k < 4; k++) begin
-          marked_slot[k]  <= (k == 0) ? SLOT_STORED : SLOT_EMPTY;
-          marked_entry[k] <= entry_head[4:0];
-        end
-      end else begin
-        marked_started  <= current_started;
-        marked_expected <= current_expected;
-        for (int k = 0; k < 4; k++) begin
-          if (store & (distance[1:0] == 2'(k))) begin
-            marked_slot[k]  <= SLOT_STORED;
-            marked_entry[k] <= entry_head[4:0];
-          end else if (declared_lost[k] | ((operation_kind == OP_ADVANCE) & (k == 0))) begin
-            marked_slot[k]  <= SLOT_LOST;
-            marked_entry[k] <= current_entry[k];
-          end else begin
-            marked_slot[k]  <= current_slot[k];
-            marked_entry[k] <= current_entry[k];
-          end
-        end
+      decided_store  <= store;
+      decided_wait   <= wait_far;
+      decided_first  <= (operation_kind == OP_COMMIT) & ~current_started;
+      decided_expect <= expect_mode;
+      for (int n = 0; n <= 4; n++) begin
+        decided_shift[n] <= shift_count == 3'(n);
       end
     end
   end
 
-  // shift, skipping the IDs at the bottom of the window that are lost
-  logic [4:0] skip;
-  logic [3:0] leading_lost;
-  logic       shifted_started;
-  logic [7:0] shifted_expected;
-  logic [1:0] shifted_slot  [4];
-  logic [4:0] shifted_entry [4];
-  logic       shifted_store;
-
-  assign leading_lost[0] = marked_slot[0] == SLOT_LOST;
-  assign leading_lost[1] = leading_lost[0] & (marked_slot[1] == SLOT_LOST);
-  assign leading_lost[2] = leading_lost[1] & (marked_slot[2] == SLOT_LOST);
-  assign leading_lost[3] = leading_lost[2] & (marked_slot[3] == SLOT_LOST);
-
-  // one-hot shift amount from the thermometer of leading lost slots
-  assign skip[0] = ~leading_lost[0];
-  assign skip[1] = leading_lost[0] & ~leading_lost[1];
-  assign skip[2] = leading_lost[1] & ~leading_lost[2];
-  assign skip[3] = leading_lost[2] & ~leading_lost[3];
-  assign skip[4] = leading_lost[3];
-
-  logic [7:0] skipped_expected;
-  logic [1:0] skipped_slot  [4];
-  logic [4:0] skipped_entry [4];
+  // Moving the window up by n clears the slots of the n IDs it passes; a
+  // stored packet then takes the slot of its own ID.
+  logic [7:0] moved_expected;
+  logic [3:0] passed;
+  logic [3:0] cleared;
 
   always_comb begin
-    skipped_expected = '0;
+    moved_expected = '0;
     for (int n = 0; n <= 4; n++) begin
-      skipped_expected = skipped_expected | ((marked_expected + 8'(n)) & {8{skip[n]}});
+      moved_expected = moved_expected | ((current_expected + 8'(n)) & {8{decided_shift[n]}});
     end
-    for (int k = 0; k < 4; k++) begin
-      skipped_slot[k]  = SLOT_EMPTY;
-      skipped_entry[k] = '0;
-      for (int n = 0; n < 4; n++) begin
-        if (k + n < 4) begin
-          skipped_slot[k]  = skipped_slot[k] | (marked_slot[k + n] & {2{skip[n]}});
-          skipped_entry[k] = skipped_entry[k] | (marked_entry[k + n] & {5{skip[n]}});
-        end
-      end
+    passed[0] = ~decided_shift[0];
+    passed[1] = ~decided_shift[0] & ~decided_shift[1];
+    passed[2] = decided_shift[3] | decided_shift[4];
+    passed[3] = decided_shift[4];
+    for (int j = 0; j < 4; j++) begin
+      cleared[j] = passed[2'(2'(j) - current_expected[1:0])];
     end
   end
 
   always_ff @(posedge clk) begin
     if (operation_shift) begin
-      shifted_store    <= marked_store;
-      shifted_started  <= marked_started;
-      shifted_expected <= skipped_expected;
-      for (int k = 0; k < 4; k++) begin
-        shifted_slot[k]  <= skipped_slot[k];
-        shifted_entry[k] <= skipped_entry[k];
+      shifted_store   <= decided_store;
+      shifted_wait    <= decided_wait;
+      shifted_started <= current_started | decided_first;
+
+      case (decided_expect)
+        EXPECT_SEQUENCE: shifted_expected <= packet_sequence;
+        EXPECT_FAR:      shifted_expected <= packet_sequence - 8'd3;
+        default:         shifted_expected <= moved_expected;
+      endcase
+
+      for (int j = 0; j < 4; j++) begin
+        shifted_stored[j] <= (current_stored[j] & ~cleared[j])
+                           | (decided_store & (packet_sequence[1:0] == 2'(j)));
       end
     end
   end
@@ -451,10 +475,7 @@ module reorder (
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 32; e++) begin
-      window_forget[e] <= ~dl_enable
-                        & (window_slot[e][0] != SLOT_STORED) & (window_slot[e][1] != SLOT_STORED)
-                        & (window_slot[e][2] != SLOT_STORED) & (window_slot[e][3] != SLOT_STORED)
-                        & ~(operation_busy & operation_select[e]);
+      window_forget[e] <= ~dl_enable & (window_stored[e] == 4'd0) & ~(operation_busy & operation_select[e]);
     end
   end
 
@@ -462,15 +483,22 @@ module reorder (
     for (int e = 0; e < 32; e++) begin
       if (reset | window_forget[e]) begin
         window_started[e] <= 1'b0;
-        for (int k = 0; k < 4; k++) begin
-          window_slot[e][k] <= SLOT_EMPTY;
-        end
+        window_stored[e]  <= '0;
       end else if (operation_write & operation_select[e]) begin
         window_started[e]  <= shifted_started;
         window_expected[e] <= shifted_expected;
-        for (int k = 0; k < 4; k++) begin
-          window_slot[e][k]  <= shifted_slot[k];
-          window_entry[e][k] <= shifted_entry[k];
+        window_stored[e]   <= shifted_stored;
+      end
+    end
+  end
+
+  // A stored packet's entry goes to the slot of its own ID. The parser holds
+  // the sequence ID until the entry is written.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 32; e++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (allocate & operation_select[e] & (packet_sequence[1:0] == 2'(j))) begin
+          window_entry[e][j] <= entry_head[4:0];
         end
       end
     end
@@ -480,19 +508,17 @@ module reorder (
   // Allocation and freeing
   // ===========================================================================
 
-  logic allocate;
-  logic free;
-  logic free_recent;
+  logic       free;
+  logic       free_recent;
   logic [4:0] done_entry;
-  logic       flight_room;
   logic       done_mark;
 
   // The tail entry's fields are registered, so a free is followed by one
   // cycle without a free while they catch up with the new tail.
   logic [31:0] tail_select;
   logic        tail_done;
-  logic [10:0] tail_line_end;
-  logic [5:0]  tail_sections;
+  logic [9:0]  tail_line_end;
+  logic [4:0]  tail_sections;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -503,27 +529,23 @@ module reorder (
   end
 
   logic [4:0]  tail_eaxc_next;
-  logic [7:0]  tail_sequence_next;
-  logic [10:0] tail_line_end_next;
-  logic [5:0]  tail_sections_next;
+  logic [9:0]  tail_line_end_next;
+  logic [4:0]  tail_sections_next;
 
   always_comb begin
     tail_eaxc_next     = '0;
-    tail_sequence_next = '0;
     tail_line_end_next = '0;
     tail_sections_next = '0;
     for (int i = 0; i < 32; i++) begin
       tail_eaxc_next     = tail_eaxc_next | (entry_eaxc[i] & {5{tail_select[i]}});
-      tail_sequence_next = tail_sequence_next | (entry_sequence[i] & {8{tail_select[i]}});
-      tail_line_end_next = tail_line_end_next | (entry_line_end[i] & {11{tail_select[i]}});
-      tail_sections_next = tail_sections_next | (entry_sections[i] & {6{tail_select[i]}});
+      tail_line_end_next = tail_line_end_next | (entry_line_end[i] & {10{tail_select[i]}});
+      tail_sections_next = tail_sections_next | (entry_sections[i] & {5{tail_select[i]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    tail_done     <= |(entry_done_vector & tail_select);
+    tail_done     <= |(entry_done & tail_select);
     tail_eaxc     <= tail_eaxc_next;
-    tail_sequence <= tail_sequence_next;
     tail_line_end <= tail_line_end_next;
     tail_sections <= tail_sections_next;
   end
@@ -547,24 +569,26 @@ module reorder (
 
       if (allocate) begin
         entry_head      <= entry_head + 6'd1;
-        line_head       <= line_head + commit_lines;
-        descriptor_head <= descriptor_head + {3'b0, commit_sections};
+        line_head       <= line_head + packet_lines;
+        descriptor_head <= descriptor_head + {3'b0, packet_sections};
       end
 
+      // A packet takes 1 to 1,024 lines, so the tail has wrapped when its
+      // line number does not grow.
       if (free) begin
         entry_tail      <= entry_tail + 6'd1;
-        line_tail       <= tail_line_end;
-        descriptor_tail <= descriptor_tail + {3'b0, tail_sections};
+        line_tail       <= {line_tail[10] ^ (tail_line_end <= line_tail[9:0]), tail_line_end};
+        descriptor_tail <= descriptor_tail + {4'b0, tail_sections} + 9'd1;
       end
     end
   end
 
   // The entry is written the cycle after its allocation, from registers, to
   // keep the wide write enable off the operation pipeline. Nothing reads a
-  // new entry that early.
+  // new entry that early. Sections are kept less one.
   logic [31:0] entry_write;
   logic [7:0]  allocate_descriptor;
-  logic [10:0] allocate_line_end;
+  logic [9:0]  allocate_line_end;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++) begin
@@ -572,18 +596,17 @@ module reorder (
     end
     if (allocate) begin
       allocate_descriptor <= descriptor_head[7:0];
-      allocate_line_end   <= line_head + commit_lines;
+      allocate_line_end   <= line_head[9:0] + packet_lines[9:0];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++) begin
       if (entry_write[i]) begin
-        entry_eaxc[i]       <= commit_eaxc;
-        entry_sequence[i]   <= commit_sequence;
-        entry_symbol[i]     <= commit_symbol;
+        entry_eaxc[i]       <= packet_eaxc;
+        entry_symbol[i]     <= packet_symbol;
         entry_descriptor[i] <= allocate_descriptor;
-        entry_sections[i]   <= commit_sections;
+        entry_sections[i]   <= 5'(packet_sections - 6'd1);
         entry_line_end[i]   <= allocate_line_end;
       end
     end
@@ -599,17 +622,11 @@ module reorder (
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      entry_done_vector[i] = entry_done[i];
-    end
-  end
-
   // ===========================================================================
   // Events
   // ===========================================================================
 
-  logic [3:0] lost_pending;
+  logic [6:0] decided_lost;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -617,14 +634,15 @@ module reorder (
       event_dl_duplicate <= 1'b0;
       event_dl_far       <= 1'b0;
       event_dl_lost      <= 1'b0;
+      decided_lost       <= '0;
       lost_pending       <= '0;
     end else begin
       event_dl_late      <= operation_classify & late;
       event_dl_duplicate <= operation_classify & duplicate;
-      event_dl_far       <= operation_classify & far_drop;
-      event_dl_lost      <= lost_pending != 4'd0;
-      lost_pending       <= lost_pending - 4'(lost_pending != 4'd0)
-                          + (operation_classify ? 4'(lost_count) : 4'd0);
+      event_dl_far       <= operation_classify & far_new;
+      event_dl_lost      <= lost_pending != 8'd0;
+      decided_lost       <= operation_classify ? lost_count : 7'd0;
+      lost_pending       <= lost_pending - 8'(lost_pending != 8'd0) + {1'b0, decided_lost};
     end
   end
 
@@ -632,46 +650,25 @@ module reorder (
   // Readout schedule
   // ===========================================================================
 
+  // A readout starts with an advance through the operation pipeline, which
+  // reads the packet's entry from the window and moves the window up by one.
   read_state_t read_state;
-  logic [31:0] readable;
-  logic [31:0] readable_now;
-  logic [31:0] priority_mask;
   logic [31:0] readable_upper;
-  logic [4:0]  winner;
-  logic [4:0]  read_entry;
-  logic [31:0] read_select;
-  logic [31:0] read_entry_select;
-  logic [7:0]  read_descriptor;
-  logic [5:0]  read_left;
-  logic [4:0]  read_layer;
-  logic [23:0] read_symbol;
-  logic        read_issue;
-  logic        read_credit;
-
-  always_comb begin
-    for (int e = 0; e < 32; e++) begin
-      readable_now[e] = window_started[e] & (window_slot[e][0] == SLOT_STORED)
-                      & ~((read_state != READ_IDLE) & read_select[e]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      readable <= '0;
-    end else begin
-      readable <= readable_now;
-    end
-  end
-
-  // round robin from the eAxC after the last one read
+  logic [31:0] priority_mask;
   logic [31:0] candidates;
   logic [31:0] below [6];
   logic [31:0] grant;
+  logic [4:0]  winner;
+  logic        flight_room;
+  logic        read_issue;
+  logic        read_pick;
+  logic        load_ready;
+  logic        fetch_valid;
+  logic        fetch_end;
 
-  // The candidates and the winner are registered from the readable set. They
-  // lag it by two cycles, which is safe because an eAxC leaves the set only
-  // through its own readout, and it stays masked until three cycles after its
-  // window is written.
+  // The candidates lag the windows by one cycle. A window leaves the
+  // readable set only through its own advance, which is written at least
+  // three cycles before the readout returns to idle.
   assign readable_upper = readable & priority_mask;
 
   always_ff @(posedge clk) begin
@@ -682,35 +679,22 @@ module reorder (
     end
   end
 
-  // prefix OR: below[5][i] is set when a candidate sits under bit i
-  logic [31:0] winner_mask;
-  logic [31:0] winner_grant;
-  logic        winner_valid;
-
+  // round robin from the eAxC after the last one read; below[5][i] is set
+  // when a candidate sits under bit i
   always_comb begin
     below[0] = {candidates[30:0], 1'b0};
     for (int level = 0; level < 5; level++) begin
       below[level + 1] = below[level] | (below[level] << (1 << level));
     end
     grant = candidates & ~below[5];
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      winner_valid <= 1'b0;
-    end else begin
-      winner_valid <= candidates != 32'd0;
-    end
-    winner_grant <= grant;
-    winner_mask  <= below[5];
-  end
-
-  always_comb begin
     winner = '0;
     for (int e = 0; e < 32; e++) begin
-      winner = winner | (5'(e) & {5{winner_grant[e]}});
+      winner = winner | (5'(e) & {5{grant[e]}});
     end
   end
+
+  assign read_pick       = (read_state == READ_IDLE) & (candidates != 32'd0) & flight_room;
+  assign advance_request = read_state == READ_START;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -719,34 +703,32 @@ module reorder (
     end else begin
       case (read_state)
         READ_IDLE: begin
-          if (winner_valid & ~operation_settle & flight_room) begin
-            read_state    <= READ_FETCH;
-            priority_mask <= winner_mask;
+          if (read_pick) begin
+            read_state    <= READ_START;
+            priority_mask <= below[5];
           end
         end
 
-        READ_FETCH: begin
-          read_state <= READ_ENTRY;
-        end
-
-        READ_ENTRY: begin
-          read_state <= READ_ISSUE;
-        end
-
-        READ_ISSUE: begin
-          if (read_issue & (read_left == 6'd1)) begin
+        READ_START: begin
+          if (operation_start) begin
             read_state <= READ_ADVANCE;
           end
         end
 
         READ_ADVANCE: begin
-          if (operation_start) begin
-            read_state <= READ_WAIT;
+          if (operation_write) begin
+            read_state <= READ_LOAD;
+          end
+        end
+
+        READ_LOAD: begin
+          if (load_ready) begin
+            read_state <= READ_ISSUE;
           end
         end
 
         default: begin
-          if (~operation_busy & ~operation_settle) begin
+          if (fetch_end) begin
             read_state <= READ_IDLE;
           end
         end
@@ -754,55 +736,62 @@ module reorder (
     end
   end
 
-  assign advance_request = read_state == READ_ADVANCE;
-
-  logic [4:0]  fetched_entry;
-  logic [7:0]  selected_descriptor;
-  logic [5:0]  selected_sections;
-  logic [4:0]  selected_layer;
-  logic [23:0] selected_symbol;
-
-  always_comb begin
-    fetched_entry = '0;
-    for (int e = 0; e < 32; e++) begin
-      fetched_entry = fetched_entry | (window_entry[e][0] & {5{read_select[e]}});
+  always_ff @(posedge clk) begin
+    if (read_pick) begin
+      read_eaxc <= winner;
     end
   end
 
+  // entry of the packet, from the advance
+  logic [4:0]  read_entry;
+  logic [7:0]  read_sequence;
+  logic [31:0] read_entry_select;
+
+  always_ff @(posedge clk) begin
+    if (operation_classify & (operation_kind == OP_ADVANCE)) begin
+      read_entry    <= current_head;
+      read_sequence <= current_expected;
+    end
+    if (operation_shift & (operation_kind == OP_ADVANCE)) begin
+      for (int i = 0; i < 32; i++) begin
+        read_entry_select[i] <= read_entry == 5'(i);
+      end
+    end
+  end
+
+  logic [7:0]  selected_descriptor;
+  logic [23:0] selected_symbol;
+
   always_comb begin
     selected_descriptor = '0;
-    selected_sections   = '0;
-    selected_layer      = '0;
     selected_symbol     = '0;
     for (int i = 0; i < 32; i++) begin
       selected_descriptor = selected_descriptor | (entry_descriptor[i] & {8{read_entry_select[i]}});
-      selected_sections   = selected_sections | (entry_sections[i] & {6{read_entry_select[i]}});
-      selected_layer      = selected_layer | (entry_eaxc[i] & {5{read_entry_select[i]}});
       selected_symbol     = selected_symbol | (entry_symbol[i] & {24{read_entry_select[i]}});
     end
   end
 
+  // The job register holds the packet's layer and symbol for every job of
+  // the packet, so a packet loads them only once the last job of the one
+  // before has left. Descriptors are read until the one that ends the frame.
+  logic [7:0]  read_descriptor;
+  logic [4:0]  read_count;
+  logic [4:0]  fetch_index;
+  logic [4:0]  read_layer;
+  logic [23:0] read_symbol;
+
+  assign load_ready = ~job_valid & ~fetch_valid;
+
   always_ff @(posedge clk) begin
-    if ((read_state == READ_IDLE) & winner_valid & ~operation_settle & flight_room) begin
-      read_eaxc   <= winner;
-      read_select <= winner_grant;
-    end
-
-    if (read_state == READ_FETCH) begin
-      read_entry <= fetched_entry;
-      for (int i = 0; i < 32; i++) begin
-        read_entry_select[i] <= fetched_entry == 5'(i);
-      end
-    end
-
-    if (read_state == READ_ENTRY) begin
+    if ((read_state == READ_LOAD) & load_ready) begin
       read_descriptor <= selected_descriptor;
-      read_left       <= selected_sections;
-      read_layer      <= selected_layer;
+      read_count      <= '0;
+      read_layer      <= read_eaxc;
       read_symbol     <= selected_symbol;
     end else if (read_issue) begin
       read_descriptor <= read_descriptor + 8'd1;
-      read_left       <= read_left - 6'd1;
+      read_count      <= read_count + 5'd1;
+      fetch_index     <= read_count;
     end
   end
 
@@ -811,12 +800,15 @@ module reorder (
   // ===========================================================================
 
   // A parser write takes the macros; a readout read waits for the next cycle.
+  // A read is issued only when its data will find the job register empty.
   logic        descriptor_enable;
   logic [7:0]  descriptor_address;
   logic [33:0] descriptor_read_low;
   logic [33:0] descriptor_read_high;
+  logic        job_pop;
 
-  assign read_issue         = (read_state == READ_ISSUE) & ~descriptor_valid & read_credit;
+  assign job_pop            = job_valid & job_ready;
+  assign read_issue         = (read_state == READ_ISSUE) & ~descriptor_valid & ~fetch_valid & (~job_valid | job_pop);
   assign descriptor_enable  = descriptor_valid | read_issue;
   assign descriptor_address = descriptor_valid ? descriptor_index : read_descriptor;
 
@@ -839,160 +831,115 @@ module reorder (
   );
 
   // ===========================================================================
-  // Job FIFO
+  // Job register
   // ===========================================================================
 
-  localparam int JOB_DEPTH = 4;
+  logic [33:0] job_low;
+  logic [33:0] job_high;
 
-  logic        fetch_valid;
-  logic        fetch_last;
-  logic        capture_valid;
-  logic        capture_last;
-  logic [33:0] capture_low;
-  logic [33:0] capture_high;
+  assign fetch_end = fetch_valid & descriptor_read_low[33];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      fetch_valid   <= 1'b0;
-      capture_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+      job_valid   <= 1'b0;
     end else begin
-      fetch_valid   <= read_issue;
-      capture_valid <= fetch_valid;
+      fetch_valid <= read_issue;
+      job_valid   <= fetch_valid | (job_valid & ~job_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_issue) begin
-      fetch_last <= read_left == 6'd1;
-    end
     if (fetch_valid) begin
-      capture_last <= fetch_last;
-      capture_low  <= descriptor_read_low;
-      capture_high <= descriptor_read_high;
+      job_low  <= descriptor_read_low;
+      job_high <= descriptor_read_high;
     end
   end
 
-  logic [33:0] job_low  [JOB_DEPTH];
-  logic [33:0] job_high [JOB_DEPTH];
-  logic        job_last [JOB_DEPTH];
-  logic [4:0]  job_eaxc [JOB_DEPTH];
-  logic [23:0] job_time [JOB_DEPTH];
-  logic [1:0]  job_write_pointer;
-  logic [1:0]  job_read_pointer;
-  logic [2:0]  job_count;
-  logic        job_push;
-  logic        job_pop;
-
-  // free job slots, less the reads on their way into the FIFO
-  logic [2:0] job_credit;
-
-  assign job_push    = capture_valid;
-  assign job_pop     = job_valid & job_ready;
-  assign read_credit = job_credit != 3'd0;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      job_credit <= 3'(JOB_DEPTH);
-    end else if (read_issue & ~job_pop) begin
-      job_credit <= job_credit - 3'd1;
-    end else if (job_pop & ~read_issue) begin
-      job_credit <= job_credit + 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      job_write_pointer <= '0;
-      job_read_pointer  <= '0;
-      job_count         <= '0;
-    end else begin
-      if (job_push) begin
-        job_write_pointer <= job_write_pointer + 2'd1;
-      end
-      if (job_pop) begin
-        job_read_pointer <= job_read_pointer + 2'd1;
-      end
-      if (job_push & ~job_pop) begin
-        job_count <= job_count + 3'd1;
-      end else if (job_pop & ~job_push) begin
-        job_count <= job_count - 3'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (job_push) begin
-      job_low[job_write_pointer]  <= capture_low;
-      job_high[job_write_pointer] <= capture_high;
-      job_last[job_write_pointer] <= capture_last;
-      job_eaxc[job_write_pointer] <= read_layer;
-      job_time[job_write_pointer] <= read_symbol;
-    end
-  end
-
-  assign job_valid       = job_count != 3'd0;
-  assign job_line        = job_low[job_read_pointer][9:0];
-  assign job_byte        = job_low[job_read_pointer][14:10];
-  assign job_prb_count   = job_low[job_read_pointer][23:15];
-  assign job_start_prb   = job_low[job_read_pointer][32:24];
-  assign job_beam        = job_high[job_read_pointer][14:0];
-  assign job_width       = job_high[job_read_pointer][18:15];
-  assign job_method      = job_high[job_read_pointer][20:19];
-  assign job_csf         = job_high[job_read_pointer][21];
-  assign job_scaler      = job_high[job_read_pointer][33:22];
-  assign job_layer       = job_eaxc[job_read_pointer];
-  assign job_symbol      = job_time[job_read_pointer];
-  assign job_packet_last = job_last[job_read_pointer];
+  assign job_line        = job_low[9:0];
+  assign job_byte        = job_low[14:10];
+  assign job_prb_count   = job_low[23:15];
+  assign job_start_prb   = job_low[32:24];
+  assign job_packet_last = job_low[33];
+  assign job_beam        = job_high[14:0];
+  assign job_width       = job_high[18:15];
+  assign job_method      = job_high[20:19];
+  assign job_csf         = job_high[21];
+  assign job_scaler      = job_high[33:22];
+  assign job_layer       = read_layer;
+  assign job_symbol      = read_symbol;
 
   // ===========================================================================
-  // Packets in the funnel
+  // Packets being read out
   // ===========================================================================
 
-  // Entries enter this queue in readout order when their first descriptor is
-  // read, and leave it when the funnel reports their last section done. A
-  // new packet is read out only while the queue has room.
-  localparam int FLIGHT_DEPTH = 8;
+  // A packet enters this queue when its advance is written, before its first
+  // job, and leaves it when the funnel reports its last section done. Its
+  // section count is known once its last descriptor is read, before that
+  // section's job reaches the funnel. A new readout starts only while the
+  // queue has room. A late-looking packet of an eAxC and ID found here is a
+  // duplicate.
+  localparam int FLIGHT_DEPTH = 4;
 
-  logic [4:0] flight_entry    [FLIGHT_DEPTH];
-  logic [5:0] flight_sections [FLIGHT_DEPTH];
-  logic [2:0] flight_write_pointer;
-  logic [2:0] flight_read_pointer;
-  logic [3:0] flight_count;
-  logic [5:0] flight_sections_done;
-  logic       flight_push;
+  logic [4:0]              flight_entry    [FLIGHT_DEPTH];
+  logic [4:0]              flight_sections [FLIGHT_DEPTH];
+  logic [4:0]              flight_eaxc     [FLIGHT_DEPTH];
+  logic [7:0]              flight_sequence [FLIGHT_DEPTH];
+  logic [FLIGHT_DEPTH-1:0] flight_valid;
+  logic [FLIGHT_DEPTH-1:0] flight_counted;
+  logic [1:0]              flight_write_pointer;
+  logic [1:0]              flight_read_pointer;
+  logic [1:0]              flight_newest;
+  logic [4:0]              flight_sections_done;
+  logic                    flight_push;
 
-  assign flight_push = read_state == READ_ENTRY;
-  assign flight_room = flight_count != 4'(FLIGHT_DEPTH);
-  assign done_entry  = flight_entry[flight_read_pointer];
-  assign done_mark   = section_done & (flight_count != 4'd0)
-                     & (flight_sections_done + 6'd1 == flight_sections[flight_read_pointer]);
+  assign flight_push   = operation_write & (operation_kind == OP_ADVANCE);
+  assign flight_room   = ~flight_valid[flight_write_pointer];
+  assign flight_newest = flight_write_pointer - 2'd1;
+  assign done_entry    = flight_entry[flight_read_pointer];
+  assign done_mark     = section_done & flight_valid[flight_read_pointer] & flight_counted[flight_read_pointer]
+                       & (flight_sections_done == flight_sections[flight_read_pointer]);
+
+  always_comb begin
+    in_readout = 1'b0;
+    for (int i = 0; i < FLIGHT_DEPTH; i++) begin
+      in_readout = in_readout | (flight_valid[i] & (flight_eaxc[i] == packet_eaxc)
+                                 & (flight_sequence[i] == packet_sequence));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       flight_write_pointer <= '0;
       flight_read_pointer  <= '0;
-      flight_count         <= '0;
+      flight_valid         <= '0;
+      flight_counted       <= '0;
       flight_sections_done <= '0;
       event_dl_packet      <= 1'b0;
     end else begin
       event_dl_packet <= done_mark;
 
       if (flight_push) begin
-        flight_write_pointer <= flight_write_pointer + 3'd1;
+        flight_write_pointer <= flight_write_pointer + 2'd1;
       end
       if (done_mark) begin
-        flight_read_pointer <= flight_read_pointer + 3'd1;
+        flight_read_pointer <= flight_read_pointer + 2'd1;
       end
-      if (flight_push & ~done_mark) begin
-        flight_count <= flight_count + 4'd1;
-      end else if (done_mark & ~flight_push) begin
-        flight_count <= flight_count - 4'd1;
+      for (int i = 0; i < FLIGHT_DEPTH; i++) begin
+        if (flight_push & (flight_write_pointer == 2'(i))) begin
+          flight_valid[i]   <= 1'b1;
+          flight_counted[i] <= 1'b0;
+        end else if (done_mark & (flight_read_pointer == 2'(i))) begin
+          flight_valid[i] <= 1'b0;
+        end else if (fetch_end & (flight_newest == 2'(i))) begin
+          flight_counted[i] <= 1'b1;
+        end
       end
 
       if (done_mark) begin
         flight_sections_done <= '0;
       end else if (section_done) begin
-        flight_sections_done <= flight_sections_done + 6'd1;
+        flight_sections_done <= flight_sections_done + 5'd1;
       end
     end
   end
@@ -1000,7 +947,11 @@ module reorder (
   always_ff @(posedge clk) begin
     if (flight_push) begin
       flight_entry[flight_write_pointer]    <= read_entry;
-      flight_sections[flight_write_pointer] <= selected_sections;
+      flight_eaxc[flight_write_pointer]     <= read_eaxc;
+      flight_sequence[flight_write_pointer] <= read_sequence;
+    end
+    if (fetch_end) begin
+      flight_sections[flight_newest] <= fetch_index;
     end
   end
 
@@ -1010,21 +961,25 @@ module reorder (
 
   // With a header short of space, or with the downlink disabled, and nothing
   // readable, read out or waiting to be freed, the oldest entry is a stored
-  // packet behind a gap. The gap below it is declared lost.
+  // packet behind a gap in its eAxC's window. The empty slots at the bottom
+  // of that window are declared lost.
   // The condition is registered, and the tail fields with it; a free, an
-  // allocation or an operation in the cycle it is formed clears it.
+  // allocation or an operation in the cycle it is formed clears it. The
+  // tail's done flag is taken straight from the ring, because its registered
+  // copy lags by a cycle, in which the tail packet is read out and gone from
+  // its window but not yet freed.
   always_ff @(posedge clk) begin
     if (reset) begin
       gap_ready <= 1'b0;
     end else begin
       gap_ready <= (~dl_enable | space_short)
                  & (readable == 32'd0) & (read_state == READ_IDLE)
-                 & (flight_count == 4'd0) & (job_count == 3'd0) & ~fetch_valid & ~capture_valid
-                 & (entry_used != 6'd0) & ~free & ~free_recent
+                 & (flight_valid == '0) & ~job_valid & ~fetch_valid
+                 & (entry_used != 6'd0) & ((entry_done & tail_select) == 32'd0) & ~free & ~free_recent
                  & ~operation_start & ~operation_busy & ~operation_settle & ~commit_pending;
     end
   end
 
-  assign dl_busy = (entry_used != 6'd0) | frame_open | commit_pending;
+  assign dl_busy = (entry_used != 6'd0) | frame_open | commit_pending | (lost_pending != 8'd0);
 
 endmodule

@@ -283,6 +283,88 @@ module dl_front_tb;
     errors++;
   endtask
 
+  // counts at the start of a test
+  int base_late;
+  int base_duplicate;
+  int base_far;
+  int base_lost;
+
+  task automatic mark_counts();
+    base_late      = count_late;
+    base_duplicate = count_duplicate;
+    base_far       = count_far;
+    base_lost      = count_lost;
+  endtask
+
+  task automatic check_counts(input string name, input int late, input int duplicate, input int far,
+                              input int lost);
+    if (count_late - base_late != late || count_duplicate - base_duplicate != duplicate
+        || count_far - base_far != far || count_lost - base_lost != lost) begin
+      fail($sformatf("%s: late %0d, duplicate %0d, far %0d, lost %0d; expected %0d, %0d, %0d, %0d", name,
+                     count_late - base_late, count_duplicate - base_duplicate, count_far - base_far,
+                     count_lost - base_lost, late, duplicate, far, lost));
+    end
+  endtask
+
+  // far commits that wait for a readout start, and half_clk cycles in which
+  // the MAC is held off
+  int waits;
+  bit mac_gaps = 1'b1;
+  int mac_held = 0;
+
+  // funnel stand-in state: taking a job, random stalls, held by a test
+  bit funnel_busy   = 1'b0;
+  bit funnel_random = 1'b0;
+  bit funnel_hold   = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_reset && u_reorder.operation_classify && u_reorder.wait_far) begin
+      waits++;
+    end
+  end
+
+  // Cycles of the header, commit, readout start and last section done of
+  // each packet of eAxC 7, by sequence ID
+  longint core_cycle = 0;
+  longint header_cycle  [int];
+  longint commit_cycle  [int];
+  longint advance_cycle [int];
+  longint done_cycle    [int];
+  bit     request_seen  = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    request_seen <= u_parser.space_request;
+    if (u_parser.space_request && !request_seen && u_parser.frame_eaxc == 5'd7) begin
+      header_cycle[int'(u_parser.frame_sequence)] = core_cycle;
+    end
+    if (packet_commit && packet_eaxc == 5'd7) begin
+      commit_cycle[int'(packet_sequence)] = core_cycle;
+    end
+    if (u_reorder.flight_push && u_reorder.read_eaxc == 5'd7) begin
+      advance_cycle[int'(u_reorder.read_sequence)] = core_cycle;
+    end
+    if (u_reorder.done_mark && u_reorder.flight_eaxc[u_reorder.flight_read_pointer] == 5'd7) begin
+      done_cycle[int'(u_reorder.flight_sequence[u_reorder.flight_read_pointer])] = core_cycle;
+    end
+  end
+
+  // A readout starts only on a window whose slot 0 holds a packet, and
+  // the advance finds it there.
+  always @(posedge core_clk) begin
+    if (!core_reset && u_reorder.read_pick && !u_reorder.readable[u_reorder.winner]) begin
+      fail($sformatf("readout picked eAxC %0d with slot 0 empty", u_reorder.winner));
+    end
+    if (!core_reset && u_reorder.operation_classify && u_reorder.operation_kind == 2'd1
+        && !u_reorder.current_stored[u_reorder.current_expected[1:0]]) begin
+      fail("advance of a window with slot 0 empty");
+    end
+    if (!core_reset && u_reorder.operation_classify && u_reorder.operation_kind == 2'd2
+        && (u_reorder.current_stored == 4'd0 || u_reorder.current_stored[u_reorder.current_expected[1:0]])) begin
+      fail("lost-gap declaration on a window without a gap below a stored packet");
+    end
+  end
+
   // ===========================================================================
   // Section table entries
   // ===========================================================================
@@ -447,9 +529,6 @@ module dl_front_tb;
     frame[17] = 8'(payload);
   endtask
 
-  bit mac_gaps = 1'b1;
-  int mac_held = 0;
-
   always @(posedge half_clk) begin
     mac_held += int'(fh_rx_valid && !fh_rx_ready);
   end
@@ -561,6 +640,36 @@ module dl_front_tb;
     send_frame(frame, 1'b0, cut_beat);
   endtask
 
+  // Sends a 20-PRB packet behind a waiting far packet. A timer releases the
+  // funnel 400 cycles later and checks that the MAC was held off meanwhile.
+  int release_countdown = 0;
+  int release_held;
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      if (release_countdown > 0) begin
+        release_countdown--;
+        if (release_countdown == 0) begin
+          #0.2;
+          if (mac_held - release_held < 100) begin
+            fail($sformatf("far packet waiting: fh_rx_ready low for only %0d half_clk cycles",
+                           mac_held - release_held));
+          end
+          funnel_hold = 1'b0;
+        end
+      end
+    end
+  end
+
+  task automatic far_wait_release(input int eaxc, input int sequence_id);
+    section_t long_section [$];
+    long_section      = '{'{1, 0, 20}};
+    release_held      = mac_held;
+    release_countdown = 400;
+    send_packet(eaxc, sequence_id, long_section, 1'b1);
+  endtask
+
   // ===========================================================================
   // Funnel stand-in
   // ===========================================================================
@@ -569,8 +678,6 @@ module dl_front_tb;
   // and checks them against the frame that carried the section.
   int job_section [int];
   int first_line  [int];
-  bit funnel_busy = 1'b0;
-  bit funnel_random = 1'b0;
 
   initial begin
     forever begin
@@ -580,7 +687,7 @@ module dl_front_tb;
         repeat ($urandom_range(1, 20)) @(posedge core_clk);
         #0.2;
       end
-      if (job_valid && !core_reset) begin
+      if (job_valid && !core_reset && !funnel_hold) begin
         int          symbol;
         int          index;
         int          key;
@@ -768,7 +875,8 @@ module dl_front_tb;
     wait_idle(200);
     check_order("out of order", 3, '{0, 1, 2, 3, 4, 5});
 
-    // late, duplicate and far packets
+    // late and duplicate packets in the window
+    mark_counts();
     send_packet(4, 10, one_section, 1'b1);
     wait_idle(100);
     send_packet(4, 9, one_section, 1'b0);
@@ -776,15 +884,178 @@ module dl_front_tb;
     send_packet(4, 12, one_section, 1'b0);
     send_packet(4, 11, one_section, 1'b1);
     wait_idle(100);
-    send_packet(4, 20, one_section, 1'b0);
+    check_order("late and duplicate", 4, '{10, 11, 12});
+    check_counts("late and duplicate", 1, 1, 0, 0);
+
+    // far packets: the missing IDs at the bottom of the window are declared
+    // lost until the packet fits, and the packet is stored
+    mark_counts();
+    send_packet(4, 20, one_section, 1'b1);
     send_packet(4, 13, one_section, 1'b0);
-    send_packet(4, 14, one_section, 1'b1);
+    send_packet(4, 17, one_section, 1'b1);
+    send_packet(4, 18, one_section, 1'b1);
+    send_packet(4, 19, one_section, 1'b1);
+    wait_idle(100);
+    check_order("far into an empty window", 4, '{10, 11, 12, 17, 18, 19, 20});
+    check_counts("far into an empty window", 1, 0, 1, 4);
+
+    // A far packet behind a stored packet in slot 0 waits, with fh_rx_ready
+    // low, until that packet's readout starts. The funnel holds the first
+    // job, so the readout of 23 cannot start and 28 waits twice; it counts
+    // as far once.
+    mark_counts();
+    waits = 0;
+    funnel_hold = 1'b1;
+    for (int sequence_id = 21; sequence_id <= 24; sequence_id++) begin
+      send_packet(4, sequence_id, one_section, 1'b1);
+    end
+    send_packet(4, 28, one_section, 1'b1);
+    far_wait_release(4, 25);
+    send_packet(4, 26, one_section, 1'b1);
+    send_packet(4, 27, one_section, 1'b1);
+    wait_idle(100);
+    check_order("far behind slot 0", 4, '{10, 11, 12, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28});
+    check_counts("far behind slot 0", 0, 0, 1, 0);
+    if (waits < 2) fail($sformatf("far behind slot 0: %0d waits", waits));
+
+    // The missing 31 is declared lost first, then 36 waits for 32.
+    mark_counts();
+    waits = 0;
+    funnel_hold = 1'b1;
+    send_packet(4, 29, one_section, 1'b1);
+    send_packet(4, 30, one_section, 1'b1);
+    send_packet(4, 32, one_section, 1'b1);
+    send_packet(4, 36, one_section, 1'b1);
+    far_wait_release(4, 33);
+    send_packet(4, 34, one_section, 1'b1);
+    send_packet(4, 35, one_section, 1'b1);
+    wait_idle(100);
+    check_order("far behind a gap and slot 1", 4, '{10, 11, 12, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28,
+                                                    29, 30, 32, 33, 34, 35, 36});
+    check_counts("far behind a gap and slot 1", 0, 0, 1, 1);
+    if (waits < 1) fail("far behind a gap and slot 1: no wait");
+
+    // the far limit: d = 127 is far, d = 128 is late
+    mark_counts();
+    send_packet(4, 164, one_section, 1'b1);
+    send_packet(4, 161, one_section, 1'b1);
+    send_packet(4, 162, one_section, 1'b1);
+    send_packet(4, 163, one_section, 1'b1);
+    wait_idle(100);
+    send_packet(4, 37, one_section, 1'b0);
+    wait_idle(100);
+    check_order("far by 127", 4, '{10, 11, 12, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28,
+                                   29, 30, 32, 33, 34, 35, 36, 161, 162, 163, 164});
+    check_counts("far by 127", 1, 0, 1, 124);
+
+    // a repeat of a packet being read out is a duplicate, and late once the
+    // packet has left
+    mark_counts();
+    funnel_hold = 1'b1;
+    send_packet(4, 165, one_section, 1'b1);
+    send_packet(4, 165, one_section, 1'b0);
+    send_packet(4, 166, one_section, 1'b1);
+    send_packet(4, 166, one_section, 1'b0);
+    send_packet(4, 165, one_section, 1'b0);
+    repeat (50) @(posedge core_clk);
+    #0.2;
+    funnel_hold = 1'b0;
+    wait_idle(100);
+    send_packet(4, 165, one_section, 1'b0);
+    send_packet(4, 166, one_section, 1'b0);
+    wait_idle(100);
+    check_order("repeat during readout", 4, '{10, 11, 12, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28,
+                                              29, 30, 32, 33, 34, 35, 36, 161, 162, 163, 164, 165, 166});
+    check_counts("repeat during readout", 2, 3, 0, 0);
+
+    // Counterexample: after one loss, packets in order beyond the window all
+    // come out and only the lost ID is counted.
+    mark_counts();
+    one_section = '{'{2, 0, 3}};
+    send_packet(6, 9, one_section, 1'b1);
+    wait_idle(100);
+    for (int sequence_id = 11; sequence_id <= 30; sequence_id++) begin
+      send_packet(6, sequence_id, one_section, 1'b1);
+    end
     wait_idle(200);
-    check_order("late and duplicate", 4, '{10, 11, 12, 14});
-    check_count("late", count_late, 2);
-    check_count("duplicate", count_duplicate, 1);
-    check_count("far", count_far, 1);
-    check_count("lost after far", count_lost, 1);
+    begin
+      int sequences [$];
+      sequences.push_back(9);
+      for (int sequence_id = 11; sequence_id <= 30; sequence_id++) begin
+        sequences.push_back(sequence_id);
+      end
+      check_order("one loss, then in order", 6, sequences);
+    end
+    check_counts("one loss, then in order", 0, 0, 1, 1);
+
+    // Counterexample: header X + 1 against the readout of packet X. Two
+    // packets of eAxC 15 held at the funnel keep the readout of X waiting, and
+    // the funnel is released 0 to 79 cycles after X, so the readout start and
+    // the free of X meet the header and the commit of X + 1 on the same cycle
+    // and on either side of it. The second pass sends X + 1 bad first, so an
+    // abort meets them too.
+    mark_counts();
+    begin
+      int expected_held [$];
+      int expected [$];
+      longint spread [3][2];
+      bit     seen [3][longint];
+      foreach (spread[i]) begin
+        spread[i] = '{1000, -1000};
+      end
+      mac_gaps = 1'b0;
+      for (int round = 0; round < 160; round++) begin
+        int sequence_id;
+        sequence_id = (40 + 2 * round) % 256;
+        one_section = '{'{1, 0, 1}};
+        funnel_hold = 1'b1;
+        send_packet(15, (2 * round) % 256, one_section, 1'b1);
+        send_packet(15, (2 * round + 1) % 256, one_section, 1'b1);
+        send_packet(7, sequence_id, one_section, 1'b1);
+        fork
+          begin
+            if (round >= 80) begin
+              send_bad(7, sequence_id + 1, one_section, 0);
+            end
+            send_packet(7, sequence_id + 1, one_section, 1'b1);
+          end
+          begin
+            repeat (round % 80) @(posedge core_clk);
+            #0.2;
+            funnel_hold = 1'b0;
+          end
+        join
+        wait_idle(60);
+        begin
+          longint gaps [3];
+          gaps[0] = header_cycle[sequence_id + 1] - advance_cycle[sequence_id];
+          gaps[1] = header_cycle[sequence_id + 1] - done_cycle[sequence_id];
+          gaps[2] = commit_cycle[sequence_id + 1] - done_cycle[sequence_id];
+          foreach (gaps[i]) begin
+            seen[i][gaps[i]] = 1'b1;
+            spread[i][0] = (gaps[i] < spread[i][0]) ? gaps[i] : spread[i][0];
+            spread[i][1] = (gaps[i] > spread[i][1]) ? gaps[i] : spread[i][1];
+          end
+        end
+        expected_held.push_back((2 * round) % 256);
+        expected_held.push_back((2 * round + 1) % 256);
+        expected.push_back(sequence_id);
+        expected.push_back(sequence_id + 1);
+      end
+      check_order("header against readout, held packets", 15, expected_held);
+      check_order("header against readout", 7, expected);
+      $display("BENCH header of X + 1 from %0d to %0d cycles after the readout start of X", spread[0][0], spread[0][1]);
+      $display("BENCH header of X + 1 from %0d to %0d cycles after the last section of X", spread[1][0], spread[1][1]);
+      $display("BENCH commit of X + 1 from %0d to %0d cycles after the last section of X", spread[2][0], spread[2][1]);
+      mac_gaps = 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        if (!seen[i].exists(0) || !(seen[i].exists(-1) || seen[i].exists(-2) || seen[i].exists(-3))
+            || !(seen[i].exists(1) || seen[i].exists(2) || seen[i].exists(3))) begin
+          fail($sformatf("header against readout: alignment %0d not reached on the same cycle and on either side", i));
+        end
+      end
+    end
+    check_counts("header against readout", 0, 0, 0, 0);
 
     // back-to-back 273-PRB frames: the port holds the MAC off only around
     // each frame's header and section
@@ -815,9 +1086,10 @@ module dl_front_tb;
     send_packet(5, 1, sections, 1'b1);
     wait_idle(300);
     check_order("header offsets", 5, '{0, 1});
-    check_count("bad after 33 sections", count_bad, 7);
+    check_count("bad after 33 sections", count_bad, 87);
 
     // a full buffer with nothing readable: the lost-gap rule frees it
+    mark_counts();
     one_section = '{'{1, 0, 2}};
     for (int e = 8; e <= 12; e++) begin
       send_packet(e, 0, one_section, 1'b1);
@@ -828,17 +1100,49 @@ module dl_front_tb;
       send_packet(e, 2, one_section, 1'b1);
     end
     wait_idle(400);
-    check_count("lost after the gap", count_lost, 2);
+    check_counts("lost after the gap", 0, 0, 0, 1);
     check_order("gap declared lost", 8, '{0, 2});
+    mark_counts();
     one_section = '{'{1, 0, 2}};
     send_packet(8, 1, one_section, 1'b0);
     for (int e = 9; e <= 12; e++) begin
       send_packet(e, 1, one_section, 1'b1);
     end
     wait_idle(400);
-    check_count("late after the gap", count_late, 3);
+    check_counts("late after the gap", 1, 0, 0, 0);
     for (int e = 9; e <= 12; e++) begin
       check_order("after the gap", e, '{0, 1, 2});
+    end
+
+    // Counterexample: a buffer full of packets that wait for lost
+    // predecessors. Packet 10 of eAxCs 24 to 28 is lost, four 241-line
+    // packets 11 fill 964 lines and the fifth waits with nothing readable.
+    // The gap of eAxC 24, which owns the oldest stored packet, goes first.
+    mark_counts();
+    begin
+      int first;
+      one_section = '{'{1, 0, 1}};
+      for (int e = 24; e <= 28; e++) begin
+        send_packet(e, 9, one_section, 1'b1);
+      end
+      wait_idle(200);
+      first       = delivered.size();
+      one_section = '{'{1, 0, 0}};
+      for (int e = 24; e <= 28; e++) begin
+        send_packet(e, 11, one_section, 1'b1);
+      end
+      for (int e = 24; e <= 28; e++) begin
+        send_packet(e, 12, one_section, 1'b1);
+      end
+      wait_idle(600);
+      check_counts("full buffer of waiting packets", 0, 0, 0, 5);
+      for (int e = 24; e <= 28; e++) begin
+        check_order("full buffer of waiting packets", e, '{9, 11, 12});
+      end
+      if (delivered.size() <= first || expect_eaxc[delivered[first]] != 24
+          || expect_sequence[delivered[first]] != 11) begin
+        fail("full buffer of waiting packets: packet 11 of eAxC 24 not first out");
+      end
     end
 
     // a half reset cuts a frame; one between frames cuts nothing
@@ -851,9 +1155,10 @@ module dl_front_tb;
     wait_idle(200);
     check_order("cut", 13, '{0, 1, 2});
     check_count("cut frames", count_cut, 1);
-    check_count("bad after cut", count_bad, 7);
+    check_count("bad after cut", count_bad, 87);
 
     // disabled downlink: frames are bad, waiting packets drain and windows restart
+    mark_counts();
     one_section = '{'{2, 0, 2}};
     send_packet(14, 0, one_section, 1'b1);
     wait_idle(100);
@@ -866,8 +1171,8 @@ module dl_front_tb;
     send_packet(14, 90, one_section, 1'b1);
     wait_idle(200);
     check_order("disable", 14, '{0, 2, 90});
-    check_count("bad while disabled", count_bad, 8);
-    check_count("lost while disabled", count_lost, 3);
+    check_count("bad while disabled", count_bad, 88);
+    check_counts("lost while disabled", 0, 0, 0, 1);
 
     // random traffic on eight eAxCs: reordered, lost, repeated and bad frames
     begin
@@ -949,8 +1254,7 @@ module dl_front_tb;
         last_id[e] = expect_sequence[symbol];
       end
       check_count("random traffic accounted", delivered.size() - before_delivered
-                  + count_late - before_late + count_duplicate - before_duplicate
-                  + count_far - before_far, sent);
+                  + count_late - before_late + count_duplicate - before_duplicate, sent);
       check_count("random bad frames", count_bad - before_bad, bad_sent);
       $display("BENCH random traffic: %0d sent, %0d delivered, %0d late, %0d duplicate, %0d far, %0d bad",
                sent, delivered.size() - before_delivered, count_late - before_late,
