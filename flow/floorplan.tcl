@@ -1,0 +1,116 @@
+# =============================================================================
+# floorplan.tcl          Outline, keep-out, macros, rows, taps and pins
+# =============================================================================
+
+source flow/settings.tcl
+set_thread_count $thread_count
+
+read_lef $kit(tech_lef)
+foreach lef $kit(cell_lefs) { read_lef $lef }
+foreach macro $kit(macros) { read_lef $platform_dir/lef/$macro.lef }
+foreach library $kit(libs,ss) { read_liberty $library }
+read_verilog $build_dir/1_synth.v
+link_design $synth(top)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# =============================================================================
+# Outline
+# =============================================================================
+# The core holds the synthesized cells and the macros at the starting
+# utilization; the die adds an equal margin on every side and is 1.4:1 wide.
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
+
+foreach library [[ord::get_db] getLibs] {
+  if {[set site [$library findSite $kit(site)]] ne "NULL"} break
+}
+set site_width  [expr {double([$site getWidth]) / $dbu}]
+set row_height  [expr {double([$site getHeight]) / $dbu}]
+set margin      $floorplan(margin)
+set aspect      $floorplan(aspect)
+
+set core_height [expr {(-2.0 * ($aspect - 1) * $margin \
+  + sqrt(pow(2.0 * ($aspect - 1) * $margin, 2) + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+initialize_floorplan -site $kit(site) \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# =============================================================================
+# PLL keep-out
+# =============================================================================
+# No cell, signal or clock wire in the southwest corner; the rows there are cut
+# back so that no tap or rail lands in it.
+
+lassign $floorplan(keepout) keepout_x1 keepout_y1 keepout_x2 keepout_y2
+create_blockage -region [list $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]
+foreach layer_name $floorplan(keepout_layers) {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  odb::dbObstruction_create $block $layer \
+    [expr {round($keepout_x1 * $dbu)}] [expr {round($keepout_y1 * $dbu)}] \
+    [expr {round($keepout_x2 * $dbu)}] [expr {round($keepout_y2 * $dbu)}]
+}
+
+set keepout_edge [expr {round($keepout_x2 * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= round($keepout_y2 * $dbu) || [$box xMin] >= $keepout_edge} continue
+  set site_dbu  [[$row getSite] getWidth]
+  set start     [expr {[$box xMin] + (($keepout_edge - [$box xMin] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+  set sites     [expr {([$box xMax] - $start) / $site_dbu}]
+  set name      [$row getName]
+  set origin_y  [$box yMin]
+  set orient    [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $start $origin_y $orient HORIZONTAL $sites $site_dbu
+}
+
+# =============================================================================
+# Macros, taps and pins
+# =============================================================================
+
+source flow/place_macros.tcl
+
+cut_rows -halo_width_x $floorplan(macro_halo) -halo_width_y $floorplan(macro_halo)
+tapcell -distance $floorplan(tap_distance) \
+  -tapcell_master $floorplan(tap_cell) -endcap_master $floorplan(tap_cell) \
+  -halo_width_x $floorplan(macro_halo) -halo_width_y $floorplan(macro_halo)
+
+source flow/place_pins.tcl
+
+# One tie cell for each constant input, so that no tie net spans the die
+repair_tie_fanout -separation 0 [join $synth(tie_low) /]
+repair_tie_fanout -separation 0 [join $synth(tie_high) /]
+
+# =============================================================================
+# Report
+# =============================================================================
+
+set report [open $build_dir/2_floorplan.rpt w]
+puts $report [format "%-24s %10.3f x %.3f um" die $die_width $die_height]
+puts $report [format "%-24s %10.3f x %.3f um" core $core_width $core_height]
+puts $report [format "%-24s %10.1f um2" "synthesized cells" $cell_area]
+puts $report [format "%-24s %10.1f um2" macros $macro_area]
+puts $report [format "%-24s %10.2f %%" utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "%-24s %10.3f" "die aspect" [expr {$die_width / $die_height}]]
+close $report
+
+write_db $build_dir/2_floorplan.odb

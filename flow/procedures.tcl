@@ -1,0 +1,58 @@
+# =============================================================================
+# procedures.tcl         Steps shared by the placement stages
+# =============================================================================
+
+# Read a stage's checkpoint with the views of one corner
+proc load_checkpoint {checkpoint corner} {
+  foreach library $::kit(libs,$corner) { read_liberty $library }
+  read_db $checkpoint
+  source $::platform_dir/setRC.tcl
+  foreach {layer resistance} $::pdn(upper_rc) { set_layer_rc -layer $layer -resistance $resistance }
+  set_wire_rc -signal -layer [dict get $::place(wire_rc_layer) signal]
+  set_wire_rc -clock  -layer [dict get $::place(wire_rc_layer) clock]
+  # M1 carries the cells' pins only
+  set top_layer [lindex $::floorplan(signal_layers) end]
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+}
+
+# Read the constraints; an object that matches nothing stops the flow
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\] .*(not found|no valid objects).*$} $messages]
+  if {$unmatched} { error "$sdc: $unmatched constraints match nothing" }
+}
+
+# Every timing endpoint has a constraint, forwarded clock outputs aside
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set messages [utl::teeStringEnd]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set unconstrained {}
+  foreach line [split $messages \n] {
+    if {[regexp {^  (\S+)$} $line -> endpoint] && $endpoint ni $clock_ports} { lappend unconstrained $endpoint }
+  }
+  if {[llength $unconstrained]} {
+    error "[llength $unconstrained] unconstrained endpoints, first [lindex $unconstrained 0]"
+  }
+}
+
+# Every supply pin on the net of its kind
+proc check_supply_pins {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} { incr open }
+    }
+  }
+  if {$open} { error "$open supply pins are not on their supply net" }
+}

@@ -1,0 +1,133 @@
+# =============================================================================
+# settings.tcl           Flow settings by stage
+# =============================================================================
+
+# =============================================================================
+# Kit
+# =============================================================================
+
+set build_dir    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+
+set kit(tech_lef)  $platform_dir/lef/asap7_tech_1x_201209.lef
+set kit(cell_lefs) [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set kit(macros)    {fakeram_256x64 fakeram7_256x34}
+set kit(site)      asap7sc7p5t
+
+# The kit's SIMPLE views put timing groups on output pins, which the reader
+# reports thousands of times
+if {[info commands suppress_message] ne ""} {
+  suppress_message STA 1212
+}
+
+# Liberty by corner; the SRAM views are typical-only and serve every corner
+foreach {corner tag} {ss SS tt TT ff FF} {
+  set libraries {}
+  foreach flavour {R L SL} {
+    lappend libraries \
+      $lib_dir/asap7sc7p5t_AO_${flavour}VT_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${flavour}VT_${tag}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${flavour}VT_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${flavour}VT_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${tag}_nldm_220123.lib
+  }
+  foreach macro $kit(macros) { lappend libraries $lib_dir/$macro.lib }
+  set kit(libs,$corner) $libraries
+}
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+set synth(top)           fhc
+set synth(lanes)         [expr {[info exists ::env(LANES)] ? $::env(LANES) : 3}]
+set synth(period_ps)     888.889
+# Logic maps to LVT and RVT; the RTL instantiates the SLVT clock cells itself
+set synth(flavours)      {R L}
+# DFFHQx4 has no scan twin, so every flop maps to a DFFHQN
+set synth(dont_use)      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set synth(clock_gate)    ICGx1_ASAP7_75t_R
+set synth(gate_min_bits) 4
+set synth(tie_low)       {TIELOx1_ASAP7_75t_R L}
+set synth(tie_high)      {TIEHIx1_ASAP7_75t_R H}
+set synth(buffer)        {BUFx2_ASAP7_75t_R A Y}
+set synth(test_enable)   scan_en
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+set floorplan(utilization)    0.48
+set floorplan(aspect)         1.4
+set floorplan(margin)         2.16
+set floorplan(keepout)        {0 0 35 35}
+set floorplan(keepout_layers) {M1 M2 M3 M4 M5 M6 M7}
+set floorplan(row_gap)        4.05
+set floorplan(channel)        10.0
+set floorplan(west_strip)     15.0
+set floorplan(east_strip)     19.0
+set floorplan(table_channel)  10.0
+set floorplan(macro_halo)     2.0
+set floorplan(tap_cell)       TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance)   25
+set floorplan(pin_layers)     {north M5 south M5 west M4 east M4}
+set floorplan(pin_tracks)     {pitch 0.048 offset 0.012}
+set floorplan(signal_layers)  {M1 M7}
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set pdn(rail_width)     0.018
+set pdn(m5)             {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+set pdn(m6)             {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set pdn(m7)             {width 0.544 spacing 0.352 pitch 10.8 offset 1.0}
+set pdn(m8)             {width 1.6   spacing 0.8   pitch 5.0  offset 1.0}
+set pdn(m9)             {width 1.6   spacing 0.8   pitch 5.0  offset 1.0}
+set pdn(cut_pitch)      {M6 0.078 M8 0.114}
+# The kit gives M8 and M9 no resistance; the extraction rules' values are used
+set pdn(upper_rc)       {M8 8.4e-3 M9 8.9e-3}
+set pdn(bump_pitch)     50.0
+set pdn(bump_pad)       16.0
+set pdn(feed_spacing)   2.0
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan(swap)          {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan(enable_port)   scan_en
+set scan(enable_buffer) BUFx4_ASAP7_75t_R
+set scan(enable_fanout) 32
+set scan(chains)        16
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set place(density)        0.60
+# CI places without the timing-driven passes, whose repair takes most of the
+# stage's time at this size
+set place(timing_driven)  [expr {[info exists ::env(TIMING_DRIVEN)] ? $::env(TIMING_DRIVEN) : 1}]
+set place(sdc)            constraints/fhc_func.sdc
+set place(wire_rc_layer)  {signal M3 clock M5}
+set place(slew_margin)    10
+set place(cap_margin)     10
+set place(worst_paths)    5
+
+# =============================================================================
+# Static drop
+# =============================================================================
+
+# The sign-off drop analysis runs at the typical corner, and so does this one
+set drop(corner)          tt
+set drop(supply)          {VDD 0.70 VSS 0.0}
+set drop(activity)        0.2
+set drop(sram_mw)         1.5
+set drop(limit_pct)       2.0

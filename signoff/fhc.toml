@@ -1,0 +1,70 @@
+# =============================================================================
+# fhc.toml               Sign-off configuration of the fhc level
+# =============================================================================
+
+include = ["signoff/fhc.limits.toml", "signoff/fhc_bumps.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fhc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fhc_shift.sdc"]
+
+# =============================================================================
+# Ports in scan shift
+# =============================================================================
+# Every register runs on scan_clk in shift mode, so every port, the forwarded
+# clock outputs included, is timed against it.
+
+[[timing.port]]
+name       = ["fh_*", "ant_*", "axi_*", "scan_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow replaces every flop but the reset synchronizers by a scan flop after synthesis"
+
+# =============================================================================
+# Asynchronous inputs
+# =============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "asynchronous core reset, released through the core_clk synchronizer and, ANDed in, the half_clk and quarter_clk ones"
+
+[[crossing]]
+scheme = "reset"
+from   = ["half_rst_n"]
+reason = "asynchronous half_clk domain reset, released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["quarter_rst_n"]
+reason = "asynchronous quarter_clk domain reset, released through its own synchronizer"
