@@ -35,10 +35,11 @@ LANES  Capacity (M PRB/s)    Margin over load    Layers served at 2 carriers
 ====== ===================== =================== ===========================
 2      187.5                 -23%                24 (183.5 M PRB/s)
 3      281.25                15%                 32
-4      375.0                 53%                 32
+4      375.0 (281.25 down)   15% down, 53% up    32
 ====== ===================== =================== ===========================
 
-`LANES` is chosen at the first synthesis so that the synthesized cell count comes nearest 50,000. The runs record
+At four lanes the downlink is held to one PRB per `ant_clk` cycle by the beamformer bus. `LANES` is chosen at the
+first synthesis so that the synthesized cell count comes nearest 50,000. The runs record
 holds each count tried and the choice.
 
 2.2 Fronthaul rates
