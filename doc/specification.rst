@@ -38,9 +38,13 @@ LANES  Capacity (M PRB/s)    Margin over load    Layers served at 2 carriers
 4      375.0 (281.25 down)   15% down, 53% up    32
 ====== ===================== =================== ===========================
 
-At four lanes the downlink is held to one PRB per `ant_clk` cycle by the beamformer bus. `LANES` is chosen at the
-first synthesis so that the synthesized cell count comes nearest 50,000. The runs record
-holds each count tried and the choice.
+At four lanes the downlink is held to one PRB per `ant_clk` cycle by the beamformer bus.
+
+`LANES` is 3. The plan chooses the lane count whose synthesized cell count comes nearest 50,000. The first
+synthesis (run r01) gave 69,742 cells at two lanes, 74,550 at three and 78,741 at four, because most of the block
+does not scale with the lanes. Two lanes would come nearest, but at two lanes the uplink latency stays within 26
+core cycles only from W = 12 up, so the block keeps three lanes, which hold the latency at every width from 6 to 16
+and serve 32 layers.
 
 2.2 Fronthaul rates
 -------------------
