@@ -15,7 +15,8 @@ module compressor #(
   output logic                  capture_start,
   output logic [2:0]            engine_wait,
 
-  // width of the starting PRB, and its frame control one cycle later
+  // width of the PRB in the cycle after its start, and its frame control
+  // one cycle later
   input  logic [4:0]            prb_width,
   input  logic [TAG_BITS-1:0]   prb_tag,
 
@@ -78,7 +79,6 @@ module compressor #(
 
   logic       exponent_valid;
   logic [4:0] exponent;
-  logic [4:0] exponent_width;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -90,8 +90,7 @@ module compressor #(
 
   always_ff @(posedge clk_core) begin
     if (capture_start) begin
-      exponent       <= 5'(bit_count) + 5'd1;
-      exponent_width <= prb_width;
+      exponent <= 5'(bit_count) + 5'd1;
     end
   end
 
@@ -99,19 +98,26 @@ module compressor #(
   // Shift and rounding constants
   // ===========================================================================
 
-  // half_bit_next marks the bit worth half a step after the shift and
-  // sticky_next the bits below it. Both are zero when nothing is shifted out.
+  // The width arrives from the layout lookup in this cycle. half_bit_next
+  // marks the bit worth half a step after the shift and sticky_next the bits
+  // below it. Both are zero when nothing is shifted out. magnitude_next marks
+  // the bits below the sign bit of the peak.
   logic [3:0]  shift_next;
   logic [15:0] half_bit_next;
   logic [15:0] sticky_next;
-  logic [15:0] limit_next;
+  logic [15:0] magnitude_next;
   logic [7:0]  bits_next;
 
-  assign shift_next    = exponent > exponent_width ? 4'(exponent - exponent_width) : 4'd0;
-  assign half_bit_next = shift_next == 4'd0 ? 16'd0 : 16'd1 << (shift_next - 4'd1);
-  assign sticky_next   = half_bit_next == 16'd0 ? 16'd0 : half_bit_next - 16'd1;
-  assign limit_next    = (16'd1 << (exponent_width - 5'd1)) - 16'd1;
-  assign bits_next     = 8'(2 * LANES) * 8'(exponent_width);
+  assign shift_next = exponent > prb_width ? 4'(exponent - prb_width) : 4'd0;
+  assign bits_next  = 8'(2 * LANES) * 8'(prb_width);
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      half_bit_next[i]  = {1'b0, shift_next} == 5'(i + 1);
+      sticky_next[i]    = {1'b0, shift_next} > 5'(i + 1);
+      magnitude_next[i] = 5'(i + 1) < exponent;
+    end
+  end
 
   logic                active;
   logic [2:0]          group_index;
@@ -119,7 +125,7 @@ module compressor #(
   logic [3:0]          shift;
   logic [15:0]         half_bit;
   logic [15:0]         sticky;
-  logic [15:0]         limit;
+  logic [15:0]         magnitude;
   logic [4:0]          width;
   logic [7:0]          bits_rest;
   logic [TAG_BITS-1:0] tag;
@@ -138,17 +144,17 @@ module compressor #(
   end
 
   // Capture data still holds this PRB, because the next capture comes at
-  // least one cycle after the start.
+  // least one cycle after the start. The frame control's decision is
+  // registered in this cycle and taken in the first RE group.
   always_ff @(posedge clk_core) begin
     if (exponent_valid) begin
       hold      <= capture_data;
       shift     <= shift_next;
       half_bit  <= half_bit_next;
       sticky    <= sticky_next;
-      limit     <= limit_next;
-      width     <= exponent_width;
+      magnitude <= magnitude_next;
+      width     <= prb_width;
       bits_rest <= bits_next;
-      tag       <= prb_tag;
     end else if (active) begin
       hold      <= hold >> (32 * LANES);
     end
@@ -160,17 +166,21 @@ module compressor #(
 
   // The arithmetic shift rounds down. One is added when the bits shifted out
   // are above half a step, or exactly half for a positive value, so ties go
-  // away from zero. The shifted value never exceeds the limit, and the only
-  // overflow is a round-up from the limit itself, which is kept instead.
+  // away from zero. Only the largest mantissa can overflow W bits when one is
+  // added, and it is kept instead. A positive value shifts to it when all its
+  // bits from the shift up to the peak's sign bit are ones. That test reads
+  // the value before the shift, so it runs beside the shifter and not in
+  // series with the increment.
   function automatic logic [15:0] round_value(
     input logic [15:0] value,
     input logic [3:0]  amount,
     input logic [15:0] half,
     input logic [15:0] below,
-    input logic [15:0] top
+    input logic [15:0] peak
   );
     logic [15:0] scaled;
     logic        round_up;
+    logic        at_top;
     scaled = value;
     if (amount[0]) begin
       scaled = {scaled[15], scaled[15:1]};
@@ -185,14 +195,15 @@ module compressor #(
       scaled = {{8{scaled[15]}}, scaled[15:8]};
     end
     round_up = ((value & half) != 16'd0) & (((value & below) != 16'd0) | ~value[15]);
-    return round_up & (scaled != top) ? scaled + 16'd1 : scaled;
+    at_top   = ~value[15] & ((value | ~peak | half | below) == 16'hFFFF);
+    return round_up & ~at_top ? scaled + 16'd1 : scaled;
   endfunction
 
   logic [32*LANES-1:0] mantissas;
 
   always_comb begin
     for (int k = 0; k < VALUES; k++) begin
-      mantissas[16*k +: 16] = round_value(hold[16*k +: 16], shift, half_bit, sticky, limit);
+      mantissas[16*k +: 16] = round_value(hold[16*k +: 16], shift, half_bit, sticky, magnitude);
     end
   end
 
@@ -212,7 +223,13 @@ module compressor #(
       group_shift     <= shift;
       group_width     <= width;
       group_bits      <= group_index == 3'd0 ? bits_rest + 8'd8 : bits_rest;
-      group_tag       <= tag;
+      group_tag       <= group_index == 3'd0 ? prb_tag : tag;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (active & (group_index == 3'd0)) begin
+      tag <= prb_tag;
     end
   end
 

@@ -282,12 +282,18 @@ module control_regs
   logic [3:0]  widths      [EAXC_COUNT];
   logic [7:0]  sequences   [EAXC_COUNT];
 
+  // The lookup is registered, so the packer sees the layout of the index it
+  // gave in the previous cycle, and an advance applies to that index. The
+  // sequence output shows an advance one cycle late, so two advances of one
+  // eAxC must be at least two cycles apart.
+  logic [4:0] lookup_index;
+
   for (genvar e = 0; e < EAXC_COUNT; e++) begin : g_layout
     logic selected;
     logic advance;
 
     assign selected = layout_write & (entry == 5'(e));
-    assign advance  = layout_sequence_advance & (layout_index == 5'(e));
+    assign advance  = layout_sequence_advance & (lookup_index == 5'(e));
 
     always_ff @(posedge clk_core) begin
       if (core_reset) begin
@@ -328,11 +334,41 @@ module control_regs
     end
   end
 
-  assign layout_section_id = section_ids[layout_index];
-  assign layout_start_prb  = start_prbs[layout_index];
-  assign layout_prb_count  = prb_counts[layout_index];
-  assign layout_width      = widths[layout_index];
-  assign layout_sequence   = sequences[layout_index];
+  // The index arrives late from the far side of the block, so it is decoded
+  // to one select line an eAxC ahead of an AND-OR of the entries. A mux tree
+  // would load the low index bit with every first-level mux.
+  logic [EAXC_COUNT-1:0] lookup_select;
+  logic [11:0]           found_section_id;
+  logic [9:0]            found_start_prb;
+  logic [8:0]            found_prb_count;
+  logic [3:0]            found_width;
+  logic [7:0]            found_sequence;
+
+  assign lookup_select = EAXC_COUNT'(1) << layout_index;
+
+  always_comb begin
+    found_section_id = '0;
+    found_start_prb  = '0;
+    found_prb_count  = '0;
+    found_width      = '0;
+    found_sequence   = '0;
+    for (int e = 0; e < EAXC_COUNT; e++) begin
+      found_section_id = found_section_id | (section_ids[e] & {12{lookup_select[e]}});
+      found_start_prb  = found_start_prb | (start_prbs[e] & {10{lookup_select[e]}});
+      found_prb_count  = found_prb_count | (prb_counts[e] & {9{lookup_select[e]}});
+      found_width      = found_width | (widths[e] & {4{lookup_select[e]}});
+      found_sequence   = found_sequence | (sequences[e] & {8{lookup_select[e]}});
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    lookup_index      <= layout_index;
+    layout_section_id <= found_section_id;
+    layout_start_prb  <= found_start_prb;
+    layout_prb_count  <= found_prb_count;
+    layout_width      <= found_width;
+    layout_sequence   <= found_sequence;
+  end
 
   // ===========================================================================
   // Register read

@@ -99,6 +99,7 @@ module fh_tx_port (
   // frame_open is set while the port has taken a word of a frame that the MAC
   // has not finished, and took_last when the last word taken ended a frame.
   logic launch;
+  logic half_reset_core;
   logic terminator_taken;
   logic word_taken;
   logic terminator_accepted;
@@ -115,8 +116,21 @@ module fh_tx_port (
   assign terminator_taken    = launch & taken & offer_terminator;
   assign word_taken          = launch & taken & ~offer_terminator & offer_valid;
   assign terminator_accepted = launch & accepted & terminator_at_port;
-  assign half_cut            = half_reset & ~half_reset_seen;
+  assign half_cut            = launch & half_reset_core & ~half_reset_seen;
   assign cut_frame           = half_cut & frame_open;
+
+  // half_reset is taken through a core register, so the cut logic and the
+  // staging behind it are not in series with the reset's half_clk path. The
+  // cut is seen one launch later, while the port is still in reset.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      half_reset_core <= 1'b1;
+      half_reset_seen <= 1'b1;
+    end else if (launch) begin
+      half_reset_core <= half_reset;
+      half_reset_seen <= half_reset_core;
+    end
+  end
 
   // A half reset loses the beat held in the port. If the MAC may hold the
   // frame open, the terminator ends it and the rest of the packet is dropped,
@@ -153,14 +167,12 @@ module fh_tx_port (
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
-      half_reset_seen    <= 1'b1;
       terminator_pending <= 1'b1;
       terminator_at_port <= 1'b0;
       frame_open         <= 1'b0;
       took_last          <= 1'b1;
       dropping           <= 1'b0;
     end else begin
-      half_reset_seen    <= half_reset;
       terminator_pending <= pending_next;
       terminator_at_port <= at_port_next;
 
@@ -193,13 +205,6 @@ module fh_tx_port (
         offer_valid <= offer_load;
       end
       offer_terminator <= pending_next & ~at_port_next;
-    end
-  end
-
-  // half_reset is a half_clk register, so it first shows in a launch cycle
-  always_ff @(posedge clk_core) begin
-    if (!core_reset) begin
-      assert (!(half_cut & ~launch));
     end
   end
 

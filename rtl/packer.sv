@@ -117,7 +117,7 @@ module packer #(
   logic [9:0]  packet_start_prb;
   logic [8:0]  packet_prb_count;
   logic [7:0]  packet_sequence;
-  logic [15:0] packet_payload;
+  logic [5:0]  packet_prb_bytes;
 
   assign upstream_idle = ~capture_valid & ~compressor_busy;
 
@@ -154,7 +154,7 @@ module packer #(
     .packet_start_prb        (packet_start_prb),
     .packet_prb_count        (packet_prb_count),
     .packet_sequence         (packet_sequence),
-    .packet_payload          (packet_payload),
+    .packet_prb_bytes        (packet_prb_bytes),
     .frame_busy              (frame_busy)
   );
 
@@ -336,13 +336,14 @@ module packer #(
   // ===========================================================================
 
   // Latched with the first group of a frame, so the next packet's lookup
-  // cannot change it before the header is merged four cycles later.
+  // cannot change it before the header is merged three cycles later.
   logic [4:0]  frame_eaxc;
   logic [23:0] frame_symbol;
   logic [11:0] frame_section_id;
   logic [9:0]  frame_start_prb;
   logic [8:0]  frame_prb_count;
   logic [7:0]  frame_sequence;
+  logic [5:0]  frame_prb_bytes;
   logic [15:0] frame_payload;
 
   always_ff @(posedge clk_core) begin
@@ -353,8 +354,20 @@ module packer #(
       frame_start_prb  <= packet_start_prb;
       frame_prb_count  <= packet_prb_count;
       frame_sequence   <= packet_sequence;
-      frame_payload    <= packet_payload;
+      frame_prb_bytes  <= packet_prb_bytes;
     end
+  end
+
+  // ecpriPayload counts the application and section headers (12 bytes) and
+  // 3W + 1 bytes a PRB. The multiply is split over the two cycles before the
+  // header is merged.
+  logic [11:0] payload_low;
+  logic [11:0] payload_high;
+
+  always_ff @(posedge clk_core) begin
+    payload_low   <= 12'(frame_prb_count) * 12'(frame_prb_bytes[2:0]);
+    payload_high  <= 12'(frame_prb_count) * 12'(frame_prb_bytes[5:3]);
+    frame_payload <= 16'd12 + 16'(payload_low) + {1'b0, payload_high, 3'b000};
   end
 
   // numPrbu of 273 is sent as 0

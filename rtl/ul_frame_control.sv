@@ -22,7 +22,7 @@ module ul_frame_control (
   input  logic [7:0]  layout_sequence,
   output logic        layout_sequence_advance,
 
-  // width of the starting PRB, and the decision on it one cycle later
+  // width of a PRB in its decision cycle, and the decision one cycle later
   output logic [4:0]  prb_width,
   output logic        prb_pack,
   output logic        prb_frame_start,
@@ -45,7 +45,7 @@ module ul_frame_control (
   output logic [9:0]  packet_start_prb,
   output logic [8:0]  packet_prb_count,
   output logic [7:0]  packet_sequence,
-  output logic [15:0] packet_payload,
+  output logic [5:0]  packet_prb_bytes,
 
   output logic        frame_busy
 );
@@ -58,31 +58,26 @@ module ul_frame_control (
   logic [9:0] expected_prb;
   logic [8:0] remaining;
   logic [4:0] packet_width;
-  logic [5:0] packet_prb_bytes;
 
   // ===========================================================================
   // Layout lookup
   // ===========================================================================
 
-  // The lookup is registered when a PRB starts and the decision follows one
-  // cycle later, so the register file's read mux is not in series with the
-  // checks. Starts are at least three cycles apart. Only the width is needed
-  // at once, for the exponent stage.
+  // The register file registers its lookup of capture_layer, so the layout of
+  // a starting PRB arrives one cycle later, in the decision cycle. The width
+  // for the shift stage is taken in that cycle too.
   logic        decide;
   logic [4:0]  decide_layer;
   logic [23:0] decide_symbol;
   logic [8:0]  decide_prb;
   logic        decide_last;
-  logic [11:0] found_section_id;
-  logic [9:0]  found_start_prb;
-  logic [8:0]  found_prb_count;
-  logic [3:0]  found_width;
-  logic [7:0]  found_sequence;
   logic        opening;
+  logic [4:0]  layout_bits;
 
-  assign layout_index = decide ? decide_layer : capture_layer;
+  assign layout_index = capture_layer;
   assign opening      = state == IDLE;
-  assign prb_width    = ~opening ? packet_width : layout_width == 4'd0 ? 5'd16 : {1'b0, layout_width};
+  assign layout_bits  = layout_width == 4'd0 ? 5'd16 : {1'b0, layout_width};
+  assign prb_width    = opening ? layout_bits : packet_width;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -94,15 +89,10 @@ module ul_frame_control (
 
   always_ff @(posedge clk_core) begin
     if (capture_start) begin
-      decide_layer     <= capture_layer;
-      decide_symbol    <= capture_symbol;
-      decide_prb       <= capture_prb;
-      decide_last      <= capture_last;
-      found_section_id <= layout_section_id;
-      found_start_prb  <= layout_start_prb;
-      found_prb_count  <= layout_prb_count;
-      found_width      <= layout_width;
-      found_sequence   <= layout_sequence;
+      decide_layer  <= capture_layer;
+      decide_symbol <= capture_symbol;
+      decide_prb    <= capture_prb;
+      decide_last   <= capture_last;
     end
   end
 
@@ -116,22 +106,45 @@ module ul_frame_control (
   logic       number_ok;
   logic [8:0] count_left;
   logic       final_prb;
+  logic       pack;
+  logic       frame_start;
+  logic       end_before;
+  logic       end_after;
+  logic       end_error;
 
-  assign layout_enabled = (found_width == 4'd0 | found_width >= 4'd6) & (found_prb_count != 9'd0);
+  assign layout_enabled = (layout_width == 4'd0 | layout_width >= 4'd6) & (layout_prb_count != 9'd0);
   assign in_frame       = opening ? layout_enabled : state == SEND;
-  assign number_ok      = {1'b0, decide_prb} == (opening ? found_start_prb : expected_prb);
-  assign count_left     = opening ? found_prb_count : remaining;
+  assign number_ok      = {1'b0, decide_prb} == (opening ? layout_start_prb : expected_prb);
+  assign count_left     = opening ? layout_prb_count : remaining;
   assign final_prb      = count_left == 9'd1;
 
-  assign prb_pack        = in_frame & number_ok & (count_left != 9'd0);
-  assign prb_frame_start = opening & layout_enabled;
-  assign prb_end_before  = in_frame & ~prb_pack;
-  assign prb_end_after   = prb_pack & decide_last;
-  assign prb_end_error   = prb_end_after & ~final_prb;
-  assign prb_hold_after  = prb_pack & ~decide_last & final_prb;
+  assign pack        = in_frame & number_ok & (count_left != 9'd0);
+  assign frame_start = opening & layout_enabled;
+  assign end_before  = in_frame & ~pack;
+  assign end_after   = pack & decide_last;
+  assign end_error   = end_after & ~final_prb;
 
-  // the sequence ID is read with the lookup and advanced at the decision
-  assign layout_sequence_advance = decide & prb_frame_start;
+  // The decision reaches the compressor from registers, in the first cycle of
+  // the PRB's RE groups.
+  always_ff @(posedge clk_core) begin
+    if (decide) begin
+      prb_pack        <= pack;
+      prb_frame_start <= frame_start;
+      prb_end_before  <= end_before;
+      prb_end_after   <= end_after;
+      prb_end_error   <= end_error;
+      prb_hold_after  <= pack & ~decide_last & final_prb;
+    end
+  end
+
+  // the sequence ID is read with the lookup and advanced after the decision
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      layout_sequence_advance <= 1'b0;
+    end else begin
+      layout_sequence_advance <= decide & frame_start;
+    end
+  end
 
   // ===========================================================================
   // Frame state
@@ -149,7 +162,7 @@ module ul_frame_control (
     end else if (decide) begin
       if (decide_last) begin
         state <= IDLE;
-      end else if (prb_pack) begin
+      end else if (pack) begin
         state <= SEND;
       end else begin
         state <= DISCARD;
@@ -160,8 +173,8 @@ module ul_frame_control (
   end
 
   always_ff @(posedge clk_core) begin
-    if (decide & prb_pack) begin
-      expected_prb <= (opening ? found_start_prb : expected_prb) + 10'd1;
+    if (decide & pack) begin
+      expected_prb <= (opening ? layout_start_prb : expected_prb) + 10'd1;
       remaining    <= count_left - 9'd1;
     end
   end
@@ -170,7 +183,7 @@ module ul_frame_control (
     if (core_reset) begin
       layout_error <= 1'b0;
     end else begin
-      layout_error <= decide & ((opening & ~layout_enabled) | prb_end_before | prb_end_error);
+      layout_error <= decide & ((opening & ~layout_enabled) | end_before | end_error);
     end
   end
 
@@ -180,27 +193,17 @@ module ul_frame_control (
   // Header fields
   // ===========================================================================
 
-  logic [4:0] found_bits;
-
-  assign found_bits = found_width == 4'd0 ? 5'd16 : {1'b0, found_width};
-
   always_ff @(posedge clk_core) begin
-    if (decide & prb_frame_start) begin
+    if (decide & frame_start) begin
       packet_eaxc       <= decide_layer;
       packet_symbol     <= decide_symbol;
-      packet_section_id <= found_section_id;
-      packet_start_prb  <= found_start_prb;
-      packet_prb_count  <= found_prb_count;
-      packet_sequence   <= found_sequence;
-      packet_width      <= found_bits;
-      packet_prb_bytes  <= 6'd3 * 6'(found_bits) + 6'd1;
+      packet_section_id <= layout_section_id;
+      packet_start_prb  <= layout_start_prb;
+      packet_prb_count  <= layout_prb_count;
+      packet_sequence   <= layout_sequence;
+      packet_width      <= layout_bits;
+      packet_prb_bytes  <= 6'd3 * 6'(layout_bits) + 6'd1;
     end
-  end
-
-  // ecpriPayload counts the application and section headers (12 bytes) and
-  // 3W + 1 bytes a PRB. It settles two cycles after the first PRB starts.
-  always_ff @(posedge clk_core) begin
-    packet_payload <= 16'd12 + 16'(packet_prb_count) * 16'(packet_prb_bytes);
   end
 
 endmodule

@@ -25,6 +25,7 @@ module ul_staging (
   output logic         staging_active
 );
 
+  localparam int HOLD_DEPTH  = 3;
   localparam int SPILL_DEPTH = 8;
   localparam int END_DEPTH   = 8;
 
@@ -59,19 +60,24 @@ module ul_staging (
   // Routing
   // ===========================================================================
 
-  // Words take the memory path only while the hold queue is full or the
-  // memory path already holds older words, so the normal path bypasses it.
-  // The hold queue holds the oldest words, then the memory, then the spill.
+  // The hold queue holds the oldest words, then the memory, then the spill
+  // queue. A word goes to the hold side while the memory path is empty and
+  // the hold queue has room, and the head takes it straight from the input
+  // when the hold queue is empty, so the normal path bypasses the memory.
+  // Both choices use registers only: the transmit port's pop, which comes
+  // from the half_clk port registers late in the cycle, moves counters and
+  // pointers but selects no wide register.
   word_t      input_word;
-  word_t      hold [2];
+  word_t      hold [HOLD_DEPTH];
   logic [1:0] hold_count;
-  logic       hold_read;
-  logic       hold_write;
+  logic [1:0] hold_read;
+  logic [1:0] hold_write;
   logic [3:0] spill_count;
   logic [7:0] memory_count;
   logic       read_half;
   logic       read_push;
   logic       memory_empty;
+  logic       direct;
   logic       hold_pop;
   logic       bypass;
   logic       to_hold;
@@ -80,48 +86,62 @@ module ul_staging (
   assign input_word = '{data: word_data, bytes: count_bytes(word_keep), last: word_last, error: word_error};
 
   assign memory_empty = (spill_count == 4'd0) & (memory_count == 8'd0) & ~read_half & ~read_push;
+  assign direct       = memory_empty & (hold_count != 2'(HOLD_DEPTH));
   assign head_valid   = (hold_count != 2'd0) | (word_valid & memory_empty);
   assign hold_pop     = head_pop & (hold_count != 2'd0);
   assign bypass       = head_pop & (hold_count == 2'd0);
-  assign to_hold      = word_valid & memory_empty & ~bypass & (hold_count - 2'(hold_pop) < 2'd2);
-  assign to_spill     = word_valid & ~bypass & ~to_hold;
+  assign to_hold      = word_valid & direct & ~bypass;
+  assign to_spill     = word_valid & ~direct;
 
-  word_t head_word;
+  // The head takes keep straight from the input, so a bypassed word does not
+  // pass through the byte count.
+  word_t held_word;
 
-  assign head_word  = hold_count == 2'd0 ? input_word : hold[hold_read];
-  assign head_data  = head_word.data;
-  assign head_keep  = keep_bytes(head_word.bytes);
-  assign head_last  = head_word.last;
-  assign head_error = head_word.error;
+  assign held_word  = hold[hold_read];
+  assign head_data  = hold_count == 2'd0 ? word_data : held_word.data;
+  assign head_keep  = hold_count == 2'd0 ? word_keep : keep_bytes(held_word.bytes);
+  assign head_last  = hold_count == 2'd0 ? word_last : held_word.last;
+  assign head_error = hold_count == 2'd0 ? word_error : held_word.error;
 
   // ===========================================================================
   // Hold queue
   // ===========================================================================
 
+  // A direct word is written at the write pointer whether or not the head
+  // takes it in the same cycle. A taken word is not counted, so the next one
+  // overwrites it.
   word_t read_word;
+  logic  hold_load;
   logic  hold_push;
 
+  assign hold_load = (word_valid & direct) | read_push;
   assign hold_push = to_hold | read_push;
+
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return slot == 2'(HOLD_DEPTH - 1) ? 2'd0 : slot + 2'd1;
+  endfunction
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       hold_count <= 2'd0;
-      hold_read  <= 1'b0;
-      hold_write <= 1'b0;
+      hold_read  <= 2'd0;
+      hold_write <= 2'd0;
     end else begin
       hold_count <= hold_count + 2'(hold_push) - 2'(hold_pop);
       if (hold_push) begin
-        hold_write <= ~hold_write;
+        hold_write <= next_slot(hold_write);
       end
       if (hold_pop) begin
-        hold_read <= ~hold_read;
+        hold_read <= next_slot(hold_read);
       end
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (hold_push) begin
-      hold[hold_write] <= read_push ? read_word : input_word;
+  for (genvar i = 0; i < HOLD_DEPTH; i++) begin : g_hold
+    always_ff @(posedge clk_core) begin
+      if (hold_load & (hold_write == 2'(i))) begin
+        hold[i] <= read_push ? read_word : input_word;
+      end
     end
   end
 
@@ -151,9 +171,11 @@ module ul_staging (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (to_spill) begin
-      spill[spill_write] <= input_word;
+  for (genvar i = 0; i < SPILL_DEPTH; i++) begin : g_spill
+    always_ff @(posedge clk_core) begin
+      if (to_spill & (spill_write == 3'(i))) begin
+        spill[i] <= input_word;
+      end
     end
   end
 
@@ -176,7 +198,7 @@ module ul_staging (
 
   assign spill_head   = spill[spill_read];
   assign write_access = spill_count != 4'd0;
-  assign read_start   = ~read_half & (memory_count != 8'd0) & (2'(hold_count) + 2'(read_push) < 2'd2);
+  assign read_start   = ~read_half & (memory_count != 8'd0) & (3'(hold_count) + 3'(read_push) < 3'(HOLD_DEPTH));
   assign read_access  = ~write_access & (read_half | read_start);
   assign spill_pop    = write_access & write_half;
   assign enable       = write_access | read_access;
@@ -302,7 +324,8 @@ module ul_staging (
       assert (!(to_spill & (spill_count == 4'(SPILL_DEPTH))));
       assert (!(end_push & (end_count == 4'(END_DEPTH))));
       assert (!(spill_pop & (memory_count == 8'd128)));
-      assert (!(to_hold & read_push));
+      assert (!(hold_push & (hold_count == 2'(HOLD_DEPTH)) & ~hold_pop));
+      assert (!(word_valid & direct & read_push));
     end
   end
 

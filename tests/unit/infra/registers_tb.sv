@@ -532,11 +532,14 @@ module registers_tb;
                          ((word % 2 == 0) ? 32'h03FF_0FFF : 32'h0000_F1FF);
     end
 
-    // Sequence advances from the packer side, in the core domain
+    // Sequence advances from the packer side, in the core domain. The lookup
+    // is registered, so an advance applies to the index of the cycle before.
     for (int i = 0; i < 300; i++) begin
       @(negedge core_clock);
+      layout_sequence_advance = 1'b0;
       entry = $urandom_range(0, 31);
       layout_index = 5'(entry);
+      @(negedge core_clock);
       layout_sequence_advance = 1'($urandom_range(0, 1));
       if (layout_sequence_advance) begin
         sequence_model[entry]++;
@@ -551,7 +554,7 @@ module registers_tb;
       read_expect(ADDRESS_LAYOUT + 16'(8 * e + 4), word_model[2 * e + 1], OKAY);
       @(negedge core_clock);
       layout_index = 5'(e);
-      #1;
+      @(negedge core_clock);
       expect_equal(64'(layout_section_id), 64'(word_model[2 * e][11:0]), "layout_section_id");
       expect_equal(64'(layout_start_prb), 64'(word_model[2 * e][25:16]), "layout_start_prb");
       expect_equal(64'(layout_prb_count), 64'(word_model[2 * e + 1][8:0]), "layout_prb_count");

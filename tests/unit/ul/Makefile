@@ -15,7 +15,7 @@ SOURCES := $(ROOT)/rtl/ant_ul_port.sv \
            $(ROOT)/tb/models/fakeram_256x64.sv \
            ul_bench.sv
 
-TESTS := latency values layout backpressure reset_quarter reset_half reset_core
+TESTS := latency values layout backpressure staging reset_quarter reset_half reset_core
 LANES := 3 2 4
 
 # -----------------------------------------------------------------------------

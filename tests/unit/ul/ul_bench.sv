@@ -307,17 +307,24 @@ module ul_bench;
   logic [3:0]  layout_code    [32];
   logic [7:0]  layout_next    [32];
 
-  assign layout_section_id = layout_section[layout_index];
-  assign layout_start_prb  = layout_start[layout_index];
-  assign layout_prb_count  = layout_count[layout_index];
-  assign layout_width      = layout_code[layout_index];
-  assign layout_sequence   = layout_next[layout_index];
+  // Registered lookup, and an advance of the index looked up, as in the
+  // register file
+  logic [4:0]  lookup_index;
+
+  always @(posedge clk_core) begin
+    lookup_index      <= layout_index;
+    layout_section_id <= layout_section[layout_index];
+    layout_start_prb  <= layout_start[layout_index];
+    layout_prb_count  <= layout_count[layout_index];
+    layout_width      <= layout_code[layout_index];
+    layout_sequence   <= layout_next[layout_index];
+  end
 
   always @(posedge clk_core) begin
     if (core_reset) begin
       for (int e = 0; e < 32; e++) layout_next[e] <= 8'd0;
     end else if (layout_sequence_advance) begin
-      layout_next[layout_index] <= layout_sequence + 8'd1;
+      layout_next[lookup_index] <= layout_sequence + 8'd1;
     end
   end
 
@@ -965,6 +972,54 @@ module ul_bench;
     if (staged_words == 0) fail("back-pressure never reached the staging memory");
   endtask
 
+  // The MAC stops at every offset against floods of short wide packets, the
+  // highest word rate, and then in long runs on and off, so the spill queue
+  // meets its worst case. The queue's overflow assertion ends the run.
+  task automatic test_staging();
+    int sweep;
+    longint base;
+    set_layout(17, 16, 1, 0, 1);
+    set_layout(18, 16, 2, 0, 2);
+    set_layout(19, 12, 1, 0, 3);
+    set_layout(20, 7, 40, 0, 4);
+    if (!$value$plusargs("sweep=%d", sweep)) sweep = 24;
+    for (int offset = 0; offset < sweep; offset++) begin
+      for (int n = 0; n < 24; n++) begin
+        case ((n + offset / 3) % 5)
+          0, 1, 2: queue_packet(17, 1, 0, 0, n);
+          3:       queue_packet(18, 2, 0, 0, n);
+          default: queue_packet(19, 1, 0, 0, n);
+        endcase
+      end
+      base = prbs_accepted;
+      wait (prbs_accepted >= base + 6 + offset % 7);
+      wait_core(offset % 16);
+      ready_percent = 0;
+      wait_core(200);
+      ready_percent = 100;
+      wait_drained(20000);
+    end
+    for (int n = 0; n < 20 * sweep; n++) begin
+      case ($urandom_range(0, 3))
+        0:       queue_packet(17, 1, 0, 0, n);
+        1:       queue_packet(18, 2, 0, 0, n);
+        2:       queue_packet(19, 1, 0, 0, n);
+        default: queue_packet(20, 40, 0, 0, n);
+      endcase
+    end
+    while (send_queue.size() != 0) begin
+      ready_percent = 100;
+      wait_core(int'($urandom_range(0, 60)));
+      ready_percent = 0;
+      wait_core(int'($urandom_range(0, 120)));
+    end
+    ready_percent = 100;
+    wait_drained(40000);
+    $display("staging peaks: spill %0d words, memory %0d words, packet ends %0d, hold %0d; %0d words staged",
+             spill_max, memory_max, ends_max, hold_max, staged_words);
+    if (spill_max == 0) fail("the spill queue was never used");
+  endtask
+
   task automatic test_reset_quarter();
     set_layout(14, 8, 40, 0, 1);
     queue_packet(14, 40, 0, 0, 1);
@@ -1061,6 +1116,7 @@ module ul_bench;
       "values":        test_values();
       "layout":        test_layout();
       "backpressure":  test_backpressure();
+      "staging":       test_staging();
       "reset_quarter": test_reset_quarter();
       "reset_half":    test_reset_half();
       "reset_core":    test_reset_core();
