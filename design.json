@@ -34,6 +34,11 @@
       "port": "core_clk",
       "period_ns": 0.8889,
       "target_ns": 0.8889
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
     }
   ],
   "reset": {
