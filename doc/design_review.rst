@@ -35,20 +35,22 @@ R7   W = 16 and peak 4,100 gives S = -1; +32,700 at     medium   E from the OR o
 R8   the uplink header needs the PRB count before the   medium   per-eAxC layout registers; a count that disagrees ends bench ul_layout (one fewer, one more,
      PRBs arrive                                                 the packet with fh_tx_error and is counted             wrong PRB number)
 R9   divider and root mux put the divided clocks over   high     SLVT root muxes, divider flops and trunk buffers;      project clock script after the first
-     420 ps once the 40 ps match holds                           fewer levels in the divided trees; budget per tree     clock tree, at SS and FF
-R10  one feed point per bump fails 2% drop at about     medium   16 um pads with feed points spread on M9; per-layer     drop analysis on the first placed
-     2 W/mm2                                                     budget; straps sized from it                           database; ir check at the first full pass
-R11  nearest-50,000 lane rule picks two lanes and       medium   throughput goal and latency table follow the chosen    first synthesis run record
-     misses 245 M PRB/s                                          lane count
-R12  a comparator tree for the peak needs three cycles  low      leading one of the OR of sign-folded values in one     placed timing at SS; bench peaks
-                                                                 cycle
+     420 ps once the 40 ps match holds                           fewer levels in the divided trees; budget per tree     clock tree, at SS and FF (open: no
+                                                                                                                        tree built yet)
+R10  one feed point per bump fails 2% drop at about     medium   16 um pads with feed points spread on M9; per-layer     drop analysis on the placed database
+     2 W/mm2                                                     budget; straps sized from it                           (run r03: 4.8%, open); ir check at the
+                                                                                                                        first full pass
+R11  nearest-50,000 lane rule picks two lanes and       medium   throughput goal and latency table follow the chosen    run r01 (two lanes nearest, three kept
+     misses 245 M PRB/s                                          lane count                                             for the uplink latency)
+R12  a comparator tree for the peak needs three cycles  low      leading one of the OR of sign-folded values in one     placed timing at SS (runs r02, r03);
+                                                                 cycle                                                  bench peaks
 S1   lost packets on five eAxCs fill the buffer with    high     when space is short and nothing is readable, declare   Murphi models; bench reorder (full-buffer
      packets that wait; nothing is readable and the              the oldest gaps lost, count them, resume readout; a    case)
      downlink hangs                                              late arrival of a lost ID is dropped
 S2   reloading the divider at core reset release gives  high     the divider is never reset or reloaded; the core       bench reset_core (no short ant_clk or
      the running beamformer a short ant_clk period               reset release waits for phase 0                        fh_clk period across every reset)
-S3   forwarded clocks leave the block unaligned with    medium   a limit between each forwarded clock's pin arrival and project clock script at SS and FF after
-     the port registers they serve, which breaks the             the mean arrival at its interface's port registers,   the clock tree (open until then)
+S3   forwarded clocks leave the block unaligned with    medium   a limit between each forwarded clock's pin arrival and scripts/forwarded_clocks.tcl at SS and FF
+     the port registers they serve, which breaks the             the mean arrival at its interface's port registers,   after the clock tree (open: no tree yet)
      neighbours' hold or setup                                   balanced and measured at both corners
 S4   a core reset leaves an uplink frame open at the    medium   after every core reset release the first beat is a     bench reset_core
      MAC, which joins it to the next packet                      terminator with last and error
