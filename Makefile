@@ -17,7 +17,7 @@ RTL_FILES := rtl/fhc_pkg.sv $(filter-out rtl/fhc_pkg.sv,$(sort $(wildcard rtl/*.
 export LANES THREADS TIMING_DRIVEN RTL_FILES
 export BUILD_DIR := $(FLOW)
 
-.PHONY: all synth floorplan pdn scan global_place place drop picture check_floorplan early forwarded_clocks ci clean FORCE
+.PHONY: all synth floorplan pdn scan global_place place drop picture check_floorplan early forwarded_clocks model cases ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: drop picture
@@ -126,6 +126,18 @@ forwarded_clocks: $(FLOW)/5_2_place.odb
 	  DB=$< CORNER=$$corner $(OPENROAD) scripts/forwarded_clocks.tcl > $(FLOW)/forwarded_clocks_$$corner.log 2>&1 || exit 1; \
 	  cat $(FLOW)/forwarded_clocks_$$corner.rpt; \
 	done
+
+# =============================================================================
+# Models
+# =============================================================================
+# The Murphi models run outside CI; they need the Debian package rumur
+
+model:
+	bash model/run_models.sh
+	python3 model/fhc_model.py --self-test
+
+cases:
+	python3 model/fhc_model.py --write-cases tests/cases
 
 ci:
 	bash .ci/run
