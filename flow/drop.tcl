@@ -11,11 +11,37 @@ read_constraints $place(sdc)
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# Estimated power: a uniform input activity, and each SRAM at its budget
-set_power_activity -input -activity $drop(activity) -clock core_clk
+# =============================================================================
+# Estimated power
+# =============================================================================
+# Rates are given as densities per ps: with -activity and a named -clock the
+# power engine gave every input port an infinite rate.
+
+set core_period [get_property [get_clocks core_clk] period]
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] {^(core|scan)_clk$}]
+set_power_activity -input_ports [get_ports $data_inputs] -density [expr {$drop(activity) / $core_period}] -duty 0.5
+
 # Tie cells have no input to take an activity from and read as infinite power
 set_power_activity -pins [get_pins -of_objects [get_cells -filter "ref_name =~ TIE*" *] -filter "direction == output"] \
   -density 0 -duty 0.5
+
+# The power engine does not follow the clocks through the root muxes and gives
+# the registers a propagated data rate, so every register clock pin, clock
+# gate and root mux is set to its clock's rate. The gates are held open, as in
+# the sustained workload.
+foreach clock {core_clk half_clk quarter_clk} {
+  set_power_activity -pins [all_registers -clock_pins -clock [get_clocks $clock]] \
+    -density [expr {2.0 / [get_property [get_clocks $clock] period]}] -duty 0.5
+}
+set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
+set_power_activity -pins [get_pins -of_objects $clock_gates -filter "lib_pin_name == ENA"] -density 0 -duty 1.0
+foreach pin [concat [get_pins -of_objects $clock_gates -filter "direction == output"] \
+               [get_pins u_clock_reset.u_*_clock_mux.u_mux/Y]] {
+  set periods [lmap clock [get_property $pin clocks] { get_property $clock period }]
+  set_power_activity -pins $pin -density [expr {2.0 / [tcl::mathfunc::min {*}$periods]}] -duty 0.5
+}
+
+# Each SRAM at its budget
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$drop(sram_mw) * 1e-3}]
