@@ -134,26 +134,26 @@ The effect of each reset alone is given in the interface specification, section 
 The block contains the units below, one module per file. SRAMs, clock muxes, divider flops and synchronizers sit
 behind wrappers.
 
-================= ============ ===========================================================================
-Unit              Clock        Function
-================= ============ ===========================================================================
-clock_reset       core, scan   clock muxes, dividers, reset synchronizers, phase
-fh_rx_port        half, core   MAC receive port registers, core capture and skid buffer
-parser            core         header and section parsing, section lookup, buffer line writes, descriptors
-section_table     core         two 256x64 tables, lookups first, AXI access in free cycles
-packet_buffer     core         16 banks in 4 groups, write bus, per-group channel registers, AND-OR read bus
-reorder           core         descriptors, packet ring, sequence windows, lost-gap rule, readout schedule
-unpack_funnel     core         running bit offset, line window, 2 x LANES mantissas a cycle
-decompressor      core         block floating point and modulation decompression to 16-bit IQ
+================= ============= ===========================================================================
+Unit              Clock         Function
+================= ============= ===========================================================================
+clock_reset       core, scan    clock muxes, dividers, reset synchronizers, phase
+fh_rx_port        half, core    MAC receive port registers, core capture and skid buffer
+parser            core          header and section parsing, section lookup, buffer line writes, descriptors
+section_table     core          two 256x64 tables, lookups first, AXI access in free cycles
+packet_buffer     core          16 banks in 4 groups, write bus, per-group channel registers, AND-OR read bus
+reorder           core          descriptors, packet ring, sequence windows, lost-gap rule, readout schedule
+unpack_funnel     core          running bit offset, line window, 2 x LANES mantissas a cycle
+decompressor      core          block floating point and modulation decompression to 16-bit IQ
 ant_dl_port       core, quarter PRB assembly and beamformer downlink port registers
 ant_ul_port       quarter, core beamformer uplink port registers and core capture
-compressor        core         peak by OR of sign-folded values, exponent, shift and round
-packer            core         header from the layout registers, running bit offset, mantissa crossbar
-ul_staging        core         skid FIFO of 256 x 128 bits in two macros, with a bypass
-fh_tx_port        core, half   core launch registers and MAC transmit port registers
-axi_front         half         AXI4-Lite handshakes, requests passed to the core
-control_regs      core         configuration, uplink layouts, section-table holding register, counters, IRQ
-================= ============ ===========================================================================
+compressor        core          peak by OR of sign-folded values, exponent, shift and round
+packer            core          header from the layout registers, running bit offset, mantissa crossbar
+ul_staging        core          skid FIFO of 256 x 128 bits in two macros, with a bypass
+fh_tx_port        core, half    core launch registers and MAC transmit port registers
+axi_front         half          AXI4-Lite handshakes, requests passed to the core
+control_regs      core          configuration, uplink layouts, section-table holding register, counters, IRQ
+================= ============= ===========================================================================
 
 4.2 Uplink pipeline and latency
 -------------------------------
@@ -163,19 +163,19 @@ the edge on which the MAC accepts the beat holding its last bit, with `fh_tx_rea
 and the worst header alignment is given below. Uplink widths are 6 to 16 bits, because below 6 bits a 256-bit word
 spans more PRBs than can arrive within the limit.
 
-===================================================== ===========
-Step                                                  Core cycles
-===================================================== ===========
-quarter port register to core capture                 1
-OR of sign-folded values and leading one              1
-shift and udCompParam                                 1
-shift and round, last of four RE groups               4
-packer offset and crossbar                            2
-transfer up the east column, word assembly            2
-fill of the word that holds the PRB's last bit        7 at most
-core launch, slow-edge wait, port register, MAC accept 5 at most
-Total                                                 23 at most
-===================================================== ===========
+====================================================== ===========
+Step                                                   Core cycles
+====================================================== ===========
+quarter port register to core capture                  1
+OR of sign-folded values and leading one               1
+shift and udCompParam                                  1
+shift and round, last of four RE groups                4
+packer offset and crossbar                             2
+transfer up the east column, word assembly             2
+fill of the word that holds the PRB's last bit         7 at most
+core launch, slow-edge wait, port register, MAC accept  5 at most
+Total                                                  23 at most
+====================================================== ===========
 
 The packer's and the funnel's running bit offsets are one-cycle loops. Each adds an increment computed a cycle
 ahead from the section's width and method (6W for an RE group at three lanes, plus 8 at the start of a block
@@ -193,8 +193,8 @@ Memory                Macros               Organization                         
 ===================== ==================== ======================================== =======================================
 packet buffer         16 x fakeram_256x64  1,024 lines of 256 bits, line L in group  a write and a read to one group in one
                                            L mod 4 at address L / 4                 cycle: the write wins, the read retries
-reassembly            2 x fakeram7_256x34  256 descriptors of 68 bits, both macros  a write and a read in one cycle: the
-descriptors                                at one address                           write wins, the read waits one cycle;
+descriptors           2 x fakeram7_256x34  256 descriptors of 68 bits, both macros  a write and a read in one cycle: the
+                                           at one address                           write wins, the read waits one cycle;
                                                                                     never one descriptor (section 6.2)
 section table         2 x fakeram_256x64   one table a carrier, 256 entries         a lookup wins, an AXI access waits
 uplink staging        2 x fakeram_256x64   256 entries of 128 bits                  one access a cycle; fill first
@@ -267,8 +267,7 @@ Static drop is analysed with feed points where the chip's bumps land: a VDD and 
 each a 16 um pad whose feed points spread across the M9 straps under it. Each SRAM counts 1.5 mW.
 
 The limit is 2% of the supply on each rail. The block is the only level below the chip's bumps, so it takes the
-whole 2%, at the typical corner 14 mV. It is split between the layers as below, and the strap widths are derived
-from that split.
+whole 2%, at the typical corner 14 mV. It is split between the layers as below.
 
 ========================================= ============ ==========
 Part of the path                          Budget (mV)  Share
@@ -279,6 +278,20 @@ M2 and M1 rails to the cells              6            43%
 Total                                     14           100%
 ========================================= ============ ==========
 
+The grid as drawn is listed below, in um.
+
+========== ========== ======= ======= ===========================
+Layer      Direction  Width   Pitch   Use
+========== ========== ======= ======= ===========================
+M1, M2     rails      0.018   0.27    follow the rows
+M5         vertical   0.12    5.4     straps, macro M4 rails
+M6         horizontal 0.288   5.4     straps
+M7         vertical   0.544   10.8    mesh
+M8, M9     both       1.6     5.0     mesh under the bumps
+========== ========== ======= ======= ===========================
+
+With it the placed design drops 8.6 mV on VDD and 11.0 mV on VSS at 48.5 mW of estimated power (run r03), within
+the 14 mV total. The drop of each layer has not yet been measured against its share of the split.
 9 Timing and clock trees
 ========================
 

@@ -31,7 +31,7 @@ lock,design,bench` at commit d09fb8a; layout figures from the runs in `runs/`.
 | Synthesized cells | about 50,000 planned, 100,000 ceiling | 74,498 at three lanes | r03 (r01 for the lane count) |
 | SLVT share | at most 25% of cells | 8 cells, 0.01% | r03 |
 | Utilization at the start | 48%, outline 1.4:1 | 48.0%, die 284.0 x 203.0 um | r03 |
-| Static IR drop | 2% per rail | 5.31% VDD, 5.61% VSS with estimated power, open | r03 |
+| Static IR drop | 2% per rail | 1.23% VDD, 1.57% VSS with estimated power (estimate) | r03 |
 | Clock insertion, skew, inter-tree skew | 350/420 ps, 80 ps, 40 ps | not measured, no tree yet | |
 | Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run | bench reset_core, reset_half, reset_quarter |
 
