@@ -57,6 +57,16 @@ foreach gate $clock_gates {
 }
 yosys cd
 
+# Synchronous resets
+# Each reset is mapped as its own gate in front of the flop, where ABC cannot
+# fold it into the next-state logic. A folded reset can leave a flop unknown
+# through reset in four-state gate simulation, such as a counter bit whose
+# next state becomes Q AND NOT Q, which silicon clears.
+yosys dfflegalize -cell {$_DFF_P_} x -cell {$_SDFF_PP?_} x -cell {$_SDFFE_PP?P_} x -cell {$_SDFFCE_PP?P_} x
+yosys techmap -map flow/reset_gates.v
+yosys simplemap
+yosys opt_clean
+
 # Register names
 yosys splitnets
 yosys rename -wire -suffix _reg t:*DFF*

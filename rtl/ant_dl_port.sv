@@ -137,7 +137,7 @@ module ant_dl_port #(
   // ===========================================================================
 
   logic            port_valid;
-  logic [META-1:0] port_meta;
+  logic [META-1:1] port_meta;
   logic            port_load;
   logic            port_loaded;
 
@@ -160,11 +160,21 @@ module ant_dl_port #(
   always_ff @(posedge clk_quarter) begin
     if (port_load) begin
       ant_dl_data <= launch_data;
-      port_meta   <= launch_meta;
+      port_meta   <= launch_meta[META-1:1];
     end
   end
 
-  assign {ant_dl_layer, ant_dl_symbol, ant_dl_prb, ant_dl_beam, ant_dl_last} = port_meta;
+  // The last flag is a control output, so it is reset and carries only a
+  // launched PRB's flag
+  always_ff @(posedge clk_quarter) begin
+    if (quarter_reset) begin
+      ant_dl_last <= 1'b0;
+    end else if (port_load) begin
+      ant_dl_last <= launch_valid && launch_meta[0];
+    end
+  end
+
+  assign {ant_dl_layer, ant_dl_symbol, ant_dl_prb, ant_dl_beam} = port_meta;
   assign ant_dl_valid = port_valid && quarter_gate_n;
 
   // ===========================================================================

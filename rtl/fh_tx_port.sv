@@ -84,10 +84,20 @@ module fh_tx_port (
 
   always_ff @(posedge clk_half) begin
     if (port_load) begin
-      fh_tx_data  <= offer_terminator ? 256'd0 : offer_data;
-      fh_tx_keep  <= offer_terminator ? 32'h1 : offer_keep;
-      fh_tx_last  <= offer_terminator | offer_last;
-      fh_tx_error <= offer_terminator | offer_error;
+      fh_tx_data <= offer_terminator ? 256'd0 : offer_data;
+      fh_tx_keep <= offer_terminator ? 32'h1 : offer_keep;
+    end
+  end
+
+  // The frame flags are control outputs, so they are reset and carry only an
+  // offered word's flags
+  always_ff @(posedge clk_half) begin
+    if (half_reset) begin
+      fh_tx_last  <= 1'b0;
+      fh_tx_error <= 1'b0;
+    end else if (port_load) begin
+      fh_tx_last  <= offer_terminator | (offer_valid & offer_last);
+      fh_tx_error <= offer_terminator | (offer_valid & offer_error);
     end
   end
 

@@ -479,11 +479,15 @@ module reorder (
     end
   end
 
+  // Reset and a forget clear the expected ID too. It selects the readable
+  // slot, and an unknown select leaves readable unknown in four-state gate
+  // simulation even with every slot empty.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 32; e++) begin
       if (reset | window_forget[e]) begin
-        window_started[e] <= 1'b0;
-        window_stored[e]  <= '0;
+        window_started[e]  <= 1'b0;
+        window_expected[e] <= '0;
+        window_stored[e]   <= '0;
       end else if (operation_write & operation_select[e]) begin
         window_started[e]  <= shifted_started;
         window_expected[e] <= shifted_expected;
