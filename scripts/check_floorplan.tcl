@@ -1,7 +1,8 @@
 # =============================================================================
 # check_floorplan.tcl    Floorplan and scan targets of the placed design
 # =============================================================================
-# FLOORPLAN_DB gives the starting utilization, PLACED_DB the placed design.
+# FLOORPLAN_DB gives the starting utilization, PLACED_DB the placed design with
+# its scan chains stitched.
 
 source flow/settings.tcl
 
@@ -12,6 +13,9 @@ set target(keepout)       {0 0 35 35}
 set target(keepout_below) M8
 set target(signal_layers) {M1 M7}
 set target(chains)        16
+set target(core_chains)   14
+set target(chain_spread)  10.0
+set target(slvt_share)    25.0
 
 set passed 0
 set failed 0
@@ -295,7 +299,165 @@ foreach inst [$block getInsts] {
 }
 check scan/swap [expr {$plain == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain plain flops left"
 check scan/pins [expr {$floating == 0}] "$floating scan flops whose SE is not fed from scan_en or whose SI floats"
-puts "NOTE  scan/chains                  not stitched yet: the 16 chains and their length match are not checked"
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+# Chains are traced in the database from each scan_in port through SI and QN,
+# with any buffers that repair puts on the way.
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return NULL
+}
+
+proc through_buffers {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return $bterm } }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return $driver }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
+set root_tree [dict create]
+dict for {tree name} $scan(roots) { dict set root_tree $name $tree }
+proc tree_of {net} {
+  if {$net eq "NULL"} { return "" }
+  if {[info exists ::net_tree($net)]} { return $::net_tree($net) }
+  set tree ""
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::root_tree [$inst getName]]} {
+      set tree [dict get $::root_tree [$inst getName]]
+    } elseif {[string match ICG* $master]} {
+      set tree [tree_of [[$inst findITerm CLK] getNet]]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set tree [tree_of [[$inst findITerm A] getNet]]
+    }
+  }
+  set ::net_tree($net) $tree
+  return $tree
+}
+
+proc port_index {bterm bus} {
+  set pattern [string cat ^ $bus {\\?\[(\d+)\\?\]$}]
+  if {[regexp $pattern [$bterm getName] -> index]} { return $index }
+  return -1
+}
+
+# Each scan flop's SI source: a scan_in port or the QN of another scan flop
+array set followers {}
+array set flop_tree {}
+set foreign_sources 0
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  incr flop_count
+  set flop_tree($inst) [tree_of [[$inst findITerm CLK] getNet]]
+  set source [through_buffers [[$inst findITerm SI] getNet]]
+  if {$source eq "NULL"} {
+    incr foreign_sources
+  } elseif {[string match *dbBTerm $source] && [port_index $source $scan(in_port)] >= 0} {
+    lappend followers(in,[port_index $source $scan(in_port)]) $inst
+  } elseif {[string match *dbITerm $source] && [[$source getMTerm] getName] eq "QN"
+            && [string match SDF* [[[$source getInst] getMaster] getName]]} {
+    lappend followers([$source getInst]) $inst
+  } else {
+    incr foreign_sources
+  }
+}
+
+array set on_chain {}
+set complete 0
+set broken {}
+set lengths [dict create]
+set mixed 0
+for {set index 0} {$index < $target(chains)} {incr index} {
+  set node in,$index
+  set length 0
+  set trees {}
+  set fault ""
+  while {[info exists followers($node)]} {
+    if {[llength $followers($node)] > 1} { set fault "fans out after $length flops"; break }
+    set node [lindex $followers($node) 0]
+    if {[info exists on_chain($node)]} { set fault "meets another chain after $length flops"; break }
+    set on_chain($node) $index
+    incr length
+    if {$flop_tree($node) ni $trees} { lappend trees $flop_tree($node) }
+  }
+  set end ""
+  foreach bterm [$block getBTerms] {
+    if {[port_index $bterm $scan(out_port)] == $index} { set end [through_buffers [$bterm getNet]] }
+  }
+  if {$fault eq "" && ($length == 0 || $end eq "" || $end eq "NULL" || ![string match *dbITerm $end]
+                       || [$end getInst] ne $node || [[$end getMTerm] getName] ne "QN")} {
+    set fault "ends after $length flops away from $scan(out_port)\[$index\]"
+  }
+  if {$fault eq ""} {
+    incr complete
+    if {[llength $trees] > 1} { incr mixed }
+    dict lappend lengths [join $trees +] $length
+  } else {
+    lappend broken "chain $index $fault"
+  }
+}
+check scan/chains [expr {$complete == $target(chains)}] \
+  "$complete of $target(chains) chains from $scan(in_port)\[i\] to $scan(out_port)\[i\] through SI and QN [join [lrange $broken 0 1] {, }]"
+check scan/chain_cover [expr {[array size on_chain] == $flop_count && $foreign_sources == 0}] \
+  "[array size on_chain] of $flop_count scan flops on a chain, $foreign_sources with SI from elsewhere"
+
+# Links between trees are counted whether or not their chain is complete
+set crossing_links 0
+set untraced 0
+foreach {source members} [array get followers] {
+  foreach inst $members {
+    if {$flop_tree($inst) eq ""} { incr untraced }
+    if {![string match in,* $source] && $flop_tree($source) ne $flop_tree($inst)} { incr crossing_links }
+  }
+}
+check scan/chain_trees [expr {$crossing_links == 0 && $mixed == 0 && $untraced == 0}] \
+  "$crossing_links links between clock trees, $mixed chains mixing trees, $untraced flops off the three roots"
+
+set core_lengths {}
+if {[dict exists $lengths core]} { set core_lengths [dict get $lengths core] }
+set spread 100.0
+set range none
+if {[llength $core_lengths]} {
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  set longest  [tcl::mathfunc::max {*}$core_lengths]
+  set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
+  set range "$shortest to $longest"
+}
+check scan/chain_lengths [expr {[llength $core_lengths] == $target(core_chains) && $spread <= $target(chain_spread)}] \
+  [format "%d core chains of %s flops, %.2f%% apart" [llength $core_lengths] $range $spread]
+
+# The divided trees' chains are short of the core chains by design
+foreach divided {half quarter} {
+  set divided_lengths {}
+  if {[dict exists $lengths $divided]} { set divided_lengths [dict get $lengths $divided] }
+  puts [format "NOTE  %-28s %s" scan/${divided}_chain \
+    "[llength $divided_lengths] chain of [join $divided_lengths {, }] flops on the $divided tree, outside the length match"]
+}
+
+# =============================================================================
+# Threshold voltage
+# =============================================================================
+
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  incr cell_count
+  if {[string match *_SL [$master getName]]} { incr slvt_count }
+}
+set slvt_share [expr {$cell_count ? 100.0 * $slvt_count / $cell_count : 100.0}]
+check cells/slvt [expr {$slvt_share <= $target(slvt_share)}] \
+  [format "%d SLVT of %d standard cells (%.2f%%)" $slvt_count $cell_count $slvt_share]
 
 puts "$passed passed, $failed failed"
 if {$failed} { exit 1 }

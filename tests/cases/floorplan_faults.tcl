@@ -2,8 +2,9 @@
 # floorplan_faults.tcl   Placed design with planted floorplan faults
 # =============================================================================
 # scripts/check_floorplan.tcl must fail on the database this writes: a bank
-# turned to R0, a receive pin on the south edge, a cell in the PLL keep-out
-# and a pin on M8.
+# turned to R0, a receive pin on the south edge, a cell in the PLL keep-out,
+# a pin on M8, a scan chain cut at its first flop, a core flop moved to the
+# half tree inside its chain, and a third of the cells swapped to SLVT.
 
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
@@ -38,6 +39,52 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} {
     $inst setLocation 10000 10000
     break
+  }
+}
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+proc port_net {name} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string map {\\ {}} [$bterm getName]] eq $name} { return [$bterm getNet] }
+  }
+}
+
+# The first flop of chain 3 takes SI from its own D net, as before stitching
+set first [[lindex [[port_net {scan_in[3]}] getITerms] 0] getInst]
+set si [$first findITerm SI]
+$si disconnect
+$si connect [[$first findITerm D] getNet]
+
+# A flop clocked straight from the core root moves to the half root
+set core_root [[[$block findInst u_clock_reset.u_core_clock_mux.u_mux] findITerm Y] getNet]
+set half_root [[[$block findInst u_clock_reset.u_half_clock_mux.u_mux] findITerm Y] getNet]
+foreach iterm [$core_root getITerms] {
+  if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]
+      && [$iterm getInst] ne $first} {
+    $iterm disconnect
+    $iterm connect $half_root
+    break
+  }
+}
+
+# =============================================================================
+# Threshold voltage
+# =============================================================================
+
+set db [ord::get_db]
+set insts [$block getInsts]
+set swapped 0
+foreach inst $insts {
+  if {$swapped * 3 > [llength $insts]} break
+  set master [$inst getMaster]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} continue
+  set slvt [$db findMaster ${stem}SL]
+  if {$slvt ne "NULL"} {
+    $inst swapMaster $slvt
+    incr swapped
   }
 }
 
