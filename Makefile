@@ -17,7 +17,7 @@ RTL_FILES := rtl/fhc_pkg.sv $(filter-out rtl/fhc_pkg.sv,$(sort $(wildcard rtl/*.
 export LANES THREADS TIMING_DRIVEN RTL_FILES
 export BUILD_DIR := $(FLOW)
 
-.PHONY: all synth floorplan pdn scan global_place place drop picture check_floorplan early forwarded_clocks model cases ci clean FORCE
+.PHONY: all synth floorplan pdn scan global_place scan_chains place clock_tree hold global_route route eco final gds drop picture check_floorplan early clock_targets clock_targets_fault forwarded_clocks reset_xcheck scan_shift model cases ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: drop picture
@@ -67,7 +67,7 @@ endef
 # Stages
 # =============================================================================
 
-$(FLOW)/1_synth.v: $(call stamps,flow/synth.tcl $(RTL_FILES)) $(call settings,synthesis) $(STAMPS)/variable/LANES
+$(FLOW)/1_synth.v: $(call stamps,flow/synth.tcl flow/reset_gates.v $(RTL_FILES)) $(call settings,synthesis) $(STAMPS)/variable/LANES
 	$(call run,1_synth,$(YOSYS) -c flow/synth.tcl)
 
 $(FLOW)/2_floorplan.odb: $(call stamps,$(FLOW)/1_synth.v flow/floorplan.tcl flow/place_macros.tcl flow/place_pins.tcl) \
@@ -89,43 +89,118 @@ $(FLOW)/5_1_global_place.odb: $(call stamps,$(FLOW)/4_scan.odb flow/global_place
                               $(call settings,floorplan power_grid placement) $(STAMPS)/variable/TIMING_DRIVEN
 	$(call run,5_1_global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(FLOW)/5_2_place.odb: $(call stamps,$(FLOW)/5_1_global_place.odb flow/detail_place.tcl flow/procedures.tcl $(CONSTRAINTS)) \
-                       $(call settings,floorplan power_grid placement)
-	$(call run,5_2_place,$(OPENROAD) flow/detail_place.tcl)
+$(FLOW)/5_2_scan_chains.odb: $(call stamps,$(FLOW)/5_1_global_place.odb flow/scan_chains.tcl) $(call settings,scan)
+	$(call run,5_2_scan_chains,$(OPENROAD) flow/scan_chains.tcl)
 
-$(FLOW)/6_drop.rpt: $(call stamps,$(FLOW)/5_2_place.odb $(FLOW)/3_bumps.pads flow/drop.tcl flow/procedures.tcl) \
+$(FLOW)/5_3_place.odb: $(call stamps,$(FLOW)/5_2_scan_chains.odb flow/detail_place.tcl flow/procedures.tcl $(CONSTRAINTS)) \
+                       $(call settings,floorplan power_grid placement)
+	$(call run,5_3_place,$(OPENROAD) flow/detail_place.tcl)
+
+$(FLOW)/6_1_clock_tree.odb: $(call stamps,$(FLOW)/5_3_place.odb flow/clock_tree.tcl flow/procedures.tcl $(CONSTRAINTS)) \
+                            $(call settings,floorplan power_grid placement clock_tree)
+	$(call run,6_1_clock_tree,$(OPENROAD) flow/clock_tree.tcl)
+
+$(FLOW)/6_2_hold.odb: $(call stamps,$(FLOW)/6_1_clock_tree.odb flow/hold.tcl flow/procedures.tcl $(CONSTRAINTS)) \
+                      $(call settings,floorplan power_grid placement clock_tree)
+	$(call run,6_2_hold,$(OPENROAD) flow/hold.tcl)
+
+$(FLOW)/7_1_global_route.odb: $(call stamps,$(FLOW)/6_2_hold.odb flow/global_route.tcl flow/procedures.tcl $(CONSTRAINTS)) \
+                              $(call settings,floorplan power_grid placement clock_tree routing)
+	$(call run,7_1_global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW)/7_2_route.odb: $(call stamps,$(FLOW)/7_1_global_route.odb flow/detail_route.tcl flow/procedures.tcl) \
+                       $(call settings,floorplan power_grid placement clock_tree routing)
+	$(call run,7_2_route,$(OPENROAD) flow/detail_route.tcl)
+
+# Last repairs on the routed database, as an ECO of its own
+$(FLOW)/8_eco.odb: $(call stamps,$(FLOW)/7_2_route.odb flow/eco.tcl flow/procedures.tcl $(CONSTRAINTS)) \
+                   $(call settings,floorplan power_grid placement clock_tree routing eco)
+	$(call run,8_1_eco_hold,env ECO_ROUND=hold $(OPENROAD) flow/eco.tcl)
+	$(call run,8_2_eco_setup,env ECO_ROUND=setup $(OPENROAD) flow/eco.tcl)
+
+$(FLOW)/final.odb: $(call stamps,$(FLOW)/8_eco.odb flow/final.tcl flow/procedures.tcl) \
+                   $(call settings,floorplan power_grid placement clock_tree routing eco finishing)
+	$(call run,9_final,$(OPENROAD) flow/final.tcl)
+
+$(FLOW)/final.v: $(FLOW)/final.odb
+	@test -f $@
+
+$(FLOW)/final.gds: $(call stamps,$(FLOW)/final.odb flow/gds.py) $(call settings,finishing)
+	$(call run,9_gds,$(PYTHON) flow/gds.py)
+
+$(FLOW)/5_drop.rpt: $(call stamps,$(FLOW)/5_3_place.odb $(FLOW)/3_bumps.pads flow/drop.tcl flow/procedures.tcl) \
                     $(call settings,floorplan power_grid placement static_drop)
-	$(call run,6_drop,$(OPENROAD) flow/drop.tcl)
+	$(call run,5_drop,$(OPENROAD) flow/drop.tcl)
 	@cat $@
 
-$(FLOW)/5_place.png: $(call stamps,$(FLOW)/5_2_place.odb flow/picture.py)
-	$(call run,5_picture,$(PYTHON) flow/picture.py $(FLOW)/5_2_place.def $@)
+$(FLOW)/5_place.png: $(call stamps,$(FLOW)/5_3_place.odb flow/picture.py)
+	$(call run,5_picture,$(PYTHON) flow/picture.py $(FLOW)/5_3_place.def $@)
 
 synth:        $(FLOW)/1_synth.v
 floorplan:    $(FLOW)/2_floorplan.odb
 pdn:          $(FLOW)/3_pdn.odb
 scan:         $(FLOW)/4_scan.odb
 global_place: $(FLOW)/5_1_global_place.odb
-place:        $(FLOW)/5_2_place.odb
-drop:         $(FLOW)/6_drop.rpt
+scan_chains:  $(FLOW)/5_2_scan_chains.odb
+place:        $(FLOW)/5_3_place.odb
+clock_tree:   $(FLOW)/6_1_clock_tree.odb
+hold:         $(FLOW)/6_2_hold.odb
+global_route: $(FLOW)/7_1_global_route.odb
+route:        $(FLOW)/7_2_route.odb
+eco:          $(FLOW)/8_eco.odb
+final:        $(FLOW)/final.odb
+gds:          $(FLOW)/final.gds
+drop:         $(FLOW)/5_drop.rpt
 picture:      $(FLOW)/5_place.png
 
 # =============================================================================
 # Checks
 # =============================================================================
 
-check_floorplan: $(FLOW)/5_1_global_place.odb
+check_floorplan: $(FLOW)/5_2_scan_chains.odb
 	FLOORPLAN_DB=$(FLOW)/2_floorplan.odb PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# Scan shift through every chain of the final netlist
+scan_shift: $(FLOW)/final.v $(FLOW)/5_2_scan_chains.odb
+	bash scripts/scan_shift.sh $(FLOW)/final.v $(FLOW)/5_2_scan_chains.txt $(FLOW)/scan_shift
 
 early: $(FLOW)/5_1_global_place.odb
 	$(SIGNOFF) run signoff/fhc.toml --early $<
 
-# Forwarded clock arrival against the port registers, one corner a session
-forwarded_clocks: $(FLOW)/5_2_place.odb
-	for corner in ss ff; do \
-	  DB=$< CORNER=$$corner $(OPENROAD) scripts/forwarded_clocks.tcl > $(FLOW)/forwarded_clocks_$$corner.log 2>&1 || exit 1; \
-	  cat $(FLOW)/forwarded_clocks_$$corner.rpt; \
-	done
+# Clock-tree targets and forwarded clocks at both corners, one corner a
+# session; SPEF once routed
+DB   ?= $(FLOW)/6_2_hold.odb
+SPEF ?=
+
+clock_targets: $(DB)
+	@status=0; for corner in ss ff; do \
+	  rm -f $(FLOW)/clock_targets_$$corner.rpt; \
+	  DB=$< SPEF=$(SPEF) CORNER=$$corner $(OPENROAD) scripts/clock_targets.tcl > $(FLOW)/clock_targets_$$corner.log 2>&1 || status=1; \
+	  cat $(FLOW)/clock_targets_$$corner.rpt 2>/dev/null || tail -n 5 $(FLOW)/clock_targets_$$corner.log; \
+	done; exit $$status
+
+# The clock-tree check must reject one delayed quarter_clk leaf cluster
+clock_targets_fault: $(DB)
+	CLOCK_TREE_DB=$< BAD_DB=$(FLOW)/clock_targets_delay.odb $(OPENROAD) tests/cases/clock_targets_delay.tcl > $(FLOW)/clock_targets_delay.log 2>&1
+	@mkdir -p $(FLOW)/clock_targets_delay
+	@if DB=$(FLOW)/clock_targets_delay.odb CORNER=ss BUILD_DIR=$(FLOW)/clock_targets_delay $(OPENROAD) scripts/clock_targets.tcl > $(FLOW)/clock_targets_delay/run.log 2>&1; then \
+	  echo "clock_targets passed a delayed quarter_clk branch"; exit 1; fi
+	@awk '$$1 == "quarter_clk" && $$9 == "FAIL" { found = 1 } END { exit !found }' $(FLOW)/clock_targets_delay/clock_targets_ss.rpt || \
+	  { echo "clock_targets failed, but not on quarter_clk skew"; exit 1; }
+	@echo "clock_targets rejects the delayed quarter_clk branch"
+
+forwarded_clocks: $(DB)
+	@status=0; for corner in ss ff; do \
+	  rm -f $(FLOW)/forwarded_clocks_$$corner.rpt; \
+	  DB=$< SPEF=$(SPEF) CORNER=$$corner $(OPENROAD) scripts/forwarded_clocks.tcl > $(FLOW)/forwarded_clocks_$$corner.log 2>&1 || status=1; \
+	  cat $(FLOW)/forwarded_clocks_$$corner.rpt 2>/dev/null || tail -n 5 $(FLOW)/forwarded_clocks_$$corner.log; \
+	done; exit $$status
+
+# Four-state reset simulation of a netlist, the final one by default
+NETLIST ?= $(FLOW)/final.v
+
+reset_xcheck:
+	tclsh scripts/reset_xcheck.tcl -out $(FLOW)/reset_xcheck $(NETLIST)
 
 # =============================================================================
 # Models

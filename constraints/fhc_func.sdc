@@ -31,18 +31,23 @@ set_clock_margins quarter_clk $quarter_period
 # =============================================================================
 # Forwarded clocks
 # =============================================================================
+# Defined once the trees are built. Before that the tree builder refuses a
+# second generated clock on a net, and the forwarded outputs have no driver
+# until the clock tree stage joins them to their divided trees.
 
-create_generated_clock -name fh_clk -source [get_pins u_clock_reset.u_half_clock_mux.u_mux/Y] \
-  -divide_by 1 [get_ports fh_clk]
-set_clock_margins fh_clk $half_period
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name fh_clk -source [get_pins u_clock_reset.u_half_clock_mux.u_mux/Y] \
+    -divide_by 1 [get_ports fh_clk]
+  set_clock_margins fh_clk $half_period
 
-create_generated_clock -name axi_aclk -source [get_pins u_clock_reset.u_half_clock_mux.u_mux/Y] \
-  -divide_by 1 [get_ports axi_aclk]
-set_clock_margins axi_aclk $half_period
+  create_generated_clock -name axi_aclk -source [get_pins u_clock_reset.u_half_clock_mux.u_mux/Y] \
+    -divide_by 1 [get_ports axi_aclk]
+  set_clock_margins axi_aclk $half_period
 
-create_generated_clock -name ant_clk -source [get_pins u_clock_reset.u_quarter_clock_mux.u_mux/Y] \
-  -divide_by 1 [get_ports ant_clk]
-set_clock_margins ant_clk $quarter_period
+  create_generated_clock -name ant_clk -source [get_pins u_clock_reset.u_quarter_clock_mux.u_mux/Y] \
+    -divide_by 1 [get_ports ant_clk]
+  set_clock_margins ant_clk $quarter_period
+}
 
 # =============================================================================
 # Ports

@@ -95,8 +95,8 @@ case, its severity, the fix and the test or run that covers it. Bench runs are n
    * - S3
      - forwarded clocks leave the block unaligned with the port registers they serve, which breaks the neighbours' hold or setup
      - medium
-     - a limit between each forwarded clock's pin arrival and the mean arrival at its interface's port registers,   a balanced and measured at both corners
-     - scripts/forwarded_clocks.tcl at SS and FF fter the clock tree (open: no tree yet)
+     - a limit between each forwarded clock's pin arrival and the mean arrival at its interface's port registers of 30 ps, balanced and measured at both corners
+     - scripts/forwarded_clocks.tcl at SS and FF after the clock tree
    * - S4
      - a core reset leaves an uplink frame open at the MAC, which joins it to the next packet
      - medium

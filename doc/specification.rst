@@ -278,27 +278,49 @@ M2 and M1 rails to the cells              6            43%
 Total                                     14           100%
 ========================================= ============ ==========
 
-The grid as drawn is listed below, in um.
+The straps are sized from the current of the placed design. Its densest 10.8 um square draws 7.9 uA/um2. Before the
+clock trees are built, each clock gate drives its whole gated net and draws about 66 uA, and in the densest cluster,
+at the east end of the north band, three gates share one rail segment and draw 200 uA. The M1 and M2 rails of one net
+lie stacked on every second row boundary, 0.54 um apart, and together have 27.9 ohm/um. Between two M5 straps of
+pitch p, a uniform density J drops J x 0.54 um x 27.9 ohm/um x p^2 / 8 at mid-span, and a point load I drops I x 27.9
+ohm/um x p / 4. At p = 3.36 um these are 0.17 mV and, for the gate cluster, 4.7 mV, within the rails' 6 mV, where
+4.32 um would give 6.0 mV and 5.4 um 7.5 mV. Each rail crossing has a V2, V3 and V4 stack of 3, 2 and 2 cuts (20
+ohm), which carries 14 uA of the uniform load but takes up to 2.7 mV under the cluster. Above the stacks the load is
+spread. An M5 strap of 0.12 um carries J x p per um to the M6 straps 5.4 um apart (0.37 mV), and an M6 strap of 0.16
+um carries J x 5.4 um per um to the M7 straps 10.8 um apart (1.5 mV), which keeps the straps' part within 5 mV with
+the narrowest M6 width above the minimum. The M7 to M9 mesh is set by the bump lattice. On VSS it runs longest at the
+west and east edges, which lie 42 um from the nearest VSS bump column.
 
-========== ========== ======= ======= ===========================
-Layer      Direction  Width   Pitch   Use
-========== ========== ======= ======= ===========================
-M1, M2     rails      0.018   0.27    follow the rows
-M5         vertical   0.12    5.4     straps, macro M4 rails
-M6         horizontal 0.288   5.4     straps
-M7         vertical   0.544   10.8    mesh
-M8, M9     both       1.6     5.0     mesh under the bumps
-========== ========== ======= ======= ===========================
+The grid as drawn is listed below. Widths and the pitch between two straps of one net are in um, and the track
+share is the part of the layer's routing tracks that the straps and their spacing take.
 
-With it the placed design drops 8.6 mV on VDD and 11.0 mV on VSS at 48.5 mW of estimated power (run r03), within
-the 14 mV total. The drop of each layer has not yet been measured against its share of the split.
+========== =========== ======= ======= ===================== ========
+Layer      Direction   Width   Pitch   Cuts to the layer     Tracks
+========== =========== ======= ======= ===================== ========
+M1, M2     horizontal  0.018   0.54    V1 along the rails
+M5         vertical    0.12    3.36    3, 2 and 2 (V2 to V4)  12.8%
+M6         horizontal  0.16    5.4     4 a crossing          10.8%
+M7         vertical    0.544   10.8    14 a crossing         12.9%
+M8         horizontal  1.6     5.0     up to 30 a crossing
+M9         vertical    1.6     5.0     up to 12 a crossing
+========== =========== ======= ======= ===================== ========
+
+The M5 straps also connect the macros' M4 rails. Every strap crosses the whole core outside the PLL keep-out, so
+the crossing channels lose the same share of tracks as the rest of the block.
+
+With this grid the placed design drops 6.0 mV (0.86%) on VDD and 9.0 mV (1.29%) on VSS at 72.5 mW of estimated power
+with each SRAM at 1.5 mW (run r04), within the 14 mV total. The drop of each part of the path against its share is
+derived above and has not been measured by a committed script. The figures rest on estimated activity, on clock gates that drive their nets
+without a tree and on typical-only SRAM views, so they are estimates. The sign-off ir check decides.
+
 9 Timing and clock trees
 ========================
 
 9.1 Budgets
 -----------
 
-Setup is signed off at SS and hold at SS and FF, with 5% OCV on cells and nets, 10% on the typical-only SRAMs,
+The block is one flat level with no hardened partition, so its sign-off timing is flat timing and no timing view
+of a lower level enters it. Setup is signed off at SS and hold at SS and FF, with 5% OCV on cells and nets, 10% on the typical-only SRAMs,
 setup uncertainty of 3% of each period (26.7 ps on core_clk) and hold uncertainty of 8 ps. Port delays are counted
 from the mean clock arrival at the port registers: fronthaul 711 ps (40% of half_clk), beamformer 1,778 ps (50% of
 quarter_clk) and AXI4-Lite 978 ps (55% of half_clk).
@@ -320,6 +342,11 @@ trunk to the far band (about 400 um, M5 to M7) 170        170
 branches and leaves                            100        60
 Total                                          330        390
 ============================================== ========== =========================
+
+Each forwarded clock (fh_clk, axi_aclk and ant_clk) leaves the block through a buffer of its own at its pin, fed from
+the leaf of its divided tree nearest the pin. Its arrival at the pin must lie within 30 ps of the mean clock arrival
+at the port registers of its interface, at SS and at FF, so that the neighbour sees the clock with the data that the
+port budgets count from that mean.
 
 The divided path carries a divider clock-to-output and a root mux that the core path lacks, so the scan clock
 muxes, the divider flops and the trunk buffers are SLVT, and the divided trees, with about a tenth of the core

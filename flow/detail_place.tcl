@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/procedures.tcl
 set_thread_count $thread_count
 
-load_checkpoint $build_dir/5_1_global_place.odb ss
+load_checkpoint $build_dir/5_2_scan_chains.odb ss
 read_constraints $place(sdc)
 
 estimate_parasitics -placement
@@ -53,5 +53,5 @@ report_tns -max
 report_checks -path_delay max -group_path_count $place(worst_paths) -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $build_dir/5_place_paths.rpt
 
-write_db $build_dir/5_2_place.odb
-write_def $build_dir/5_2_place.def
+write_db $build_dir/5_3_place.odb
+write_def $build_dir/5_3_place.def

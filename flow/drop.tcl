@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/procedures.tcl
 set_thread_count $thread_count
 
-load_checkpoint $build_dir/5_2_place.odb $drop(corner)
+load_checkpoint $build_dir/5_3_place.odb $drop(corner)
 read_constraints $place(sdc)
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -26,17 +26,18 @@ set_power_activity -pins [get_pins -of_objects [get_cells -filter "ref_name =~ T
   -density 0 -duty 0.5
 
 # The power engine does not follow the clocks through the root muxes and gives
-# the registers a propagated data rate, so every register clock pin, clock
-# gate and root mux is set to its clock's rate. The gates are held open, as in
-# the sustained workload.
+# the registers a propagated data rate, so every register clock pin and clock
+# gate output is set to its clock's rate. The gates are held open, as in the
+# sustained workload. The root muxes keep their propagated rate, because before
+# the trees are built each drives a whole clock net from one point, and the
+# engine ignored a density set on the core_clk mux.
 foreach clock {core_clk half_clk quarter_clk} {
   set_power_activity -pins [all_registers -clock_pins -clock [get_clocks $clock]] \
     -density [expr {2.0 / [get_property [get_clocks $clock] period]}] -duty 0.5
 }
 set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
 set_power_activity -pins [get_pins -of_objects $clock_gates -filter "lib_pin_name == ENA"] -density 0 -duty 1.0
-foreach pin [concat [get_pins -of_objects $clock_gates -filter "direction == output"] \
-               [get_pins u_clock_reset.u_*_clock_mux.u_mux/Y]] {
+foreach pin [get_pins -of_objects $clock_gates -filter "direction == output"] {
   set periods [lmap clock [get_property $pin clocks] { get_property $clock period }]
   set_power_activity -pins $pin -density [expr {2.0 / [tcl::mathfunc::min {*}$periods]}] -duty 0.5
 }
@@ -47,13 +48,13 @@ foreach inst [$block getInsts] {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$drop(sram_mw) * 1e-3}]
   }
 }
-report_power > $build_dir/6_power.rpt
+report_power > $build_dir/5_drop_power.rpt
 
 # One source file a rail: each bump is a pad on the M9 straps under it
-set report [open $build_dir/6_drop.rpt w]
+set report [open $build_dir/5_drop.rpt w]
 puts $report [format "%-6s %10s %10s %10s  %s" rail "supply (V)" "drop (mV)" "drop (%)" "limit $drop(limit_pct)%"]
 foreach {net_name voltage} $drop(supply) {
-  set sources $build_dir/6_bumps_$net_name.vsrc
+  set sources $build_dir/5_drop_bumps_$net_name.vsrc
   set channel [open $sources w]
   foreach line [split [string trim [read [set pads [open $build_dir/3_bumps.pads]]]] \n] {
     lassign $line pad_net x y size
@@ -64,7 +65,7 @@ foreach {net_name voltage} $drop(supply) {
 
   set_pdnsim_net_voltage -net $net_name -voltage $voltage
   utl::teeStringBegin
-  analyze_power_grid -net $net_name -vsrc $sources -voltage_file $build_dir/6_drop_$net_name.csv
+  analyze_power_grid -net $net_name -vsrc $sources -voltage_file $build_dir/5_drop_$net_name.csv
   set messages [utl::teeStringEnd]
   if {![regexp {Worstcase IR drop:\s+([-0-9.eE+]+)\s*V} $messages -> worst]} {
     error "no worst-case drop in the report of $net_name"

@@ -2,9 +2,38 @@
 # procedures.tcl         Steps shared by the placement stages
 # =============================================================================
 
-# Read a stage's checkpoint with the views of one corner
-proc load_checkpoint {checkpoint corner} {
-  foreach library $::kit(libs,$corner) { read_liberty $library }
+# The SRAM views are typical-only and serve every corner, but a library name
+# can be read only once, so each further corner gets a renamed run-time copy
+proc corner_copy {library corner} {
+  set name [file tail [file rootname $library]]
+  set copy $::build_dir/kit/${name}_$corner.lib
+  file mkdir [file dirname $copy]
+  set source [open $library]
+  set text [read $source]
+  close $source
+  regsub {library\s*\(\s*([^)\s]+)\s*\)} $text "library (${name}_$corner)" text
+  set target [open $copy w]
+  puts -nonewline $target $text
+  close $target
+  return $copy
+}
+
+# Read a stage's checkpoint with the views of one corner, or of several as
+# named timing corners
+proc load_checkpoint {checkpoint corners} {
+  if {[llength $corners] == 1} {
+    foreach library $::kit(libs,$corners) { read_liberty $library }
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach library $::kit(libs,$corner) {
+        if {$corner ne [lindex $corners 0] && [file tail [file rootname $library]] in $::kit(macros)} {
+          set library [corner_copy $library $corner]
+        }
+        read_liberty -corner $corner $library
+      }
+    }
+  }
   read_db $checkpoint
   source $::platform_dir/setRC.tcl
   foreach {layer resistance} $::pdn(upper_rc) { set_layer_rc -layer $layer -resistance $resistance }
@@ -24,12 +53,13 @@ proc read_constraints {sdc} {
   if {$unmatched} { error "$sdc: $unmatched constraints match nothing" }
 }
 
-# Every timing endpoint has a constraint, forwarded clock outputs aside
+# Every timing endpoint has a constraint, forwarded clock outputs aside. Those
+# become clocks only once the trees are built.
 proc check_constrained {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints
   set messages [utl::teeStringEnd]
-  set clock_ports {}
+  set clock_ports $::place(forwarded_clocks)
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
   }

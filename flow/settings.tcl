@@ -85,8 +85,8 @@ set floorplan(signal_layers)  {M1 M7}
 # =============================================================================
 
 set pdn(rail_width)     0.018
-set pdn(m5)             {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
-set pdn(m6)             {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set pdn(m5)             {width 0.12  spacing 0.072 pitch 3.36 offset 0.300}
+set pdn(m6)             {width 0.16  spacing 0.096 pitch 5.4  offset 0.513}
 set pdn(m7)             {width 0.544 spacing 0.352 pitch 10.8 offset 1.0}
 set pdn(m8)             {width 1.6   spacing 0.8   pitch 5.0  offset 1.0}
 set pdn(m9)             {width 1.6   spacing 0.8   pitch 5.0  offset 1.0}
@@ -106,20 +106,97 @@ set scan(enable_port)   scan_en
 set scan(enable_buffer) BUFx4_ASAP7_75t_R
 set scan(enable_fanout) 32
 set scan(chains)        16
+set scan(in_port)       scan_in
+set scan(out_port)      scan_out
+# Chains by clock tree, each tree named by its root's scan clock mux
+set scan(roots)         {core    u_clock_reset.u_core_clock_mux.u_mux
+                         half    u_clock_reset.u_half_clock_mux.u_mux
+                         quarter u_clock_reset.u_quarter_clock_mux.u_mux}
+set scan(tree_chains)   {core 14 half 1 quarter 1}
 
 # =============================================================================
 # Placement
 # =============================================================================
 
-set place(density)        0.60
+set place(density)            0.60
 # CI places without the timing-driven passes, whose repair takes most of the
 # stage's time at this size
-set place(timing_driven)  [expr {[info exists ::env(TIMING_DRIVEN)] ? $::env(TIMING_DRIVEN) : 1}]
-set place(sdc)            constraints/fhc_func.sdc
-set place(wire_rc_layer)  {signal M3 clock M5}
-set place(slew_margin)    10
-set place(cap_margin)     10
-set place(worst_paths)    5
+set place(timing_driven)      [expr {[info exists ::env(TIMING_DRIVEN)] ? $::env(TIMING_DRIVEN) : 1}]
+set place(sdc)                constraints/fhc_func.sdc
+set place(forwarded_clocks)   {fh_clk axi_aclk ant_clk}
+set place(wire_rc_layer)      {signal M3 clock M5}
+set place(slew_margin)        10
+set place(cap_margin)         10
+set place(worst_paths)        5
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# SLVT buffers throughout, to keep the divided trees inside their insertion limit
+set clock_tree(buffers)            {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_tree(root_buffer)        BUFx16f_ASAP7_75t_SL
+set clock_tree(forward_buffer)     BUFx8_ASAP7_75t_SL
+set clock_tree(gate_master)        ICGx2_ASAP7_75t_SL
+set clock_tree(gate_fanout)        16
+set clock_tree(cluster_size)       16
+set clock_tree(cluster_diameter)   30
+set clock_tree(delay_cell)         HB1xp67_ASAP7_75t_SL
+set clock_tree(crossing_tolerance) 20.0
+set clock_tree(crossing_steps)     12
+set clock_tree(setup_margin)       0.0
+set clock_tree(hold_margin)        10.0
+# The flow leaves scan_en free so that the shift paths into SI get hold repair
+set clock_tree(free_ports)         {scan_en}
+set clock_tree(logic_dont_use)     {*_SL}
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Track share held back from global routing. M2 and M3 carry most pin access,
+# so their demand is pushed up to M4 to M6, which the first routes left light.
+set route(layer_adjustment)      {M2 0.60 M3 0.50 M4 0.35 M5 0.15 M6 0.15 M7 0.15}
+set route(congestion_iterations) 100
+set route(antenna_margin)        15
+set route(antenna_iterations)    5
+set route(repair_timing)         0
+set route(corners)               {ss ff}
+set route(setup_margin)          0.0
+set route(hold_margin)           10.0
+set route(end_iteration)         64
+
+# =============================================================================
+# Eco
+# =============================================================================
+
+# Rounds on the routed database, each in a session of its own
+set eco(rounds) {
+  hold  {corner ff check hold  input 7_2_route.odb  output 8_1_eco_hold.odb}
+  setup {corner ss check setup input 8_1_eco_hold.odb output 8_eco.odb}
+}
+set eco(setup_margin) 0.0
+set eco(hold_margin)  5.0
+
+# =============================================================================
+# Finishing
+# =============================================================================
+
+set finish(fill_cells)   {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                          DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set finish(rc_rules)     $platform_dir/rcx_patterns.rules
+set finish(modes)        {func constraints/fhc_func.sdc shift constraints/fhc_shift.sdc}
+set finish(corners)      {ss ff}
+set finish(layer_tech)   $platform_dir/KLayout/asap7.lyt
+# The fakeram macros have no layout in the kit and stay empty cells in the GDS
+set finish(cell_gds)     [lmap flavour {R L SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds }]
+
+# =============================================================================
+# Views
+# =============================================================================
+
+set views(mode)         func
+set views(included_sdc) {constraints/fhc_clocks.sdc constraints/fhc_ports.sdc}
 
 # =============================================================================
 # Static drop

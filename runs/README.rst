@@ -19,6 +19,7 @@ Run   RTL        Stage reached    WNS (ps)   TNS (ns)    Hold (ps)  Overflow  DR
 r01   133b52b    synthesis        -          -           -          -         -         26,332       r01_first_synthesis.rst
 r02   22f579f    placement        -63.7      -41.9       -          -         -         31,578       r02_first_placement.rst
 r03   e6579df    placement, drop  +22.6      0.0         -          -         -         29,070       r03_placement.rst
+r04   e6579df    placement, drop  +22.6      0.0         -          -         -         29,070       r04_power_grid.rst
 ===== ========== ================ ========== =========== ========== ========= ========= ============ =========================
 
 Area is that of the synthesized netlist with its macros for r01, and of the placed design for r02 and r03. Run r02
