@@ -17,7 +17,7 @@ RTL_FILES := rtl/fhc_pkg.sv $(filter-out rtl/fhc_pkg.sv,$(sort $(wildcard rtl/*.
 export LANES THREADS TIMING_DRIVEN RTL_FILES
 export BUILD_DIR := $(FLOW)
 
-.PHONY: all synth floorplan pdn scan global_place scan_chains place clock_tree hold global_route route eco final gds drop picture check_floorplan early clock_targets clock_targets_fault forwarded_clocks reset_xcheck scan_shift model cases ci clean FORCE
+.PHONY: all signoff check_final views synth floorplan pdn scan global_place scan_chains place clock_tree hold global_route route eco final gds drop picture check_floorplan early clock_targets clock_targets_fault forwarded_clocks reset_xcheck scan_shift model cases ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: drop picture
@@ -136,6 +136,10 @@ $(FLOW)/5_drop.rpt: $(call stamps,$(FLOW)/5_3_place.odb $(FLOW)/3_bumps.pads flo
 $(FLOW)/5_place.png: $(call stamps,$(FLOW)/5_3_place.odb flow/picture.py)
 	$(call run,5_picture,$(PYTHON) flow/picture.py $(FLOW)/5_3_place.def $@)
 
+$(FLOW)/views/fhc.lef: $(call stamps,$(FLOW)/final.odb flow/views.tcl flow/procedures.tcl $(CONSTRAINTS)) \
+                       $(call settings,finishing views)
+	$(call run,10_views,$(OPENROAD) flow/views.tcl)
+
 synth:        $(FLOW)/1_synth.v
 floorplan:    $(FLOW)/2_floorplan.odb
 pdn:          $(FLOW)/3_pdn.odb
@@ -150,6 +154,7 @@ route:        $(FLOW)/7_2_route.odb
 eco:          $(FLOW)/8_eco.odb
 final:        $(FLOW)/final.odb
 gds:          $(FLOW)/final.gds
+views:        $(FLOW)/views/fhc.lef
 drop:         $(FLOW)/5_drop.rpt
 picture:      $(FLOW)/5_place.png
 
@@ -201,6 +206,32 @@ NETLIST ?= $(FLOW)/final.v
 
 reset_xcheck:
 	tclsh scripts/reset_xcheck.tcl -out $(FLOW)/reset_xcheck $(NETLIST)
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+# The whole sign-off command on the final layout, then every project check that
+# it does not make. Each runs whatever the others gave, and the target fails if
+# any failed.
+
+PROJECT_CHECKS := check_final scan_shift reset_xcheck clock_targets clock_targets_fault forwarded_clocks
+
+check_final: $(FLOW)/final.odb
+	FLOORPLAN_DB=$(FLOW)/2_floorplan.odb PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+signoff: $(FLOW)/final.gds $(FLOW)/views/fhc.lef
+	@status=0; \
+	$(SIGNOFF) run signoff/fhc.toml --record -j $(THREADS) > $(FLOW)/signoff.log 2>&1 || status=1; \
+	tail -n 2 $(FLOW)/signoff.log; \
+	for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check DB=$(FLOW)/final.odb SPEF=$(FLOW)/final.spef > $(FLOW)/$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  else \
+	    echo "FAIL  $$check, see $(FLOW)/$$check.log"; status=1; \
+	  fi; \
+	done | tee $(FLOW)/project_checks.rpt; \
+	if grep -q '^FAIL' $(FLOW)/project_checks.rpt; then status=1; fi; \
+	exit $$status
 
 # =============================================================================
 # Models

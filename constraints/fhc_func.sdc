@@ -50,6 +50,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # =============================================================================
+# Scan data in functional mode
+# =============================================================================
+# With scan_en at 0 the scan inputs reach no register and the scan outputs
+# carry no data, but the timer keeps the SI setup checks, which would time
+# scan_in against core_clk. Only these ports are excluded; shift mode times them.
+
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
+# =============================================================================
 # Ports
 # =============================================================================
 

@@ -244,7 +244,7 @@ bands, and the two directions use opposite halves. The regions are listed below,
 Region              Place                                       Contents
 =================== =========================================== =========================================================
 PLL keep-out        southwest corner, 35 x 35 um                no cell, no signal or clock wire, no core strap below M8
-clock entry         west edge just north of the keep-out        `core_clk`, `scan_clk`, resets, test pins; clock_reset
+clock entry         west edge just north of the keep-out        `core_clk`, `scan_clk`, resets, test pins; root group
 south band          below the macro rows, east of the keep-out  antenna port registers and their core partners; funnel and
                                                                 decompressor under `ant_dl_`, compressor under `ant_ul_`
 macro rows          two rows of macros                          per row, west to east: one descriptor macro, four facing
@@ -353,6 +353,24 @@ muxes, the divider flops and the trunk buffers are SLVT, and the divided trees, 
 tree's sinks, use fewer levels. The 40 ps match is closed at each crossing band by one delay adjustment on the core
 partners' leaf cluster or on the divided branch, inside both insertion limits.
 
+The trees are built as follows (flow/clock_tree.tcl).
+
+1. The three root muxes, the two divider flops and one SLVT root buffer for each tree are placed as one group at
+   the clock entry and held there. The divider flops hang on the core root mux ahead of its root buffer, so each
+   divided root starts one clock-to-output and one mux after the core root, on short local nets.
+2. Synthesis gives one clock gate to each enable, and some gates serve over 2,000 registers across the die. Each
+   gate is cloned by location until every clone drives at most 16 registers, and the clones drive their clusters
+   directly. The tree builder then builds only the three root nets, with the gates, the ungated registers and
+   the SRAM clock pins as sinks, so that a gated register sits one gate below a leaf of the shared tree.
+3. The SRAM clock pins join the nearest ungated leaf of the core tree, since the tree builder would put them on a
+   macro tree of their own.
+4. At each crossing band the mean arrival at the divided port registers is compared with the mean arrival at
+   their core partners, and the earlier side's clock pins get one delay cell per leaf net in steps until the two
+   means agree within 20 ps. Crossings into a clock gate's enable are left out, since they move no register pair.
+5. Setup is repaired at SS in the same session and hold at FF in a session of its own. With both corners loaded
+   the divided clocks would take the slow latency up to the divider at the fast corner too, and the flow would
+   repair hold misses at the crossings that the fast corner alone does not have.
+
 10 Test
 =======
 
@@ -360,3 +378,16 @@ Flip-flops are swapped for scan flip-flops and stitched by location in an OpenRO
 replacement fails on ASAP7. The 16 chains do not mix clock trees, and their lengths differ by at most 10%. The
 ASAP7 scan flip-flop has only an inverted output, so each chain inverts where the script records it. Clock gates are
 the kit's ICG with the test enable tied to `scan_en`, inserted by Yosys on the units' pipeline enables.
+
+The core tree holds 21,631 scan flip-flops, the half tree 747 and the quarter tree 866. The core flip-flops form 14
+chains of 1,545 or 1,546, and each divided tree forms one chain of its own. The two rules of the plan cannot both
+hold: with 16 chains the average is 1,453, and a chain on the half or quarter tree can reach that length only by
+taking flip-flops of another tree. The chains keep to their trees, so no shift path crosses between trees, and the
+10% rule holds among the core chains. The shift time is set by the core chains.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit 1f1b5f0. Later RTL changes need a reason from a report, a review or a failing test.
+The outline is fixed from the frozen netlist at a starting utilization of 48% and an aspect ratio of 1.4:1. The
+die is 284.904 x 203.310 um (57,924 um2) and the core 280.584 x 198.990 um (55,833 um2), with a margin of 2.16 um.

@@ -182,8 +182,10 @@ set eco(hold_margin)  5.0
 # Finishing
 # =============================================================================
 
-set finish(fill_cells)   {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                          DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill takes the threshold implant of its neighbours, so every flavour is listed
+set finish(fill_cells)   [concat {*}[lmap flavour {R L SL} {
+  lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { string cat ${cell}_ASAP7_75t_$flavour }
+}]]
 set finish(rc_rules)     $platform_dir/rcx_patterns.rules
 set finish(modes)        {func constraints/fhc_func.sdc shift constraints/fhc_shift.sdc}
 set finish(corners)      {ss ff}

@@ -85,7 +85,7 @@ yosys opt_clean -purge
 # Netlist clean-up
 yosys setundef -zero
 yosys hilomap -singleton -locell {*}$synth(tie_low) -hicell {*}$synth(tie_high)
-yosys splitnets -ports
+yosys splitnets
 yosys insbuf -buf {*}$synth(buffer)
 yosys opt_clean -purge
 yosys check -assert
