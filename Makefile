@@ -169,7 +169,7 @@ check_floorplan: $(FLOW)/5_2_scan_chains.odb
 scan_shift: $(FLOW)/final.v $(FLOW)/5_2_scan_chains.odb
 	bash scripts/scan_shift.sh $(FLOW)/final.v $(FLOW)/5_2_scan_chains.txt $(FLOW)/scan_shift
 
-early: $(FLOW)/5_1_global_place.odb
+early: $(FLOW)/5_2_scan_chains.odb
 	$(SIGNOFF) run signoff/fhc.toml --early $<
 
 # Clock-tree targets and forwarded clocks at both corners, one corner a

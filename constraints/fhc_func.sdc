@@ -52,11 +52,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # =============================================================================
 # Scan data in functional mode
 # =============================================================================
-# With scan_en at 0 the scan inputs reach no register and the scan outputs
-# carry no data, but the timer keeps the SI setup checks, which would time
-# scan_in against core_clk. Only these ports are excluded; shift mode times them.
+# Shift mode times these ports; only functional mode excludes them.
 
+# With scan_en at 0 scan_in reaches only SI pins, whose setup checks the timer
+# keeps, so scan_in would be timed against core_clk
 set_false_path -from [get_ports scan_in*]
+# With scan_en at 0 the last flop of each chain passes no scan data to scan_out
 set_false_path -to [get_ports scan_out*]
 
 # =============================================================================
