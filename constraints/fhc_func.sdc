@@ -52,13 +52,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # =============================================================================
 # Scan data in functional mode
 # =============================================================================
-# Shift mode times these ports; only functional mode excludes them.
+# Shift mode times these ports against scan_clk. In functional mode they cross
+# into and out of the functional clocks and keep only a bound of one scan_clk
+# period, since scan_en at 0 lets no scan data through.
 
-# With scan_en at 0 scan_in reaches only SI pins, whose setup checks the timer
-# keeps, so scan_in would be timed against core_clk
-set_false_path -from [get_ports scan_in*]
+# With scan_en at 0 scan_in reaches only SI pins, whose setup checks the timer keeps
+set_max_delay $scan_period -ignore_clock_latency -from [get_ports scan_in*]
+# No hold check on the scan inputs while scan_en is 0
+set_false_path -hold -from [get_ports scan_in*]
 # With scan_en at 0 the last flop of each chain passes no scan data to scan_out
-set_false_path -to [get_ports scan_out*]
+set_max_delay $scan_period -ignore_clock_latency -to [get_ports scan_out*]
+# No hold check on the scan outputs while scan_en is 0
+set_false_path -hold -to [get_ports scan_out*]
 
 # =============================================================================
 # Ports

@@ -41,7 +41,7 @@ case, its severity, the fix and the test or run that covers it. Bench runs are n
      - core reset stopped the dividers; the divided domains never reset and a stale PRB was taken
      - medium
      - dividers run through core reset; ready and valid outputs gated by the asynchronously asserted reset
-     - bench reset_core; four-state reset simulation (not written yet)
+     - bench reset_core; four-state reset simulation (scripts/reset_xcheck.tcl, each divider phase deposited)
    * - R5
      - a section-table entry torn between its two AXI writes misparses a packet
      - medium
@@ -66,12 +66,12 @@ case, its severity, the fix and the test or run that covers it. Bench runs are n
      - divider and root mux put the divided clocks over 420 ps once the 40 ps match holds
      - high
      - SLVT root muxes, divider flops and trunk buffers; fewer levels in the divided trees; budget per tree
-     - project clock script after the first clock tree, at SS and FF (open: no tree built yet)
+     - scripts/clock_targets.tcl at SS and FF; run r05 measured the first tree (open: core 499 ps and half 421 ps at SS, inter-tree skew 156 ps)
    * - R10
      - one feed point per bump fails 2% drop at about 2 W/mm2
      - medium
      - 16 um pads with feed points spread on M9; per-layer budget; straps sized from it
-     - drop analysis on the placed database (run r03: 1.23% and 1.57%, estimated); ir check at the first full pass
+     - drop analysis on the placed database (run r04: 0.86% and 1.29%, estimated); sign-off ir check at the first full pass (run r05, passed)
    * - R11
      - nearest-50,000 lane rule picks two lanes and misses 245 M PRB/s
      - medium

@@ -34,7 +34,8 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Drawn layers: instance boxes by kind, over the upper power mesh
+# Drawn layers: instance boxes by kind, over the upper power mesh; a routed
+# layout shows its M4 and M5 wiring over pale cells, since fill covers the rows
 colours = {
     "DIE": (1100, 0xffffff, 0x000000, 1),
     "MESH": (1101, 0xc8c8c8, 0xc8c8c8, 1),
@@ -42,7 +43,17 @@ colours = {
     "TAP": (1103, 0x9bb7d4, 0x9bb7d4, 0),
     "MACRO": (1104, 0x6b7785, 0x1e2630, 0),
     "KEEPOUT": (1001, 0xd04040, 0xd04040, 2),
+    "M4": (1105, 0x2f6db5, 0x2f6db5, 0),
+    "M5": (1106, 0xd08a2c, 0xd08a2c, 0),
 }
+wiring = {}
+for info_index in layout.layer_indexes():
+    info = layout.get_info(info_index)
+    if info.name in ("M4", "M5") and info.datatype == 0:
+        wiring[info.name] = info_index
+routed = bool(wiring) and not top.shapes(wiring.get("M4", wiring.get("M5"))).is_empty()
+if routed:
+    colours["CELL"] = (1102, 0xe4e9f0, 0xe4e9f0, 0)
 layer = {name: layout.layer(number, 0, name) for name, (number, _, _, _) in colours.items()}
 
 top.shapes(layer["DIE"]).insert(top.bbox())
@@ -50,6 +61,9 @@ for instance in top.each_inst():
     name = instance.cell.name
     kind = "MACRO" if name.startswith("fakeram") else "TAP" if name.startswith("TAPCELL") else "CELL"
     top.shapes(layer[kind]).insert(instance.bbox())
+if routed:
+    for metal, info_index in wiring.items():
+        top.shapes(layer[metal]).insert(top.shapes(info_index))
 for metal in ("M8", "M9"):
     for info_index in layout.layer_indexes():
         info = layout.get_info(info_index)
@@ -67,7 +81,7 @@ view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
 view.max_hier()
 
-for name in ("DIE", "MESH", "TAP", "CELL", "MACRO", "KEEPOUT"):
+for name in ("DIE", "MESH", "TAP", "CELL", "M4", "M5", "MACRO", "KEEPOUT"):
     number, fill, frame, pattern = colours[name]
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number}/0@1"

@@ -266,13 +266,20 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] { if {[[$shape getTechLayer] getRoutingLevel] > $top_signal_level} { incr high_wires } }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+        && [[$decoder getLayer] getRoutingLevel] > $top_signal_level} {
+      incr high_wires
+    }
+  }
 }
 check layers/signal_wires [expr {$high_wires == 0}] "$high_wires signal wire shapes above M7"
 
 # SE pins reach scan_en through buffers only
 proc from_scan_enable {net} {
-  for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     if {$net eq $::scan_enable} { return 1 }
     set driver NULL
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }

@@ -51,6 +51,20 @@ stage  = "layout"
 reason = "the flow replaces every flop but the reset synchronizers by a scan flop after synthesis"
 
 # =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, whose codes share a low bit of 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word at a word address, so the byte address bits select nothing"
+
+# =============================================================================
 # Asynchronous inputs
 # =============================================================================
 
@@ -68,3 +82,12 @@ reason = "asynchronous half_clk domain reset, released through its own synchroni
 scheme = "reset"
 from   = ["quarter_rst_n"]
 reason = "asynchronous quarter_clk domain reset, released through its own synchronizer"
+
+# In functional mode scan_en is 0 and the last flop of each chain passes
+# nothing to scan_out, which the tester reads only in shift mode on scan_clk
+[[crossing]]
+scheme = "static"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "scan_out carries no data in functional mode; it is read only in scan shift, where every chain runs on scan_clk"

@@ -7,18 +7,18 @@ beamformer with block floating point and sends eCPRI packets to the MAC. It runs
 on-block 2:1 and 4:1 divided clocks for the MAC and beamformer ports, holds 22 SRAM macros, and is implemented in
 ASAP7 with an own Yosys and OpenROAD flow.
 
-![Placed layout](runs/images/placed.png)
+![Routed layout](runs/images/routed.png)
 
-The layout shows the two macro rows of packet-buffer banks in facing pairs, the descriptor macros at their west
-end, the staging macros at their east end, the section tables at the northwest corner and the PLL keep-out at the
-southwest corner.
+The picture shows the routed block: two macro rows of packet-buffer banks in facing pairs, the descriptor macros
+at their west end, the staging macros at their east end, the section tables at the northwest corner and the PLL
+keep-out at the southwest corner. M4 wiring is drawn in blue and M5 in orange.
 
 ## Status
 
-The design is not signed off. It has been synthesized and placed at full size; the clock trees, scan stitching,
-routing, GDS and a whole sign-off run are the next work. The table below gives the specification's targets against
-the figures measured so far, each with the run that gave it. Bench figures come from `signoff run --only
-lock,design,bench` at commit d09fb8a; layout figures from the runs in `runs/`.
+The design is not signed off. The RTL is frozen at commit 1f1b5f0, and the first full pass (run r05) has taken it
+to GDS and through the whole sign-off command. Its verdict and every open item are recorded in
+`runs/r05_first_full_pass.rst` and `signoff/pending`. The table below gives the specification's targets against
+the figures measured so far, each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,17 +26,24 @@ lock,design,bench` at commit d09fb8a; layout figures from the runs in `runs/`.
 | Uplink throughput | at least 245 M PRB/s | 281.2 M PRB/s | bench workload |
 | Uplink latency | at most 26 core cycles | 20 (workload), 22 (every width 6 to 16) | bench workload, ul_widths |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff mutants |
-| Line and branch coverage | 90% | passed (3 of 3 items) | signoff coverage, on the RTL before commit e6579df |
-| Setup at SS, placed, ideal clocks | slack not negative | core_clk +22.6 ps, half_clk +402.2, quarter_clk +537.2 | r03 |
-| Synthesized cells | about 50,000 planned, 100,000 ceiling | 74,498 at three lanes | r03 (r01 for the lane count) |
-| SLVT share | at most 25% of cells | 8 cells, 0.01% | r03 |
-| Utilization at the start | 48%, outline 1.4:1 | 48.0%, die 284.0 x 203.0 um | r03 |
-| Static IR drop | 2% per rail | 1.23% VDD, 1.57% VSS with estimated power (estimate) | r03 |
-| Clock insertion, skew, inter-tree skew | 350/420 ps, 80 ps, 40 ps | not measured, no tree yet | |
-| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run | bench reset_core, reset_half, reset_quarter |
+| Line and branch coverage | 90% | 100% and 100% | signoff coverage, r05 |
+| Setup at SS, routed, func | slack not negative | core_clk -118.9 ps (187 endpoints), half_clk +189.6, quarter_clk +350.2 | r05 final stage |
+| Hold at FF, routed, func | slack not negative | core_clk -34.8 ps (35), half_clk -30.2 (51), quarter_clk +1.4 | r05 final stage |
+| Hold in scan shift, routed | slack not negative | -58.5 ps at SS (2), -54.3 at FF (25) | r05 final stage |
+| Routing | no overflow, no DRC | 0 overflow, 0 DRC, 0 antenna (the kit has no antenna rules) | r05 |
+| Clock insertion | 350 ps core, 420 ps divided | core 499.0, half 421.0, quarter 357.3 ps at SS (estimated parasitics) | r05 |
+| Clock skew | 80 ps | core 213.4, half 138.6, quarter 100.2 ps at SS | r05 |
+| Inter-tree skew at crossings | 40 ps | 155.6 ps at SS, 99.6 ps at FF | r05 |
+| Forwarded clock alignment | 30 ps | 14.2 ps worst at SS, 11.7 at FF | r05 |
+| Synthesized cells | about 50,000 planned, 100,000 ceiling | 76,082 at three lanes | r05 (r01 for the lane count) |
+| SLVT share | at most 25% of cells | see the floorplan check in r05 | r05 |
+| Utilization at the start | 48%, outline 1.4:1 | 48.0%, die 284.904 x 203.310 um | r05 |
+| Static IR drop | 2% per rail | 0.86% VDD, 1.29% VSS placed, estimated power | r04 |
+| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run and in the four-state reset simulation | bench reset runs, r05 |
 
 The lane count departs from the plan's rule of the count nearest 50,000, which would pick two lanes: at two lanes
-the uplink latency exceeds 26 core cycles below W = 12 (run r01). This and every other open item stand in
+the uplink latency exceeds 26 core cycles below W = 12 (run r01). The scan chains keep to their clock trees, so
+the two divided-tree chains are shorter than the core chains. These and every other open item stand in
 `signoff/pending`.
 
 ## Tools
@@ -52,15 +59,23 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/fhc.toml --only lock,design,bench`, the flow through global placement, `signoff run
---early` on the placed database and the project's floorplan and scan target check. Other targets:
+It runs `signoff run signoff/fhc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement
+and scan stitching, `signoff run --early` on the stitched database and the project's floorplan and scan target check,
+which must also reject a database with planted faults. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place` | one flow stage each, from its checkpoint in `build/flow` |
+| `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `scan_chains`, `place` | one flow stage each, from its checkpoint in `build/flow` |
+| `make clock_tree`, `hold`, `global_route`, `route`, `eco`, `final`, `gds` | the later stages, to `build/flow/final.gds` |
+| `make views` | hand-off views in `build/flow/views`: abstract LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | the whole flow, `signoff run signoff/fhc.toml --record`, then every project check below; fails if any fails |
+| `make check_final`, `scan_shift`, `reset_xcheck`, `clock_targets`, `clock_targets_fault`, `forwarded_clocks` | the project's own checks of what the sign-off command does not measure |
 | `make drop` | static IR drop of the placed database with estimated power |
 | `make model` | the Murphi reorder models and the reference model's self-test (outside CI; needs `rumur`) |
 | `make cases` | writes the reference model's vectors to `tests/cases` |
+
+A whole `make signoff` takes about two and a half hours on 8 threads, most of it in detailed routing, and needs
+about 41 GB of memory there.
 
 ## Documents
 
