@@ -27,18 +27,18 @@ the figures measured so far, each with the run that gave it.
 | Uplink latency | at most 26 core cycles | 20 (workload), 22 (every width 6 to 16) | bench workload, ul_widths |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | signoff mutants |
 | Line and branch coverage | 90% | 100% and 100% | signoff coverage, r05 |
-| Setup at SS, routed, func | slack not negative | core_clk -118.9 ps (187 endpoints), half_clk +189.6, quarter_clk +350.2 | r05 final stage |
-| Hold at FF, routed, func | slack not negative | core_clk -34.8 ps (35), half_clk -30.2 (51), quarter_clk +1.4 | r05 final stage |
-| Hold in scan shift, routed | slack not negative | -58.5 ps at SS (2), -54.3 at FF (25) | r05 final stage |
-| Routing | no overflow, no DRC | 0 overflow, 0 DRC, 0 antenna (the kit has no antenna rules) | r05 |
-| Clock insertion | 350 ps core, 420 ps divided | core 499.0, half 421.0, quarter 357.3 ps at SS (estimated parasitics) | r05 |
-| Clock skew | 80 ps | core 213.4, half 138.6, quarter 100.2 ps at SS | r05 |
-| Inter-tree skew at crossings | 40 ps | 155.6 ps at SS, 99.6 ps at FF | r05 |
-| Forwarded clock alignment | 30 ps | 14.2 ps worst at SS, 11.7 at FF | r05 |
+| Setup at SS, routed, func | slack not negative | -118.9 ps, 187 endpoints (core_clk); half_clk +189.6, quarter_clk +350.2 | r05 sign-off |
+| Hold at FF, routed, func | slack not negative | -34.8 ps, 86 endpoints | r05 sign-off |
+| Hold in scan shift, routed | slack not negative | -112.4 ps at SS, 810 endpoints at FF | r05 sign-off |
+| Routing, DRC, LVS | clean | 0 overflow, 0 DRC after routing; sign-off DRC and LVS passed; no antenna rules in the kit | r05 |
+| Clock insertion | 350 ps core, 420 ps divided | core 489.7, half 430.4, quarter 329.6 ps at SS; within limits at FF | r05 |
+| Clock skew | 80 ps | core 225.0, half 150.7, quarter 94.5 ps at SS; 120.7, 114.4, 59.3 at FF | r05 |
+| Inter-tree skew at crossings | 40 ps | 177.6 ps at SS, 101.3 ps at FF | r05 |
+| Forwarded clock alignment | 30 ps | 22.2 ps worst at SS, 19.5 at FF | r05 |
 | Synthesized cells | about 50,000 planned, 100,000 ceiling | 76,082 at three lanes | r05 (r01 for the lane count) |
-| SLVT share | at most 25% of cells | see the floorplan check in r05 | r05 |
+| SLVT share | at most 25% of cells | 2,526 of 89,701 cells (2.82%), routed | r05 |
 | Utilization at the start | 48%, outline 1.4:1 | 48.0%, die 284.904 x 203.310 um | r05 |
-| Static IR drop | 2% per rail | 0.86% VDD, 1.29% VSS placed, estimated power | r04 |
+| Static IR drop | 2% per rail | 1.02% VDD, 1.18% VSS at 135.3 mW (sign-off ir, workload activity) | r05 |
 | Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run and in the four-state reset simulation | bench reset runs, r05 |
 
 The lane count departs from the plan's rule of the count nearest 50,000, which would pick two lanes: at two lanes
@@ -86,7 +86,12 @@ about 41 GB of memory there.
 
 ## Open items
 
-Items that are not met stand in `signoff/pending` with their figures. Three drawn mutants survive the bench
-(a frame-open record in the transmit port, a keep copy in the receive port and a buffer channel enable); a
-cycle-by-cycle comparison of every output over all twelve runs found no difference for any of them, and they are
-within the specification's allowance.
+The first full pass (run r05) ended in SIGNOFF FAIL. Every item that is not met stands in `signoff/pending` with
+its figure: setup and hold after routing, clock pin slew and the scan-enable tree's slew, the RTL comparison that
+lost some register names in synthesis, the clock-tree targets and the inter-tree skew at the crossings, the ECO
+stage, which cannot yet restore the routed nets for its incremental route, and Liberty views without interface
+arcs. The lane count and the divided scan chains' lengths depart from the plan for the reasons given there.
+
+Three drawn mutants survive the bench (a frame-open record in the transmit port, a keep copy in the receive port
+and a buffer channel enable); a cycle-by-cycle comparison of every output over all twelve runs found no difference
+for any of them, and they are within the specification's allowance.
