@@ -182,3 +182,19 @@ The next pass needs, in this order: a smaller delay step at the crossing bands (
 and drive whole leaf clusters), fewer registers a gate clone or a leaf buffer under each clone for the clock slew,
 guides kept for the ECO stage's incremental route, a scan-enable tree with lower fanout, and register names that
 survive synthesis.
+
+8 Rerun of the constraint checks
+================================
+
+With the bounded scan ports, the three constraint checks were run again on the same final database
+(`signoff run signoff/fhc.toml --only constrained,exceptions,sdc`).
+
+::
+
+    PASS  exceptions   3 of 3 items passed, 3039 s
+    PASS  constrained  19 of 19 items passed, 3039 s
+    PASS  sdc          21 of 21 items passed, 3040 s
+
+The structure and crossings checks passed on their own rerun with the new configuration entries. Together with
+the 21 checks that passed in the whole run, the checks that stay failed are rtl, slack, clocks and electrical, each
+a row of signoff/pending.
