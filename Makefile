@@ -89,7 +89,7 @@ $(FLOW)/5_1_global_place.odb: $(call stamps,$(FLOW)/4_scan.odb flow/global_place
                               $(call settings,floorplan power_grid placement) $(STAMPS)/variable/TIMING_DRIVEN
 	$(call run,5_1_global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(FLOW)/5_2_scan_chains.odb: $(call stamps,$(FLOW)/5_1_global_place.odb flow/scan_chains.tcl) $(call settings,scan)
+$(FLOW)/5_2_scan_chains.odb: $(call stamps,$(FLOW)/5_1_global_place.odb flow/scan_chains.tcl flow/procedures.tcl) $(call settings,scan)
 	$(call run,5_2_scan_chains,$(OPENROAD) flow/scan_chains.tcl)
 
 $(FLOW)/5_3_place.odb: $(call stamps,$(FLOW)/5_2_scan_chains.odb flow/detail_place.tcl flow/procedures.tcl $(CONSTRAINTS)) \
@@ -101,8 +101,9 @@ $(FLOW)/6_1_clock_tree.odb: $(call stamps,$(FLOW)/5_3_place.odb flow/clock_tree.
 	$(call run,6_1_clock_tree,$(OPENROAD) flow/clock_tree.tcl)
 
 $(FLOW)/6_2_hold.odb: $(call stamps,$(FLOW)/6_1_clock_tree.odb flow/hold.tcl flow/procedures.tcl $(CONSTRAINTS)) \
-                      $(call settings,floorplan power_grid placement clock_tree)
-	$(call run,6_2_hold,$(OPENROAD) flow/hold.tcl)
+                      $(call settings,floorplan power_grid placement clock_tree hold)
+	$(call run,6_2_hold_func,env HOLD_MODE=func $(OPENROAD) flow/hold.tcl)
+	$(call run,6_2_hold_shift,env HOLD_MODE=shift $(OPENROAD) flow/hold.tcl)
 
 $(FLOW)/7_1_global_route.odb: $(call stamps,$(FLOW)/6_2_hold.odb flow/global_route.tcl flow/procedures.tcl $(CONSTRAINTS)) \
                               $(call settings,floorplan power_grid placement clock_tree routing)

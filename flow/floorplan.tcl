@@ -101,6 +101,41 @@ repair_tie_fanout -separation 0 [join $synth(tie_low) /]
 repair_tie_fanout -separation 0 [join $synth(tie_high) /]
 
 # =============================================================================
+# Port buffers
+# =============================================================================
+# Each switching port meets a buffer of its own, unless synthesis gave it one.
+# The scan ports are wired in the scan stages, and the forwarded clocks get
+# their buffers in the clock tree stage.
+
+set port_master [[ord::get_db] findMaster $floorplan(port_buffer)]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set excluded 0
+  foreach pattern $floorplan(unbuffered_ports) { if {[string match $pattern $port]} { set excluded 1 } }
+  if {$excluded} continue
+  set cells [lsort -unique [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]]
+  if {[llength [$net getITerms]] == 1 && [string match BUF* $cells]} continue
+
+  set buffer [odb::dbInst_create $block $port_master port_buffer_$port_buffers]
+  set inner  [odb::dbNet_create $block port_buffer_net_$port_buffers]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  incr port_buffers
+}
+
+# =============================================================================
 # Report
 # =============================================================================
 
@@ -111,6 +146,7 @@ puts $report [format "%-24s %10.1f um2" "synthesized cells" $cell_area]
 puts $report [format "%-24s %10.1f um2" macros $macro_area]
 puts $report [format "%-24s %10.2f %%" utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "%-24s %10.3f" "die aspect" [expr {$die_width / $die_height}]]
+puts $report [format "%-24s %10d" "port buffers" $port_buffers]
 close $report
 
 write_db $build_dir/2_floorplan.odb

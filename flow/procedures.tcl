@@ -86,3 +86,30 @@ proc check_supply_pins {} {
   }
   if {$open} { error "$open supply pins are not on their supply net" }
 }
+
+# Split pins into clusters of at most limit pins by halving along the wider
+# spread, so that each cluster is local
+proc split_by_location {iterms limit} {
+  if {[llength $iterms] <= $limit} { return [list $iterms] }
+  set points [lmap iterm $iterms { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  set first [lmap point [lrange $points 0 [expr {$half - 1}]] { lindex $point 0 }]
+  set second [lmap point [lrange $points $half end] { lindex $point 0 }]
+  return [concat [split_by_location $first $limit] [split_by_location $second $limit]]
+}
+
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}

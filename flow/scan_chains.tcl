@@ -6,6 +6,7 @@
 # inverts; the chain list records the parity.
 
 source flow/settings.tcl
+source flow/procedures.tcl
 
 set start [clock milliseconds]
 read_db $build_dir/5_1_global_place.odb
@@ -193,6 +194,65 @@ for {set index 0} {$index < $scan(chains)} {incr index} {
 }
 
 # =============================================================================
+# Scan enable tree
+# =============================================================================
+# The tree from the scan stage groups loads by name, so a leaf can span the
+# die. Now that the loads have places it is built again by location, level by
+# level, until the port drives a handful of buffers.
+
+set enable_net [[$block findBTerm $scan(enable_port)] getNet]
+set enable_loads {}
+set old_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match scan_enable_* [$inst getName]]} continue
+  lappend old_buffers $inst
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match scan_enable_* [[$iterm getInst] getName]]} {
+      lappend enable_loads $iterm
+    }
+  }
+}
+foreach iterm [$enable_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match scan_enable_* [[$iterm getInst] getName]]} {
+    lappend enable_loads $iterm
+  }
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+set enable_master [[ord::get_db] findMaster $scan(enable_buffer)]
+set inputs $enable_loads
+set level 0
+set enable_buffers 0
+while {[llength $inputs] > $scan(enable_root_fanout)} {
+  set next {}
+  set index 0
+  foreach cluster [split_by_location $inputs $scan(enable_fanout)] {
+    set buffer [odb::dbInst_create $block $enable_master scan_enable_${level}_$index]
+    set net [odb::dbNet_create $block scan_enable_net_${level}_$index]
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[centre $cluster]
+    $buffer setPlacementStatus PLACED
+    lappend next [$buffer findITerm A]
+    incr index
+  }
+  incr enable_buffers $index
+  set inputs $next
+  incr level
+}
+foreach iterm $inputs {
+  $iterm disconnect
+  $iterm connect $enable_net
+}
+
+# =============================================================================
 # Consistency
 # =============================================================================
 
@@ -260,6 +320,7 @@ dict for {tree tree_lengths} $lengths {
 }
 puts $report [format "%-24s %12.1f um, flop to flop and pin to flop, Manhattan" "scan wire" [expr {double($wire_total) / $dbu}]]
 puts $report [format "%-24s %6d" "tie cells removed" $removed_ties]
+puts $report [format "%-24s %6d in %d levels, %d loads" "scan enable buffers" $enable_buffers $level [llength $enable_loads]]
 puts $report [format "%-24s %6.1f s" "run time" [expr {([clock milliseconds] - $start) / 1000.0}]]
 close $report
 

@@ -63,22 +63,24 @@ set synth(test_enable)   scan_en
 # Floorplan
 # =============================================================================
 
-set floorplan(utilization)    0.48
-set floorplan(aspect)         1.4
-set floorplan(margin)         2.16
-set floorplan(keepout)        {0 0 35 35}
-set floorplan(keepout_layers) {M1 M2 M3 M4 M5 M6 M7}
-set floorplan(row_gap)        4.05
-set floorplan(channel)        10.0
-set floorplan(west_strip)     15.0
-set floorplan(east_strip)     19.0
-set floorplan(table_channel)  10.0
-set floorplan(macro_halo)     2.0
-set floorplan(tap_cell)       TAPCELL_ASAP7_75t_R
-set floorplan(tap_distance)   25
-set floorplan(pin_layers)     {north M5 south M5 west M4 east M4}
-set floorplan(pin_tracks)     {pitch 0.048 offset 0.012}
-set floorplan(signal_layers)  {M1 M7}
+set floorplan(utilization)      0.48
+set floorplan(aspect)           1.4
+set floorplan(margin)           2.16
+set floorplan(keepout)          {0 0 35 35}
+set floorplan(keepout_layers)   {M1 M2 M3 M4 M5 M6 M7}
+set floorplan(row_gap)          4.05
+set floorplan(channel)          10.0
+set floorplan(west_strip)       15.0
+set floorplan(east_strip)       19.0
+set floorplan(table_channel)    10.0
+set floorplan(macro_halo)       2.0
+set floorplan(tap_cell)         TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance)     25
+set floorplan(pin_layers)       {north M5 south M5 west M4 east M4}
+set floorplan(pin_tracks)       {pitch 0.048 offset 0.012}
+set floorplan(signal_layers)    {M1 M7}
+set floorplan(port_buffer)      BUFx2_ASAP7_75t_R
+set floorplan(unbuffered_ports) {scan_en scan_in* scan_out* fh_clk axi_aclk ant_clk}
 
 # =============================================================================
 # Power grid
@@ -101,18 +103,19 @@ set pdn(feed_spacing)   2.0
 # Scan
 # =============================================================================
 
-set scan(swap)          {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan(enable_port)   scan_en
-set scan(enable_buffer) BUFx4_ASAP7_75t_R
-set scan(enable_fanout) 32
-set scan(chains)        16
-set scan(in_port)       scan_in
-set scan(out_port)      scan_out
+set scan(swap)               {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan(enable_port)        scan_en
+set scan(enable_buffer)      BUFx4_ASAP7_75t_R
+set scan(enable_fanout)      24
+set scan(enable_root_fanout) 8
+set scan(chains)             16
+set scan(in_port)            scan_in
+set scan(out_port)           scan_out
 # Chains by clock tree, each tree named by its root's scan clock mux
-set scan(roots)         {core    u_clock_reset.u_core_clock_mux.u_mux
-                         half    u_clock_reset.u_half_clock_mux.u_mux
-                         quarter u_clock_reset.u_quarter_clock_mux.u_mux}
-set scan(tree_chains)   {core 14 half 1 quarter 1}
+set scan(roots)              {core    u_clock_reset.u_core_clock_mux.u_mux
+                              half    u_clock_reset.u_half_clock_mux.u_mux
+                              quarter u_clock_reset.u_quarter_clock_mux.u_mux}
+set scan(tree_chains)        {core 14 half 1 quarter 1}
 
 # =============================================================================
 # Placement
@@ -145,10 +148,19 @@ set clock_tree(delay_cell)         HB1xp67_ASAP7_75t_SL
 set clock_tree(crossing_tolerance) 20.0
 set clock_tree(crossing_steps)     12
 set clock_tree(setup_margin)       0.0
-set clock_tree(hold_margin)        10.0
 # The flow leaves scan_en free so that the shift paths into SI get hold repair
 set clock_tree(free_ports)         {scan_en}
 set clock_tree(logic_dont_use)     {*_SL}
+
+# =============================================================================
+# Hold
+# =============================================================================
+
+set hold(margin) 10.0
+set hold(rounds) {
+  func  {sdc constraints/fhc_func.sdc  input 6_1_clock_tree.odb output 6_2_hold_func.odb}
+  shift {sdc constraints/fhc_shift.sdc input 6_2_hold_func.odb  output 6_2_hold.odb}
+}
 
 # =============================================================================
 # Routing
