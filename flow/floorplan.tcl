@@ -18,8 +18,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # =============================================================================
 # Outline
 # =============================================================================
-# The core holds the synthesized cells and the macros at the starting
-# utilization; the die adds an equal margin on every side and is 1.4:1 wide.
+# The outline was fixed at RTL freeze from the frozen netlist at a starting
+# utilization of 48% and 1.4:1; later netlists keep it. The core keeps an
+# equal margin on every side.
 
 set cell_area  0.0
 set macro_area 0.0
@@ -32,22 +33,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
 
 foreach library [[ord::get_db] getLibs] {
   if {[set site [$library findSite $kit(site)]] ne "NULL"} break
 }
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
-set margin      $floorplan(margin)
-set aspect      $floorplan(aspect)
 
-set core_height [expr {(-2.0 * ($aspect - 1) * $margin \
-  + sqrt(pow(2.0 * ($aspect - 1) * $margin, 2) + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+lassign $floorplan(die) die_width die_height
+set margin      $floorplan(margin)
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 
 initialize_floorplan -site $kit(site) \
   -die_area  [list 0 0 $die_width $die_height] \

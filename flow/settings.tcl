@@ -63,8 +63,10 @@ set synth(test_enable)   scan_en
 # Floorplan
 # =============================================================================
 
+# The outline follows from these two at RTL freeze and stays fixed after it
 set floorplan(utilization)      0.48
 set floorplan(aspect)           1.4
+set floorplan(die)              {284.904 203.310}
 set floorplan(margin)           2.16
 set floorplan(keepout)          {0 0 35 35}
 set floorplan(keepout_layers)   {M1 M2 M3 M4 M5 M6 M7}
