@@ -36,9 +36,22 @@ yosys hierarchy -check -top $synth(top)
 # Assertions stay in simulation
 yosys chformal -remove
 
+# Register arrays
+# Arrays become flops word by word, named NAME[E][B] as in the RTL, before
+# the memory passes can move read address flops behind the read mux, widen
+# words or drop constant bits and renumber the rest.
+yosys proc
+yosys flatten
+yosys memory_collect
+yosys memory_map
+
 # Generic synthesis down to single-bit cells
-yosys synth -top $synth(top) -flatten -noabc -run :fine
+# State machines keep their RTL encoding, and equal flops are not merged
+# while marked keep, so that every flop keeps an RTL name.
+yosys setattr -set keep 1 t:$*dff*
+yosys synth -top $synth(top) -flatten -nofsm -noabc -run :fine
 yosys synth -top $synth(top) -noabc -run fine:check
+yosys setattr -unset keep
 yosys opt_clean -purge
 
 # Clock gates

@@ -91,3 +91,9 @@ from   = ["*"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "scan_out carries no data in functional mode; it is read only in scan shift, where every chain runs on scan_clk"
+
+# Three RTL flops have no partner in the netlist because synthesis removes
+# them: two hold a constant and one is never selected by the crossbar
+[[retimed]]
+registers = ["u_parser.frame_last_keep[0]", "u_unpack_funnel.u_crossbar.coarse_base[0]", "u_unpack_funnel.u_crossbar.coarse_data[0]"]
+reason    = "synthesis removes these flops: frame_last_keep[0] and coarse_base[0] hold constants, and no base selects coarse_data[0]"
