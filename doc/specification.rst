@@ -350,26 +350,33 @@ port budgets count from that mean.
 
 The divided path carries a divider clock-to-output and a root mux that the core path lacks, so the scan clock
 muxes, the divider flops and the trunk buffers are SLVT, and the divided trees, with about a tenth of the core
-tree's sinks, use fewer levels. The 40 ps match is closed at each crossing band by one delay adjustment on the core
-partners' leaf cluster or on the divided branch, inside both insertion limits.
+tree's sinks, use fewer levels. The 40 ps match is closed at each crossing band by delaying the earlier side's
+clock pins there.
 
 The trees are built as follows (flow/clock_tree.tcl).
 
 1. The three root muxes, the two divider flops and one SLVT root buffer for each tree are placed as one group at
    the clock entry and held there. The divider flops hang on the core root mux ahead of its root buffer, so each
-   divided root starts one clock-to-output and one mux after the core root, on short local nets.
+   divided root starts one clock-to-output and one mux after the core root, on short local nets. Each clock port
+   keeps its own input buffer.
 2. Synthesis gives one clock gate to each enable, and some gates serve over 2,000 registers across the die. Each
-   gate is cloned by location until every clone drives at most 16 registers, and the clones drive their clusters
-   directly. The tree builder then builds only the three root nets, with the gates, the ungated registers and
-   the SRAM clock pins as sinks, so that a gated register sits one gate below a leaf of the shared tree.
-3. The SRAM clock pins join the nearest ungated leaf of the core tree, since the tree builder would put them on a
-   macro tree of their own.
-4. At each crossing band the mean arrival at the divided port registers is compared with the mean arrival at
-   their core partners, and the earlier side's clock pins get one delay cell per leaf net in steps until the two
-   means agree within 20 ps. Crossings into a clock gate's enable are left out, since they move no register pair.
-5. Setup is repaired at SS in the same session and hold at FF in a session of its own. With both corners loaded
-   the divided clocks would take the slow latency up to the divider at the fast corner too, and the flow would
-   repair hold misses at the crossings that the fast corner alone does not have.
+   gate is cloned by location until every clone drives at most 16 registers within 30 um, and the clones (ICGx4,
+   SLVT) drive their clusters directly. The tree builder then builds only the three root nets.
+3. The builder puts the gates on a subtree of their own, which reaches the gated registers about 60 ps after the
+   ungated ones. A chain of buffers ahead of the ungated registers' subtree closes that gap. Leaf nets wider than
+   40 um or slower than 75 ps at SS get a buffer for each local cluster, and a leaf that still leads its clock's
+   late end by more than 60 ps gets one more buffer at its input.
+4. Each SRAM clock pin gets a buffer of its own on the nearest ungated leaf of the core tree, since the tree builder
+   would put the SRAMs on a macro tree of their own.
+5. At each crossing band the launch and capture clock pins of every crossing path are collected. The divided
+   side's pins are delayed to within 15 ps of the band's latest pin and the core partners to within 25 ps of a
+   point 10 ps ahead of it, since the divided trees come out about 20 ps earlier against the core tree at FF than
+   at SS. Each step is a buffer for each local group of pins, and the number of steps follows from the measured
+   delay of the first.
+6. Setup is repaired at SS in the same session. Hold is repaired at FF in sessions of its own, first in func and
+   then in shift, where all three trees carry scan_clk and the divided trees lose the divider's delay. With both
+   corners loaded the divided clocks would take the slow latency up to the divider at the fast corner too, and the
+   flow would repair hold misses at the crossings that the fast corner alone does not have.
 
 10 Test
 =======

@@ -23,24 +23,14 @@ proc divider_flop {mux} {
   return [[$net getFirstOutput] getInst]
 }
 
-proc centre {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
-
 # =============================================================================
 # Clock roots
 # =============================================================================
 # The root muxes, the divider flops and one root buffer for each tree form one
 # group at the clock entry, just north of the PLL keep-out, so that each mux
 # and each divider drives a short local net. Buffers that placement put on the
-# clock inputs are taken out first, since their inputs now lie at the pins.
+# clock inputs are taken out first, since their inputs now lie at the pins;
+# each clock port keeps the buffer of its own that the floorplan gave it.
 
 proc collapse_input_buffers {iterm} {
   while {1} {
@@ -48,6 +38,7 @@ proc collapse_input_buffers {iterm} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} return
     set buffer [$driver getInst]
+    if {[string match port_buffer_* [$buffer getName]]} return
     set source [[$buffer findITerm A] getNet]
     foreach load [$net getITerms] {
       if {[$load isInputSignal]} {
@@ -134,24 +125,28 @@ foreach inst $root_cells {
 # =============================================================================
 # Synthesis gives one clock gate to each enable, and some gate over 2,000
 # registers across the die. Each gate is cloned by location until every clone
-# drives one local cluster directly, so the gates sit at the leaves of the
-# trees and need no tree below them.
+# drives one small local cluster directly, so the gates sit at the leaves of
+# the trees. A cluster is split on its count and on its extent, since a clone
+# over a spread cluster misses the clock pin slew limit however few its sinks.
 
-proc split_by_location {iterms limit} {
-  if {[llength $iterms] <= $limit} { return [list $iterms] }
+proc split_by_extent {iterms limit extent} {
   set points [lmap iterm $iterms { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
   set xs [lmap point $points { lindex $point 1 }]
   set ys [lmap point $points { lindex $point 2 }]
   set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] < 2 || ([llength $iterms] <= $limit && max($spread_x, $spread_y) <= $extent)} {
+    return [list $iterms]
+  }
   set points [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $points]
   set half [expr {[llength $points] / 2}]
   set first [lmap point [lrange $points 0 [expr {$half - 1}]] { lindex $point 0 }]
   set second [lmap point [lrange $points $half end] { lindex $point 0 }]
-  return [concat [split_by_location $first $limit] [split_by_location $second $limit]]
+  return [concat [split_by_extent $first $limit $extent] [split_by_extent $second $limit $extent]]
 }
 
 set gate_master [$db findMaster $clock_tree(gate_master)]
+set gate_extent [expr {round($clock_tree(gate_extent) * [$block getDbUnitsPerMicron])}]
 set clones 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -161,7 +156,7 @@ foreach gate [$block getInsts] {
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
-  set clusters [split_by_location $sinks $clock_tree(gate_fanout)]
+  set clusters [split_by_extent $sinks $clock_tree(gate_fanout) $gate_extent]
   foreach cluster [lrange $clusters 1 end] {
     incr clones
     set clone [odb::dbInst_create $block $gate_master [$gate getName]_clone_$clones]
@@ -248,7 +243,7 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 
-# Leaf nets of a tree: nets that reach a register, an SRAM or a clock gate
+# Ungated leaf nets of a tree: nets that reach a register or an SRAM
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -259,10 +254,11 @@ proc leaf_nets {root} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set name [[$inst getMaster] getName]
-      if {[string match {*DFF*} $name] || [regexp {^(SDF|ICG|fakeram)} $name]} {
+      if {[string match {*DFF*} $name] || [regexp {^(SDF|fakeram)} $name]} {
         set is_leaf 1
         continue
       }
+      if {[string match ICG* $name]} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
       }
@@ -286,10 +282,20 @@ proc nearest_leaf {leaves x y} {
   return $best
 }
 
+# Each SRAM clock pin, about 25 fF, gets a buffer of its own, so that it
+# slows no register leaf
 set core_leaves [leaf_nets [$block findNet core_clock_tree]]
 foreach iterm $macro_pins {
   lassign [$iterm getAvgXY] found x y
-  $iterm connect [nearest_leaf $core_leaves $x $y]
+  set name [[$iterm getInst] getName]
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_tree(macro_buffer)] ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [nearest_leaf $core_leaves $x $y]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 foreach {iterm mux x y} $forwarded {
@@ -299,18 +305,250 @@ foreach {iterm mux x y} $forwarded {
 write_db $build_dir/6_1_trees.odb
 
 # =============================================================================
-# Crossing balance
+# Leaf balance
 # =============================================================================
-# Each crossing band (fronthaul north, AXI west, antenna south) gets one delay
-# adjustment: the earlier side's clock pins of the band's crossing registers
-# are delayed, in steps of one delay cell per leaf net, until the mean
-# arrivals of the two sides agree within a tolerance.
+# The tree builder puts the clock gates on a tree of their own and the ungated
+# registers and SRAMs on another, and balances the two without the gates'
+# delay, so ungated sinks lead gated ones by about 60 ps. For each clock, the
+# register tree's spread leaf nets are split into local clusters, its root is
+# delayed to meet the gated sinks, and leaf buffers that still lead the
+# clock's late end by more than a window are delayed at their inputs.
 
 set ::clock_tree_built 1
 read_constraints $place(sdc)
 foreach port $clock_tree(free_ports) { unset_case_analysis [get_ports $port] }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+proc clock_pin_of {cell} {
+  return [get_pins -of_objects $cell -filter "lib_pin_name == CLK || lib_pin_name == clk"]
+}
+
+# The divider flops sit on the core root mux ahead of the tree
+proc tree_sinks {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
+    if {![string match u_clock_reset.u_*_divider.* [get_full_name [get_cells -of_objects $pin]]]} { lappend pins $pin }
+  }
+  if {$clock eq "core_clk"} {
+    foreach iterm $::macro_pins { lappend pins [get_pins [[$iterm getInst] getName]/clk] }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc latest {pins fraction} {
+  set arrivals [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
+  return [lindex $arrivals [expr {min([llength $arrivals] - 1, int([llength $arrivals] * $fraction))}]]
+}
+
+# Balance buffers between each leaf net and the given clock pins on it, one
+# for each local cluster of the pins. The buffers are made in the database
+# directly, since insert_buffer takes about a second for each.
+proc delay_pins {pins tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_tree(balance_cell)]
+  set groups {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend groups [$iterm getNet] $iterm
+  }
+  set index 0
+  dict for {net group} $groups {
+    foreach iterms [split_by_extent $group $::clock_tree(gate_fanout) $::gate_extent] {
+      set buffer [odb::dbInst_create $block $master clock_balance_${tag}_$index]
+      set output [odb::dbNet_create $block clock_balance_net_${tag}_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation {*}[centre $iterms]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+  }
+  return $index
+}
+
+# Balance buffers go ahead of each entity (a clock pin or a leaf buffer) that
+# leads the late end by more than a window. One step is made first, whose
+# delay sets how many further steps each entity gets, and a last step is
+# made for any still early. The late end is read once, so that an entity that
+# overshoots does not move it.
+proc balance {entities late window measure insert tag} {
+  set first {}
+  foreach entity $entities {
+    set arrival [$measure $entity]
+    if {$arrival < $late - $window} { dict set first $entity $arrival }
+  }
+  if {![dict size $first]} { return {0 0} }
+  set buffers [$insert [dict keys $first] ${tag}_1]
+  estimate_parasitics -placement
+
+  set chains {}
+  dict for {entity before} $first {
+    set arrival [$measure $entity]
+    set step [expr {max(5.0, $arrival - $before)}]
+    set more [expr {min($::clock_tree(balance_steps) - 2, int(ceil(($late - $window - $arrival) / $step)))}]
+    for {set chain 1} {$chain <= $more} {incr chain} { dict lappend chains $chain $entity }
+  }
+  set steps 1
+  if {[dict size $chains]} {
+    dict for {chain group} $chains { incr buffers [$insert $group ${tag}_[incr steps]] }
+    estimate_parasitics -placement
+  }
+
+  set early {}
+  foreach entity [dict keys $first] {
+    if {[$measure $entity] < $late - $window} { lappend early $entity }
+  }
+  if {[llength $early]} {
+    incr buffers [$insert $early ${tag}_[incr steps]]
+    estimate_parasitics -placement
+  }
+  return [list $steps $buffers]
+}
+
+proc pin_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# The last buffer of the tree above a clock pin, through clock gates and
+# balance buffers
+proc leaf_driver {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set inst [[[$iterm getNet] getFirstOutput] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[string match clock_balance_* [$inst getName]]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return $inst
+    }
+  }
+}
+
+proc leaf_arrival {driver} {
+  return [mean_arrival [dict get $::leaf_sinks $driver]]
+}
+
+# One balance buffer at the input of each given buffer
+proc delay_inputs {drivers tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_tree(balance_cell)]
+  set index 0
+  foreach driver $drivers {
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} continue
+    set buffer [odb::dbInst_create $block $master clock_balance_${tag}_$index]
+    set output [odb::dbNet_create $block clock_balance_net_${tag}_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $output
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[lrange [$input getAvgXY] 1 2]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  return $index
+}
+
+set balance_report [open $build_dir/6_1_clock_balance.rpt w]
+puts $balance_report [format "%-12s %-8s %7s %10s %10s %10s %7s %8s" clock band sinks "early (ps)" "late (ps)" \
+  "spread" steps buffers]
+flush $balance_report
+
+proc report_spread {clock band pins steps buffers} {
+  set arrivals [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
+  puts $::balance_report [format "%-12s %-8s %7d %10.1f %10.1f %10.1f %7s %8d" $clock $band [llength $pins] \
+    [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $steps $buffers]
+}
+
+# Leaf nets of the register trees that spread wider than a gate clone's
+# cluster, or whose clock pin slew at SS exceeds a bound for the 60 ps limit at
+# TT, get a buffer for each local cluster, as the clones have
+proc split_wide_leaves {pins tag} {
+  set groups {}
+  foreach pin $pins { dict lappend groups [get_nets -of_objects $pin] $pin }
+  set wide {}
+  dict for {net group} $groups {
+    set points [lmap pin $group { lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2 }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set slew [tcl::mathfunc::max {*}[lmap pin $group { get_property $pin slew_max }]]
+    if {$extent > $::leaf_extent || $slew > $::clock_tree(leaf_slew)} { lappend wide {*}$group }
+  }
+  if {![llength $wide]} { return 0 }
+  return [delay_pins $wide $tag]
+}
+
+# The ungated registers and the SRAMs hang on the builder's register tree,
+# whose root is delayed by a chain of balance buffers until either its sinks'
+# mean arrival or their late end meets that of the gated registers
+proc delay_root {clock tree pins} {
+  set block [ord::get_db_block]
+  set regs [$block findNet ${tree}_regs]
+  if {$regs eq "NULL"} { return 0 }
+  set root [[$regs getFirstOutput] getInst]
+  set gated {}
+  set ungated {}
+  foreach pin $pins {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend gated $pin
+    } else {
+      lappend ungated $pin
+    }
+  }
+  if {![llength $gated] || ![llength $ungated]} { return 0 }
+  set fraction $::clock_tree(late_fraction)
+  set gap [expr {min([mean_arrival $gated] - [mean_arrival $ungated], [latest $gated $fraction] - [latest $ungated $fraction])}]
+  if {$gap < $::clock_tree(root_tolerance)} { return 0 }
+  set before [mean_arrival $ungated]
+  delay_inputs [list $root] ${tree}_root_1
+  estimate_parasitics -placement
+  set step [expr {max(5.0, [mean_arrival $ungated] - $before)}]
+  set more [expr {min($::clock_tree(balance_steps) - 1, round(($gap - $step) / $step))}]
+  for {set chain 1} {$chain <= $more} {incr chain} { delay_inputs [list $root] ${tree}_root_[expr {$chain + 1}] }
+  if {$more > 0} { estimate_parasitics -placement }
+  return [expr {$more + 1}]
+}
+
+set leaf_extent [expr {round($clock_tree(leaf_extent) * [$block getDbUnitsPerMicron])}]
+foreach clock {core_clk half_clk quarter_clk} {
+  set tree [lindex [split $clock _] 0]_clock_tree
+  set pins [tree_sinks $clock]
+  set split [split_wide_leaves $pins ${tree}_split]
+  estimate_parasitics -placement
+  set root_steps [delay_root $clock $tree $pins]
+  set leaf_sinks {}
+  foreach pin $pins { dict lappend leaf_sinks [leaf_driver $pin] $pin }
+  lassign [balance [dict keys $leaf_sinks] [latest $pins $clock_tree(late_fraction)] $clock_tree(leaf_window) \
+    leaf_arrival delay_inputs $tree] steps buffers
+  report_spread $clock all $pins $root_steps/$steps [expr {$split + $root_steps + $buffers}]
+}
+
+# =============================================================================
+# Crossing balance
+# =============================================================================
+# Each crossing band (fronthaul north, AXI west, antenna south) is balanced
+# alone. The clock pins of the band's divided registers are delayed to within
+# a narrow window of the band's latest pin, and those of their core partners
+# to within a wider window of a point a little ahead of it. The divided trees
+# carry the divider and its mux and come about 20 ps earlier against the core
+# tree at FF than at SS, so the divided side is kept late at SS.
 
 # Bands by the divided register's place: north and south of the macro rows,
 # and the west strip between them
@@ -328,17 +566,15 @@ proc band_of {cell} {
   return west
 }
 
-proc clock_pin_of {cell} {
-  return [get_pins -of_objects $cell -filter "lib_pin_name == CLK || lib_pin_name == clk"]
-}
-
-# {band {divided {cell 1 ...} core {cell 1 ...}}}, cells as timer objects
-proc crossing_registers {} {
+# {band {divided {pin name pin ...} core {...}}}, the clock pins of both sides
+# of each band. Every path to an endpoint is searched, since one endpoint can
+# have several launches.
+proc crossing_pins {} {
   set found {}
   foreach divided {half_clk quarter_clk} {
     foreach {from to divided_side} [list $divided core_clk startpoint core_clk $divided endpoint] {
       set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-        -group_path_count 100000 -endpoint_path_count 1]
+        -group_path_count 100000000 -endpoint_path_count 10000 -unique_paths_to_endpoint -slack_max 1e30]
       foreach path $paths {
         set cells {}
         foreach side {startpoint endpoint} {
@@ -351,63 +587,27 @@ proc crossing_registers {} {
         # A crossing into a clock gate's enable moves no register pair
         if {[string match ICG* [get_property [dict get $cells $core_side] ref_name]]} continue
         set band [band_of [dict get $cells $divided_side]]
-        dict set found $band divided [dict get $cells $divided_side] 1
-        dict set found $band core [dict get $cells $core_side] 1
+        foreach side {startpoint endpoint} {
+          set pin [clock_pin_of [dict get $cells $side]]
+          dict set found $band [expr {$side eq $divided_side ? "divided" : "core"}] [get_full_name $pin] $pin
+        }
       }
     }
   }
   return $found
 }
 
-proc mean_arrival {cells} {
-  set sum 0.0
-  foreach cell $cells {
-    set sum [expr {$sum + [get_property [clock_pin_of $cell] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $cells]}]
+dict for {band sides} [crossing_pins] {
+  set divided [dict values [dict get $sides divided]]
+  set core [dict values [dict get $sides core]]
+  set late [latest [concat $divided $core] 1.0]
+  lassign [balance $divided $late $clock_tree(divided_window) pin_arrival delay_pins ${band}_divided] steps buffers
+  report_spread divided $band $divided $steps $buffers
+  lassign [balance $core [expr {$late - $clock_tree(crossing_lead)}] $clock_tree(core_window) pin_arrival delay_pins \
+    ${band}_core] steps buffers
+  report_spread core $band $core $steps $buffers
 }
-
-# One delay cell between each leaf net and the given cells' clock pins on it
-proc delay_pins {cells step tag} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set groups {}
-  foreach cell $cells {
-    set pin [clock_pin_of $cell]
-    dict lappend groups [get_nets -of_objects $pin] $pin
-  }
-  set index 0
-  dict for {net pins} $groups {
-    lassign [centre [lmap pin $pins { sta::sta_to_db_pin $pin }]] x y
-    insert_buffer -buffer_cell $::clock_tree(delay_cell) -net $net -load_pins $pins \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name crossing_delay_${tag}_${step}_$index -net_name crossing_delay_net_${tag}_${step}_$index
-    incr index
-  }
-}
-
-set crossings [crossing_registers]
-set balance [open $build_dir/6_1_crossing_balance.rpt w]
-puts $balance [format "%-6s %9s %9s %12s %12s %10s" band divided core "divided (ps)" "core (ps)" "steps"]
-dict for {band sides} $crossings {
-  set divided_insts [dict keys [dict get $sides divided]]
-  set core_insts [dict keys [dict get $sides core]]
-  set steps 0
-  while {$steps < $clock_tree(crossing_steps)} {
-    set difference [expr {[mean_arrival $divided_insts] - [mean_arrival $core_insts]}]
-    if {abs($difference) <= $clock_tree(crossing_tolerance)} break
-    incr steps
-    if {$difference > 0} {
-      delay_pins $core_insts $steps ${band}_core
-    } else {
-      delay_pins $divided_insts $steps ${band}_divided
-    }
-    estimate_parasitics -placement
-  }
-  puts $balance [format "%-6s %9d %9d %12.1f %12.1f %10d" $band [llength $divided_insts] [llength $core_insts] \
-    [mean_arrival $divided_insts] [mean_arrival $core_insts] $steps]
-}
-close $balance
+close $balance_report
 
 # =============================================================================
 # Setup repair on the built trees

@@ -142,13 +142,22 @@ set place(worst_paths)        5
 set clock_tree(buffers)            {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_tree(root_buffer)        BUFx16f_ASAP7_75t_SL
 set clock_tree(forward_buffer)     BUFx8_ASAP7_75t_SL
-set clock_tree(gate_master)        ICGx2_ASAP7_75t_SL
+set clock_tree(gate_master)        ICGx4_ASAP7_75t_SL
 set clock_tree(gate_fanout)        16
+set clock_tree(gate_extent)        30.0
 set clock_tree(cluster_size)       16
 set clock_tree(cluster_diameter)   30
-set clock_tree(delay_cell)         HB1xp67_ASAP7_75t_SL
-set clock_tree(crossing_tolerance) 20.0
-set clock_tree(crossing_steps)     12
+set clock_tree(macro_buffer)       BUFx6f_ASAP7_75t_SL
+set clock_tree(leaf_extent)        40.0
+set clock_tree(leaf_slew)          75.0
+set clock_tree(balance_cell)       BUFx4f_ASAP7_75t_SL
+set clock_tree(balance_steps)      6
+set clock_tree(root_tolerance)     10.0
+set clock_tree(late_fraction)      0.995
+set clock_tree(leaf_window)        60.0
+set clock_tree(divided_window)     15.0
+set clock_tree(core_window)        25.0
+set clock_tree(crossing_lead)      10.0
 set clock_tree(setup_margin)       0.0
 # The flow leaves scan_en free so that the shift paths into SI get hold repair
 set clock_tree(free_ports)         {scan_en}
