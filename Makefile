@@ -17,7 +17,7 @@ RTL_FILES := rtl/fhc_pkg.sv $(filter-out rtl/fhc_pkg.sv,$(sort $(wildcard rtl/*.
 export LANES THREADS TIMING_DRIVEN RTL_FILES
 export BUILD_DIR := $(FLOW)
 
-.PHONY: all signoff check_final views synth floorplan pdn scan global_place scan_chains place clock_tree hold global_route route eco final gds drop picture check_floorplan early clock_targets clock_targets_fault forwarded_clocks reset_xcheck scan_shift model cases ci clean FORCE
+.PHONY: all signoff check_final views synth floorplan pdn scan global_place scan_chains place clock_tree hold global_route route eco final gds drop picture check_floorplan early clock_targets clock_targets_fault forwarded_clocks reset_xcheck scan_shift mutant_equivalence model cases ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: drop picture
@@ -170,6 +170,11 @@ check_floorplan: $(FLOW)/5_2_scan_chains.odb
 scan_shift: $(FLOW)/final.v $(FLOW)/5_2_scan_chains.odb
 	bash scripts/scan_shift.sh $(FLOW)/final.v $(FLOW)/5_2_scan_chains.txt $(FLOW)/scan_shift
 
+# Proofs that the three surviving mutants are equivalent at the ports, each
+# beside a planted mutant that must fail
+mutant_equivalence:
+	bash scripts/mutant_equivalence.sh $(FLOW)/mutant_equivalence
+
 early: $(FLOW)/5_2_scan_chains.odb
 	$(SIGNOFF) run signoff/fhc.toml --early $<
 
@@ -215,7 +220,7 @@ reset_xcheck:
 # it does not make. Each runs whatever the others gave, and the target fails if
 # any failed.
 
-PROJECT_CHECKS := check_final scan_shift reset_xcheck clock_targets clock_targets_fault forwarded_clocks
+PROJECT_CHECKS := check_final scan_shift reset_xcheck clock_targets clock_targets_fault forwarded_clocks mutant_equivalence
 
 check_final: $(FLOW)/final.odb
 	FLOORPLAN_DB=$(FLOW)/2_floorplan.odb PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
