@@ -115,9 +115,8 @@ $(FLOW)/7_2_route.odb: $(call stamps,$(FLOW)/7_1_global_route.odb flow/detail_ro
 
 # Last repairs on the routed database, as an ECO of its own
 $(FLOW)/8_eco.odb: $(call stamps,$(FLOW)/7_2_route.odb flow/eco.tcl flow/procedures.tcl $(CONSTRAINTS)) \
-                   $(call settings,floorplan power_grid placement clock_tree routing eco)
-	$(call run,8_1_eco_hold,env ECO_ROUND=hold $(OPENROAD) flow/eco.tcl)
-	$(call run,8_2_eco_setup,env ECO_ROUND=setup $(OPENROAD) flow/eco.tcl)
+                   $(call settings,floorplan power_grid placement clock_tree routing eco finishing)
+	$(call run,8_eco,$(OPENROAD) flow/eco.tcl)
 
 $(FLOW)/final.odb: $(call stamps,$(FLOW)/8_eco.odb flow/final.tcl flow/procedures.tcl) \
                    $(call settings,floorplan power_grid placement clock_tree routing eco finishing)

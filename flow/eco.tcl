@@ -1,87 +1,244 @@
 # =============================================================================
 # eco.tcl                Timing repair on the routed database
 # =============================================================================
-# One round a session, at one corner with extracted parasitics: hold at FF,
-# then setup at SS. A round that finds nothing to repair passes the database
-# on unchanged.
+# One repair per step, each at its corner with extracted parasitics, and one
+# placement and route for all of them. A database with nothing to repair is
+# passed on unchanged.
+#
+# The SDCs of two modes cannot share a session: OpenSTA can neither unset nor
+# replace a port delay with a reference pin, and deleting its clock crashes
+# the timer. So each step but the last repairs in a session of its own and
+# writes the database unrouted, and the last one places and routes them all.
 
 source flow/settings.tcl
 source flow/procedures.tcl
 set_thread_count $thread_count
 
-set round  $::env(ECO_ROUND)
-set corner [dict get $eco(rounds) $round corner]
-set check  [dict get $eco(rounds) $round check]
-set input  [dict get $eco(rounds) $round input]
-set output [dict get $eco(rounds) $round output]
+set input     $eco(input)
+set output    $eco(output)
+set spef      $build_dir/8_eco_input.spef
+set cell_list $build_dir/8_eco_cells.tcl
+set report    $build_dir/8_eco.rpt
 
-load_checkpoint $build_dir/$input $corner
-set ::clock_tree_built 1
-read_constraints $place(sdc)
-foreach port $clock_tree(free_ports) { unset_case_analysis [get_ports $port] }
-set_propagated_clock [all_clocks]
-set_dont_use [get_lib_cells $clock_tree(logic_dont_use)]
-extract_parasitics -ext_model_file $finish(rc_rules)
+# =============================================================================
+# Procedures
+# =============================================================================
 
-proc failing_endpoints {check} {
+# Session children, each a part of the stage in its own session
+proc run_part {part {index 0}} {
+  set ::env(ECO_PART) $part
+  set ::env(ECO_INDEX) $index
+  exec openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+  unset ::env(ECO_PART) ::env(ECO_INDEX)
+}
+
+# Mode, corner, check and margin of one repair step
+proc use_step {index} {
+  set step [lindex $::eco(steps) $index]
+  set ::mode   [dict get $step mode]
+  set ::corner [dict get $step corner]
+  set ::check  [dict get $step check]
+  set ::margin [expr {$::check eq "setup" ? $::eco(setup_margin) : $::eco(hold_margin)}]
+}
+
+proc step_input {index} {
+  return [expr {$index ? "8_eco_step[expr {$index - 1}].odb" : $::input}]
+}
+
+proc load_mode {checkpoint mode parasitics} {
+  load_checkpoint $checkpoint $::corner
+  read_spef $parasitics
+  set ::clock_tree_built 1
+  read_constraints [dict get $::finish(modes) $mode]
+  if {$mode eq "func"} {
+    foreach port $::clock_tree(free_ports) { unset_case_analysis [get_ports $port] }
+  }
+  set_propagated_clock [all_clocks]
+  set_dont_use [get_lib_cells $::clock_tree(logic_dont_use)]
+}
+
+proc failing_endpoints {check margin} {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
-  set margin [expr {$check eq "setup" ? $::eco(setup_margin) : $::eco(hold_margin)}]
   return [llength [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max $margin]]
 }
 
-set before [failing_endpoints $check]
-set report [open $build_dir/8_eco_$round.rpt w]
-puts $report "round $round: $check at $corner, $before endpoints under the margin before repair"
-
-if {$before} {
-  # Only the nets of new, resized or moved cells are routed again
-  set block [ord::get_db_block]
-  set before_cells {}
-  foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+proc report_timing_line {step mode checks} {
+  set file [open $::report a]
+  foreach check $checks {
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    puts $file [format "%-9s %-6s %-6s %-6s %10.1f %10d %13d" $step $mode $::corner $check [worst_slack -$delay] \
+      [failing_endpoints $check 0.0] [failing_endpoints $check $::margin]]
   }
+  close $file
+}
 
+proc report_text {text} {
+  set file [open $::report a]
+  puts $file $text
+  close $file
+}
+
+# The router's callbacks see every resized cell, so it is set up for the
+# repair; its routes are replaced after placement. Buffering, buffer removal
+# and cloning rebuild nets from the database's guides and stop on those that
+# miss a pin (RSZ-0074), so setup repair only sizes cells and swaps pins.
+proc repair {} {
   global_route -start_incremental
-  if {$check eq "setup"} {
-    repair_timing -setup -setup_margin $eco(setup_margin) -skip_vt_swap
+  if {$::check eq "setup"} {
+    repair_timing -setup -setup_margin $::margin -skip_vt_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning
   } else {
-    repair_timing -hold -hold_margin $eco(hold_margin)
+    repair_timing -hold -hold_margin $::margin
   }
-  detailed_placement
-  check_placement -verbose
+  global_route -end_incremental -allow_congestion
+}
 
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+# =============================================================================
+# Parts in sessions of their own
+# =============================================================================
+# extract: parasitics and cell list of the input. Extraction rewrites the
+# wires and drops the router's patches, so no session that writes the
+# database extracts before it writes.
+# repair: one step's repair, written unplaced for the next step.
+# timing: one step's timing after the route.
+
+if {[info exists ::env(ECO_PART)]} {
+  use_step $::env(ECO_INDEX)
+  switch $::env(ECO_PART) {
+    extract {
+      load_checkpoint $build_dir/$input $corner
+      define_process_corner -ext_model_index 0 X
+      set file [open $cell_list w]
+      foreach inst [[ord::get_db_block] getInsts] {
+        puts $file [list [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]]
+      }
+      close $file
+      extract_parasitics -ext_model_file $finish(rc_rules)
+      write_spef $spef
+    }
+    repair {
+      load_mode $build_dir/[step_input $::env(ECO_INDEX)] $mode $spef
+      report_timing_line "before" $mode {setup hold}
+      if {[failing_endpoints $check $margin]} {
+        repair
+        report_timing_line "repaired" $mode $check
+      }
+      write_db $build_dir/8_eco_step$::env(ECO_INDEX).odb
+    }
+    timing {
+      load_mode $build_dir/$output $mode $build_dir/8_eco_output.spef
+      report_timing_line "after" $mode {setup hold}
     }
   }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  set changed [dict size $touched]
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/8_eco_${round}_drc.rpt -droute_end_iter $route(end_iteration) \
-    -bottom_routing_layer M2 -top_routing_layer [lindex $floorplan(signal_layers) end] -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  global_connect
-  check_supply_pins
+  exit
+}
 
-  extract_parasitics -ext_model_file $finish(rc_rules)
-  set after [failing_endpoints $check]
-  puts $report "rerouted $changed nets, $violations DRC violations, $after endpoints under the margin after repair"
-  if {$violations} {
-    close $report
-    error "ECO round $round leaves $violations DRC violations"
+file delete $report
+report_text [format "%-9s %-6s %-6s %-6s %10s %10s %13s" step mode corner check "WNS (ps)" "under 0" "under margin"]
+run_part extract
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+set last [expr {[llength $eco(steps)] - 1}]
+for {set index 0} {$index < $last} {incr index} {
+  run_part repair $index
+}
+use_step $last
+load_mode $build_dir/[step_input $last] $mode $spef
+report_timing_line "before" $mode {setup hold}
+if {[failing_endpoints $check $margin]} {
+  repair
+  report_timing_line "repaired" $mode $check
+}
+
+set block [ord::get_db_block]
+set file [open $cell_list]
+set before_cells [dict create {*}[read $file]]
+close $file
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed_cells $name 1
   }
 }
-close $report
-report_worst_slack -max
-report_worst_slack -min
+if {![dict size $changed_cells]} {
+  report_text "no cell new or resized, database passed on unchanged"
+  file copy -force $build_dir/$input $build_dir/$output
+  exit
+}
 
-write_db $build_dir/$output
+# =============================================================================
+# Placement
+# =============================================================================
+# Cells that were there before the stage are locked, so that only the new and
+# resized ones move and the rest of the routing stays as it is
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# =============================================================================
+# Routing
+# =============================================================================
+# The nets of new, resized or moved cells lose their wires and get new guides
+# from a global route of those nets alone. That route counts the other nets'
+# wires as blockages, so it may report overflow where detailed routing still
+# finds room; the overflow is recorded.
+
+set touched {}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} continue
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
+foreach net [dict values $touched] { grt::add_net_to_route $net }
+utl::teeStringBegin
+global_route -allow_congestion -verbose
+set messages [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> overflow]} {
+  error "global route of the touched nets printed no congestion table"
+}
+
+detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+set violations [drt::detailed_route_num_drvs]
+global_connect
+check_supply_pins
+if {!$violations} { write_db $build_dir/$output }
+
+# =============================================================================
+# Timing after repair
+# =============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $finish(rc_rules)
+report_timing_line "after" $mode {setup hold}
+report_text "$moved cells new, resized or moved, $overflow global-route overflow"
+report_text "rerouted [dict size $touched] nets, $violations DRC violations"
+if {$violations} {
+  error "the ECO leaves $violations DRC violations, see $build_dir/8_eco_drc.rpt"
+}
+
+write_spef $build_dir/8_eco_output.spef
+for {set index 0} {$index < $last} {incr index} {
+  run_part timing $index
+}

@@ -193,10 +193,15 @@ set route(end_iteration)         64
 # Eco
 # =============================================================================
 
-# Rounds on the routed database, each in a session of its own
-set eco(rounds) {
-  hold  {corner ff check hold  input 7_2_route.odb  output 8_1_eco_hold.odb}
-  setup {corner ss check setup input 8_1_eco_hold.odb output 8_eco.odb}
+# Repairs on the routed database, one session each and one route for all:
+# hold at FF in the functional mode and in sign-off's shift mode, then setup
+# at SS. Setup repair only sizes cells and swaps pins there.
+set eco(input)  7_2_route.odb
+set eco(output) 8_eco.odb
+set eco(steps) {
+  {mode func  corner ff check hold}
+  {mode shift corner ff check hold}
+  {mode func  corner ss check setup}
 }
 set eco(setup_margin) 0.0
 set eco(hold_margin)  5.0
