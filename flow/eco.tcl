@@ -134,6 +134,11 @@ if {[info exists ::env(ECO_PART)]} {
 }
 
 file delete $report
+if {!$eco(enabled)} {
+  report_text "ECO off in the settings, database passed on unchanged"
+  file copy -force $build_dir/$input $build_dir/$output
+  exit
+}
 report_text [format "%-9s %-6s %-6s %-6s %10s %10s %13s" step mode corner check "WNS (ps)" "under 0" "under margin"]
 run_part extract
 

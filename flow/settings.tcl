@@ -196,15 +196,19 @@ set route(end_iteration)         64
 # Repairs on the routed database, one session each and one route for all:
 # hold at FF in the functional mode and in sign-off's shift mode, then setup
 # at SS. Setup repair only sizes cells and swaps pins there.
-set eco(input)  7_2_route.odb
-set eco(output) 8_eco.odb
-set eco(steps) {
+# Off since run r06, whose ECO route stopped with DRT-1231 on a pin of an
+# untouched register: the routed database then goes on to the final stage as
+# it is.
+set eco(enabled)       0
+set eco(input)         7_2_route.odb
+set eco(output)        8_eco.odb
+set eco(steps)         {
   {mode func  corner ff check hold}
   {mode shift corner ff check hold}
   {mode func  corner ss check setup}
 }
-set eco(setup_margin) 0.0
-set eco(hold_margin)  5.0
+set eco(setup_margin)  0.0
+set eco(hold_margin)   5.0
 
 # =============================================================================
 # Finishing
