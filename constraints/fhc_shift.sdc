@@ -43,9 +43,6 @@ set register_period  $scan_period
 
 source [file join [file dirname [info script]] fhc_ports.sdc]
 
-# The forwarded clock outputs carry scan_clk here and are timed as data. No
-# receiver times data against them in shift, and the divided trees skip the
-# divider flops, so they may lead the mean register arrival by a tenth of the
-# scan period.
+# The forwarded clock outputs carry scan_clk here and are timed as data
 set_output_delay {*}[at_mean_arrival scan_clk] -max [expr {0.40 * $scan_period}] [get_ports {fh_clk axi_aclk ant_clk}]
-set_output_delay {*}[at_mean_arrival scan_clk] -min [expr {0.10 * $scan_period}] [get_ports {fh_clk axi_aclk ant_clk}]
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 [get_ports {fh_clk axi_aclk ant_clk}]
