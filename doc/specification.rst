@@ -323,7 +323,8 @@ The block is one flat level with no hardened partition, so its sign-off timing i
 of a lower level enters it. Setup is signed off at SS and hold at SS and FF, with 5% OCV on cells and nets, 10% on the typical-only SRAMs,
 setup uncertainty of 3% of each period (26.7 ps on core_clk) and hold uncertainty of 8 ps. Port delays are counted
 from the mean clock arrival at the port registers: fronthaul 711 ps (40% of half_clk), beamformer 1,778 ps (50% of
-quarter_clk) and AXI4-Lite 978 ps (55% of half_clk).
+quarter_clk) and AXI4-Lite 978 ps (55% of half_clk). Every switching port meets a buffer of its own, placed in the
+floorplan stage, except `scan_en` with its own tree, the scan data ports and the forwarded clocks.
 
 9.2 Clock trees
 ---------------
@@ -386,8 +387,11 @@ replacement fails on ASAP7. The 16 chains do not mix clock trees, and their leng
 ASAP7 scan flip-flop has only an inverted output, so each chain inverts where the script records it. Clock gates are
 the kit's ICG with the test enable tied to `scan_en`, inserted by Yosys on the units' pipeline enables.
 
-The core tree holds 21,631 scan flip-flops, the half tree 747 and the quarter tree 866. The core flip-flops form 14
-chains of 1,545 or 1,546, and each divided tree forms one chain of its own. The two rules of the plan cannot both
+`scan_en` reaches every scan flip-flop and clock gate through a buffer tree that the chain stage builds by location
+once the cells are placed, at most 24 loads a buffer and three levels, so that no enable net spans the die.
+
+The core tree holds 21,622 scan flip-flops, the half tree 748 and the quarter tree 866. The core flip-flops form 14
+chains of 1,544 or 1,545, and each divided tree forms one chain of its own. The two rules of the plan cannot both
 hold: with 16 chains the average is 1,453, and a chain on the half or quarter tree can reach that length only by
 taking flip-flops of another tree. The chains keep to their trees, so no shift path crosses between trees, and the
 10% rule holds among the core chains. The shift time is set by the core chains.
@@ -396,5 +400,9 @@ taking flip-flops of another tree. The chains keep to their trees, so no shift p
 =============
 
 The RTL is frozen at commit 1f1b5f0. Later RTL changes need a reason from a report, a review or a failing test.
+None has been made since. Synthesis changed once after the freeze, with the RTL unchanged: arrays are mapped to
+flip-flops word by word, state machines keep their encoding and equal flip-flops are not merged, so that every
+flip-flop keeps its RTL name for the sign-off comparison with the RTL. The netlist went from 76,082 to 74,016
+cells.
 The outline is fixed from the frozen netlist at a starting utilization of 48% and an aspect ratio of 1.4:1. The
 die is 284.904 x 203.310 um (57,924 um2) and the core 280.584 x 198.990 um (55,833 um2), with a margin of 2.16 um.

@@ -21,5 +21,7 @@ for {set stage 1} {$stage <= 6} {incr stage} {
     -buffer_name planted_delay -net_name planted_delay
 }
 
+# A routed database is filled, so the fill makes room first
+remove_fillers
 detailed_placement
 write_db $::env(BAD_DB)
