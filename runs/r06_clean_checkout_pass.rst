@@ -92,8 +92,9 @@ shift   FF     scan_clk     +362.3       0            +3.2         0 / 0
 The worst setup path starts at u_ul_staging.spill_read[0]_reg, whose output selects the staging spill queue's read
 mux through 28, 50 and 77 loads, and ends at u_ul_staging.u_low.u_macro/wd_in[44] after three HB4xp67 hold buffers
 (about 370 ps at SS) that the FF hold repair put there for the SRAM's input hold. Since commit 02bafef synthesis
-keeps the read mux behind the address flops, as the RTL writes it. The flow's own timing does not cover the shift
-paths from scan_in, whose input delay counts from the mean register arrival; the sign-off command's does (section 6).
+keeps the read mux behind the address flops, as the RTL writes it. The final stage's shift timing (hold +38.3 ps at SS)
+does not show the hold misses from scan_in that the sign-off command finds (section 6); the difference is not yet
+explained.
 
 4 ECO
 =====
