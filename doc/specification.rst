@@ -400,9 +400,25 @@ taking flip-flops of another tree. The chains keep to their trees, so no shift p
 =============
 
 The RTL is frozen at commit 1f1b5f0. Later RTL changes need a reason from a report, a review or a failing test.
-None has been made since. Synthesis changed once after the freeze, with the RTL unchanged: arrays are mapped to
+One has been made since (section 11.1). Synthesis changed once after the freeze, with the RTL unchanged: arrays are mapped to
 flip-flops word by word, state machines keep their encoding and equal flip-flops are not merged, so that every
 flip-flop keeps its RTL name for the sign-off comparison with the RTL. The netlist went from 76,082 to 74,016
 cells.
 The outline is fixed from the frozen netlist at a starting utilization of 48% and an aspect ratio of 1.4:1. The
 die is 284.904 x 203.310 um (57,924 um2) and the core 280.584 x 198.990 um (55,833 um2), with a margin of 2.16 um.
+
+11.1 Changes after the freeze
+-----------------------------
+
+=============================== ============================================================================
+Change                          Reason
+=============================== ============================================================================
+Staging buffer: a copy of the   Sign-off timing of run r06: the worst setup paths at SS (-232.9 ps) end at
+spill read pointer and the      the staging buffer's SRAM data inputs and start at `spill_read` and
+half select for each 16-bit     `write_half`, whose one register each drove about a thousand mux inputs
+slice of the write entry        through three buffer levels (28, 50 and 77 loads).
+(`slice_read`, `slice_half`,    The copies load like the originals, and a bench assertion checks in every
+8 copies, 32 flip-flops)        cycle that each copy equals its original; a planted copy that skips its
+                                toggle fails it. The netlist grows from 74,016 to 74,109 cells.
+=============================== ============================================================================
+

@@ -155,6 +155,17 @@ module ul_staging (
   logic       write_half;
   logic       spill_pop;
 
+  // The spill read pointer and the half select choose one of 16 half words
+  // for each of the 128 bits that go to the macros. One register for all bits
+  // drove about a thousand mux inputs through three buffer levels, and that
+  // path was the slowest at SS. Each 16-bit slice of the write entry has a
+  // copy of both registers of its own, loaded like the originals.
+  localparam int SLICES      = 8;
+  localparam int SLICE_WIDTH = 128 / SLICES;
+
+  logic [2:0] slice_read [SLICES];
+  logic       slice_half [SLICES];
+
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       spill_count <= 4'd0;
@@ -194,16 +205,43 @@ module ul_staging (
   logic [7:0]   address;
   logic [127:0] write_entry;
   logic [127:0] read_entry;
-  word_t        spill_head;
+  logic [4:0]   spill_head_bytes;
+  logic         spill_head_last;
+  logic         spill_head_error;
 
-  assign spill_head   = spill[spill_read];
+  assign spill_head_bytes = spill[spill_read].bytes;
+  assign spill_head_last  = spill[spill_read].last;
+  assign spill_head_error = spill[spill_read].error;
   assign write_access = spill_count != 4'd0;
   assign read_start   = ~read_half & (memory_count != 8'd0) & (3'(hold_count) + 3'(read_push) < 3'(HOLD_DEPTH));
   assign read_access  = ~write_access & (read_half | read_start);
   assign spill_pop    = write_access & write_half;
   assign enable       = write_access | read_access;
   assign address      = write_access ? {write_address, write_half} : {read_address, read_half};
-  assign write_entry  = write_half ? spill_head.data[255:128] : spill_head.data[127:0];
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice_select
+    always_ff @(posedge clk_core) begin
+      if (core_reset) begin
+        slice_read[k] <= 3'd0;
+        slice_half[k] <= 1'b0;
+      end else begin
+        if (spill_pop) begin
+          slice_read[k] <= slice_read[k] + 3'd1;
+        end
+        if (write_access) begin
+          slice_half[k] <= ~slice_half[k];
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_write_entry
+    logic [SLICE_WIDTH-1:0] slice_low;
+    logic [SLICE_WIDTH-1:0] slice_high;
+    assign slice_low  = spill[slice_read[k]].data[k*SLICE_WIDTH +: SLICE_WIDTH];
+    assign slice_high = spill[slice_read[k]].data[128 + k*SLICE_WIDTH +: SLICE_WIDTH];
+    assign write_entry[k*SLICE_WIDTH +: SLICE_WIDTH] = slice_half[k] ? slice_high : slice_low;
+  end
 
   sram_256x64 u_low (
     .clk        (clk_core),
@@ -239,7 +277,7 @@ module ul_staging (
   logic        end_push;
   logic        end_pop;
 
-  assign end_push = spill_pop & spill_head.last;
+  assign end_push = spill_pop & spill_head_last;
   assign end_pop  = read_access & read_half & (end_count != 4'd0) & (end_address[end_read] == read_address);
 
   always_ff @(posedge clk_core) begin
@@ -261,8 +299,8 @@ module ul_staging (
   always_ff @(posedge clk_core) begin
     if (end_push) begin
       end_address[end_write] <= write_address;
-      end_bytes[end_write]   <= spill_head.bytes;
-      end_error[end_write]   <= spill_head.error;
+      end_bytes[end_write]   <= spill_head_bytes;
+      end_error[end_write]   <= spill_head_error;
     end
   end
 
@@ -326,6 +364,9 @@ module ul_staging (
       assert (!(spill_pop & (memory_count == 8'd128)));
       assert (!(hold_push & (hold_count == 2'(HOLD_DEPTH)) & ~hold_pop));
       assert (!(word_valid & direct & read_push));
+      for (int k = 0; k < SLICES; k++) begin
+        assert (slice_read[k] == spill_read && slice_half[k] == write_half);
+      end
     end
   end
 
