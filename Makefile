@@ -102,8 +102,7 @@ $(FLOW)/6_1_clock_tree.odb: $(call stamps,$(FLOW)/5_3_place.odb flow/clock_tree.
 
 $(FLOW)/6_2_hold.odb: $(call stamps,$(FLOW)/6_1_clock_tree.odb flow/hold.tcl flow/procedures.tcl $(CONSTRAINTS)) \
                       $(call settings,floorplan power_grid placement clock_tree hold)
-	$(call run,6_2_hold_func,env HOLD_MODE=func $(OPENROAD) flow/hold.tcl)
-	$(call run,6_2_hold_shift,env HOLD_MODE=shift $(OPENROAD) flow/hold.tcl)
+	$(call run,6_2_hold,$(OPENROAD) flow/hold.tcl)
 
 $(FLOW)/7_1_global_route.odb: $(call stamps,$(FLOW)/6_2_hold.odb flow/global_route.tcl flow/procedures.tcl $(CONSTRAINTS)) \
                               $(call settings,floorplan power_grid placement clock_tree routing)

@@ -324,7 +324,10 @@ of a lower level enters it. Setup is signed off at SS and hold at SS and FF, wit
 setup uncertainty of 3% of each period (26.7 ps on core_clk) and hold uncertainty of 8 ps. Port delays are counted
 from the mean clock arrival at the port registers: fronthaul 711 ps (40% of half_clk), beamformer 1,778 ps (50% of
 quarter_clk) and AXI4-Lite 978 ps (55% of half_clk). Every switching port meets a buffer of its own, placed in the
-floorplan stage, except `scan_en` with its own tree, the scan data ports and the forwarded clocks.
+floorplan stage, except `scan_en` with its own tree, the scan data ports and the forwarded clocks. Each `scan_in`
+port gets its buffer beside its pin in the chain stage, once it is stitched to its chain, and each `scan_out` port
+is driven by the buffer of its RTL tie, moved beside the chain's last flip-flop. The forwarded clocks get theirs in
+the clock tree stage.
 
 9.2 Clock trees
 ---------------
@@ -374,10 +377,21 @@ The trees are built as follows (flow/clock_tree.tcl).
    point 10 ps ahead of it, since the divided trees come out about 20 ps earlier against the core tree at FF than
    at SS. Each step is a buffer for each local group of pins, and the number of steps follows from the measured
    delay of the first.
-6. Setup is repaired at SS in the same session. Hold is repaired at FF in sessions of its own, first in func and
-   then in shift, where all three trees carry scan_clk and the divided trees lose the divider's delay. With both
-   corners loaded the divided clocks would take the slow latency up to the divider at the fast corner too, and the
-   flow would repair hold misses at the crossings that the fast corner alone does not have.
+6. Setup is repaired at SS in the same session. Hold is repaired in four rounds of their own (flow/hold.tcl).
+   The first puts delay cells (HB1xp67, one a pass, up to six passes) straight at every SRAM input below the hold
+   margin at FF: the macros need 50 ps of hold at every corner, and the repair would put its delay cells inside
+   the mux trees ahead of the staging buffer's data inputs, at several points of the long select paths, where
+   their delay at SS adds up (up to 490 ps on one path). Then func with SS and FF loaded, so that no delay cell
+   breaks setup at SS; func at FF alone; and shift with SS and FF, where all three trees carry scan_clk and the
+   divided trees lose the divider's delay. With both corners
+   loaded the divided clocks take the slow latency up to the divider at the fast corner too, so the first round
+   sees hold misses at the crossings that the fast corner alone does not have (and hides others); the second
+   round judges the crossings as sign-off does. The staging buffer's SRAM data inputs end both long select paths
+   and short data paths; repaired at FF alone, as up to run r07, their delay cells cost up to 370 ps at SS.
+   In every round `scan_en` is left free: held at 1, as sign-off's shift mode holds it, the timer passes no clock
+   edge through a clock gate whose test enable is held, so the registers behind the gates would go untimed in the
+   flow while sign-off times them (run r06: sign-off found 791 hold misses in shift at FF that the flow did not
+   see).
 
 10 Test
 =======

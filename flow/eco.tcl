@@ -50,9 +50,8 @@ proc load_mode {checkpoint mode parasitics} {
   read_spef $parasitics
   set ::clock_tree_built 1
   read_constraints [dict get $::finish(modes) $mode]
-  if {$mode eq "func"} {
-    foreach port $::clock_tree(free_ports) { unset_case_analysis [get_ports $port] }
-  }
+  # scan_en free in every mode, as in the hold stage (see hold.tcl)
+  foreach port $::clock_tree(free_ports) { unset_case_analysis [get_ports $port] }
   set_propagated_clock [all_clocks]
   set_dont_use [get_lib_cells $::clock_tree(logic_dont_use)]
 }

@@ -19,6 +19,13 @@ if {[info exists ::env(FINAL_MODE)]} {
   read_spef $build_dir/final.spef
   set ::clock_tree_built 1
   read_constraints [dict get $finish(modes) $mode]
+  # With scan_en held at 1 the timer passes no clock edge through a clock gate
+  # whose test enable is held, so in shift mode it is left free, as in the
+  # hold stage, and the registers behind the gates are timed as sign-off
+  # times them
+  if {$mode ne "func"} {
+    foreach port $clock_tree(free_ports) { unset_case_analysis [get_ports $port] }
+  }
   set_propagated_clock [all_clocks]
 
   set report [open $build_dir/final_timing_${mode}_$corner.rpt w]

@@ -1,43 +1,133 @@
 # =============================================================================
-# hold.tcl               Hold repair at the fast corner
+# hold.tcl               Hold repair, round by round
 # =============================================================================
-# A session of its own at FF: with the slow corner loaded as well, the divided
-# clocks would take its latency up to the divider and show hold misses at the
-# crossings that the fast corner alone does not have. Each mode gets its own
-# session too, func first and then shift, where all three trees carry
-# scan_clk and the divided ones lose the divider's delay.
+# Each round of hold(rounds) repairs one mode in a session of its own, from
+# the database that the round before wrote.
+#
+# The first round puts delay cells straight at the SRAM inputs, whose hold
+# time is 50 ps at every corner (delay_macro_inputs below).
+#
+# A round with both corners loaded sees the slow corner's setup slack, so the
+# repair leaves a path alone where a delay cell would break setup at SS: the
+# staging buffer's SRAM inputs are the ends of long select paths and short
+# data paths at once. With both corners loaded, a divided clock takes the slow
+# corner's latency up to its divider at FF too, so such a round is followed
+# by one at FF alone, which sees the crossings as sign-off does.
+#
+# The flow leaves scan_en free in every round. With scan_en held at 1, as in
+# sign-off's shift mode, the timer passes no clock edge through a clock gate
+# whose test enable is held, and the registers behind the gates would go
+# untimed here although sign-off times them.
 
 source flow/settings.tcl
 source flow/procedures.tcl
 set_thread_count $thread_count
 
-set mode   [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "func"}]
-set input  [dict get $hold(rounds) $mode input]
-set output [dict get $hold(rounds) $mode output]
-
-load_checkpoint $build_dir/$input ff
-set ::clock_tree_built 1
-read_constraints [dict get $hold(rounds) $mode sdc]
-if {$mode eq "func"} {
-  foreach port $clock_tree(free_ports) { unset_case_analysis [get_ports $port] }
+proc round_file {index} {
+  return 6_2_hold_[dict get [lindex $::hold(rounds) $index] name]
 }
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
-# The forwarded clocks keep the alignment that the tree stage gave them
-set_dont_touch [get_nets $place(forwarded_clocks)]
+# SRAM data, address and control inputs below the hold margin, by pin name
+proc macro_inputs_below {margin} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      if {[string match -nocase *clk* [[$iterm getMTerm] getName]]} continue
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set below [dict create]
+  foreach path [find_timing_paths -path_delay min -to $pins -group_path_count [llength $pins] \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    dict set below [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $below
+}
 
-set_dont_use [get_lib_cells $clock_tree(logic_dont_use)]
-report_worst_slack -min
-repair_timing -hold -hold_margin $hold(margin)
-detailed_placement
-check_placement -verbose
-global_connect
-check_supply_pins
+# Delay cells straight at each SRAM input below the margin, one step a pass.
+# The repair would put its delay cells inside the mux trees ahead of the
+# staging buffer's data inputs, at several points on the long select paths,
+# where their delay at SS adds up; a delay at the pin adds once.
+proc delay_macro_inputs {margin cell passes} {
+  set inserted 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    estimate_parasitics -placement
+    set below [macro_inputs_below $margin]
+    puts [format "macro inputs pass %d: %d pins below %.1f ps" $pass [dict size $below] $margin]
+    if {![dict size $below]} break
+    dict for {name slack} $below {
+      set pin  [get_pins $name]
+      set net  [get_nets -of_objects $pin]
+      set base "hold_macro_${inserted}"
+      insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] -buffer_name $base -net_name ${base}_net
+      incr inserted
+    }
+    detailed_placement
+  }
+  return $inserted
+}
 
-estimate_parasitics -placement
-report_worst_slack -min
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
-  > $build_dir/6_2_hold_paths_$mode.rpt
+# =============================================================================
+# One round in a session of its own
+# =============================================================================
 
-write_db $build_dir/$output
+if {[info exists ::env(HOLD_ROUND)]} {
+  set index   $::env(HOLD_ROUND)
+  set round   [lindex $hold(rounds) $index]
+  set mode    [dict get $round mode]
+  set corners [dict get $round corners]
+  set input   [expr {$index ? "[round_file [expr {$index - 1}]].odb" : $hold(input)}]
+  set name    [round_file $index]
+
+  load_checkpoint $build_dir/$input $corners
+  set ::clock_tree_built 1
+  read_constraints [dict get $finish(modes) $mode]
+  foreach port $clock_tree(free_ports) { unset_case_analysis [get_ports $port] }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # The forwarded clocks keep the alignment that the tree stage gave them
+  set_dont_touch [get_nets $place(forwarded_clocks)]
+  set_dont_use [get_lib_cells $clock_tree(logic_dont_use)]
+
+  set report [open $build_dir/$name.rpt w]
+  puts $report "round [dict get $round name]: mode $mode, corners $corners, estimated parasitics"
+  puts $report [format "before   setup %8.1f ps  hold %8.1f ps" [worst_slack -max] [worst_slack -min]]
+  if {[dict exists $round macro_inputs]} {
+    lassign [dict get $round macro_inputs] cell passes
+    set inserted [delay_macro_inputs $hold(margin) $cell $passes]
+    estimate_parasitics -placement
+    puts $report "$inserted $cell at SRAM inputs"
+  } else {
+    repair_timing -hold -hold_margin $hold(margin) -setup_margin $hold(setup_margin)
+  }
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  check_supply_pins
+
+  estimate_parasitics -placement
+  puts $report [format "after    setup %8.1f ps  hold %8.1f ps" [worst_slack -max] [worst_slack -min]]
+  close $report
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $build_dir/${name}_paths.rpt
+
+  write_db $build_dir/$name.odb
+  exit
+}
+
+# =============================================================================
+# Rounds
+# =============================================================================
+
+for {set index 0} {$index < [llength $hold(rounds)]} {incr index} {
+  set ::env(HOLD_ROUND) $index
+  exec openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+  set file [open $build_dir/[round_file $index].rpt]
+  puts [read $file]
+  close $file
+}
+file copy -force $build_dir/[round_file [expr {[llength $hold(rounds)] - 1}]].odb $build_dir/6_2_hold.odb

@@ -136,6 +136,13 @@ proc pin_center {bterm} {
 
 set removed_ties 0
 set wire_total 0
+set scan_in_buffers 0
+set port_master [[ord::get_db] findMaster $floorplan(port_buffer)]
+set core_area   [$block getCoreArea]
+set core_x_min  [$core_area xMin]
+set core_x_max  [$core_area xMax]
+set core_y_min  [$core_area yMin]
+set core_y_max  [$core_area yMax]
 set chain_wire {}
 for {set index 0} {$index < $scan(chains)} {incr index} {
   lassign [lindex $chains $index] ends_y tree walk
@@ -149,6 +156,17 @@ for {set index 0} {$index < $scan(chains)} {incr index} {
   if {[llength [$source getITerms]]} { error "[$scan_in getName] already has loads" }
   lassign [pin_center $scan_in] last_x last_y
   set wire 0
+
+  # The port meets a buffer of its own beside its pin, as every other
+  # switching input does; the detailed placement legalizes it
+  set buffer [odb::dbInst_create $block $port_master port_buffer_scan_in_$index]
+  [$buffer findITerm A] connect $source
+  set source [odb::dbNet_create $block scan_in_buffered_$index]
+  [$buffer findITerm Y] connect $source
+  $buffer setLocation [expr {min(max($last_x, $core_x_min), $core_x_max - [[$buffer getMaster] getWidth])}] \
+    [expr {min(max($last_y, $core_y_min), $core_y_max - [[$buffer getMaster] getHeight])}]
+  $buffer setPlacementStatus PLACED
+  incr scan_in_buffers
 
   foreach member $walk {
     lassign $member x y inst
@@ -267,7 +285,13 @@ foreach inst [$block getInsts] {
 for {set index 0} {$index < $scan(chains)} {incr index} {
   lassign [lindex $chains $index] tree walk scan_in scan_out
   set source [$scan_in getNet]
-  if {$source eq "NULL" || [llength [$source getITerms]] != 1} { lappend problems "[$scan_in getName] floats" }
+  if {$source eq "NULL" || [llength [$source getITerms]] != 1} {
+    lappend problems "[$scan_in getName] floats"
+  } else {
+    set buffer [[lindex [$source getITerms] 0] getInst]
+    if {[$buffer getName] ne "port_buffer_scan_in_$index"} { lappend problems "[$scan_in getName] meets no port buffer" }
+    set source [[$buffer findITerm Y] getNet]
+  }
   foreach member $walk {
     set inst [lindex $member 2]
     if {[[$inst findITerm SI] getNet] ne $source} { lappend problems "[$inst getName] off chain $index" }
@@ -320,6 +344,7 @@ dict for {tree tree_lengths} $lengths {
 }
 puts $report [format "%-24s %12.1f um, flop to flop and pin to flop, Manhattan" "scan wire" [expr {double($wire_total) / $dbu}]]
 puts $report [format "%-24s %6d" "tie cells removed" $removed_ties]
+puts $report [format "%-24s %6d" "scan_in port buffers" $scan_in_buffers]
 puts $report [format "%-24s %6d in %d levels, %d loads" "scan enable buffers" $enable_buffers $level [llength $enable_loads]]
 puts $report [format "%-24s %6.1f s" "run time" [expr {([clock milliseconds] - $start) / 1000.0}]]
 close $report

@@ -82,6 +82,9 @@ set floorplan(pin_layers)       {north M5 south M5 west M4 east M4}
 set floorplan(pin_tracks)       {pitch 0.048 offset 0.012}
 set floorplan(signal_layers)    {M1 M7}
 set floorplan(port_buffer)      BUFx2_ASAP7_75t_R
+# Ports that get no buffer here: scan_en drives its own tree, scan_in gets its
+# buffer once the chains are stitched, scan_out keeps the buffer of its tie, and
+# the forwarded clocks get theirs in the clock tree stage
 set floorplan(unbuffered_ports) {scan_en scan_in* scan_out* fh_clk axi_aclk ant_clk}
 
 # =============================================================================
@@ -159,7 +162,9 @@ set clock_tree(divided_window)     15.0
 set clock_tree(core_window)        25.0
 set clock_tree(crossing_lead)      10.0
 set clock_tree(setup_margin)       0.0
-# The flow leaves scan_en free so that the shift paths into SI get hold repair
+# The flow leaves scan_en free so that the shift paths into SI get hold repair,
+# and so that in shift mode the registers behind clock gates are timed (see
+# hold.tcl)
 set clock_tree(free_ports)         {scan_en}
 set clock_tree(logic_dont_use)     {*_SL}
 
@@ -167,10 +172,17 @@ set clock_tree(logic_dont_use)     {*_SL}
 # Hold
 # =============================================================================
 
-set hold(margin) 10.0
+set hold(margin)       10.0
+set hold(setup_margin) 0.0
+set hold(input)        6_1_clock_tree.odb
+# SRAM inputs first, with delay cells at the pins; then the functional mode
+# with both corners, so that no repair breaks setup at SS; then FF alone for
+# the crossings that two corners misjudge; then shift
 set hold(rounds) {
-  func  {sdc constraints/fhc_func.sdc  input 6_1_clock_tree.odb output 6_2_hold_func.odb}
-  shift {sdc constraints/fhc_shift.sdc input 6_2_hold_func.odb  output 6_2_hold.odb}
+  {name macro     mode func  corners ff      macro_inputs {HB1xp67_ASAP7_75t_R 6}}
+  {name func_both mode func  corners {ss ff}}
+  {name func_ff   mode func  corners ff}
+  {name shift     mode shift corners {ss ff}}
 }
 
 # =============================================================================
