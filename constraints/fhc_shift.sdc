@@ -43,6 +43,26 @@ set register_period  $scan_period
 
 source [file join [file dirname [info script]] fhc_ports.sdc]
 
-# The forwarded clock outputs carry scan_clk here and are timed as data
-set_output_delay {*}[at_mean_arrival scan_clk] -max [expr {0.40 * $scan_period}] [get_ports {fh_clk axi_aclk ant_clk}]
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 [get_ports {fh_clk axi_aclk ant_clk}]
+# =============================================================================
+# Forwarded clocks
+# =============================================================================
+# The forwarded clock outputs carry scan_clk here, through the same root muxes
+# and trees as in functional mode, and are clocks as they are there, defined
+# once the trees are built. Timed as data against the mean register arrival,
+# they would miss hold by the divider delay that the divided trees skip in
+# this mode (run r07: -87.8 ps at SS), although no neighbour times data
+# against that mean in shift.
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_generated_clock -name fh_clk -source [get_pins u_clock_reset.u_half_clock_mux.u_mux/Y] \
+    -divide_by 1 [get_ports fh_clk]
+  set_clock_margins fh_clk $scan_period
+
+  create_generated_clock -name axi_aclk -source [get_pins u_clock_reset.u_half_clock_mux.u_mux/Y] \
+    -divide_by 1 [get_ports axi_aclk]
+  set_clock_margins axi_aclk $scan_period
+
+  create_generated_clock -name ant_clk -source [get_pins u_clock_reset.u_quarter_clock_mux.u_mux/Y] \
+    -divide_by 1 [get_ports ant_clk]
+  set_clock_margins ant_clk $scan_period
+}

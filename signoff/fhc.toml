@@ -31,8 +31,8 @@ sdc  = ["constraints/fhc_shift.sdc"]
 # =============================================================================
 # Ports in scan shift
 # =============================================================================
-# Every register runs on scan_clk in shift mode, so every port, the forwarded
-# clock outputs included, is timed against it.
+# Every register runs on scan_clk in shift mode, so every data port is timed
+# against it; the forwarded clock outputs carry scan_clk as clocks.
 
 [[timing.port]]
 name       = ["fh_*", "ant_*", "axi_*", "scan_*"]
