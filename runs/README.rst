@@ -22,11 +22,13 @@ r03   e6579df    placement, drop  +22.6      0.0         -          -         - 
 r04   e6579df    placement, drop  +22.6      0.0         -          -         -         29,070       r04_power_grid.rst
 r05   1f1b5f0    GDS, sign-off    -118.9     -5.23       -112.4     0         0         15,419       r05_first_full_pass.rst
 r06   1f1b5f0    GDS, sign-off    -232.9     -8.04       -96.2      0         0         15,582       r06_clean_checkout_pass.rst
+r07   1f1b5f0    GDS, sign-off    -232.9     -8.04       -96.2      0         0         15,582       r07_uninterrupted_signoff.rst
 ===== ========== ================ ========== =========== ========== ========= ========= ============ =========================
 
 Area is that of the synthesized netlist with its macros for r01, of the placed design for r02 to r04, and the sign-off
 command's cell area (standard cells, routed) from r05 on. Run r06 started from a clean checkout of commit 9c5b56d
-and, after its ECO stage failed, went on from that stage with commit 6155aef. Run r02 read the reorder unit with the working changes that
+and, after its ECO stage failed, went on from that stage with commit 6155aef; run r07 ran `make signoff` once,
+uninterrupted, from a clean checkout of commit a556463, and repeated r06's figures. Run r02 read the reorder unit with the working changes that
 became commit 133b52b, as its record says. From r05 on, slack is the sign-off command's, with extracted parasitics and
 propagated clocks: setup at SS in func, hold the worst of every mode and corner (shift at SS). DRC counts the
 violations that detailed routing left.
