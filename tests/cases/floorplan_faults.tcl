@@ -52,8 +52,12 @@ proc port_net {name} {
   }
 }
 
-# The first flop of chain 3 takes SI from its own D net, as before stitching
+# The first flop of chain 3, behind the port's buffer, takes SI from its own
+# D net, as before stitching
 set first [[lindex [[port_net {scan_in[3]}] getITerms] 0] getInst]
+if {[$first findITerm SI] eq "NULL"} {
+  set first [[lindex [[[$first findITerm Y] getNet] getITerms] 0] getInst]
+}
 set si [$first findITerm SI]
 $si disconnect
 $si connect [[$first findITerm D] getNet]
