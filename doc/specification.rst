@@ -350,7 +350,9 @@ Total                                          330        390
 Each forwarded clock (fh_clk, axi_aclk and ant_clk) leaves the block through a buffer of its own at its pin, fed from
 the leaf of its divided tree nearest the pin. Its arrival at the pin must lie within 30 ps of the mean clock arrival
 at the port registers of its interface, at SS and at FF, so that the neighbour sees the clock with the data that the
-port budgets count from that mean.
+port budgets count from that mean. In scan shift the forwarded clocks carry scan_clk through the same root muxes and
+trees and are generated clocks there too; timed as data against the mean scan_clk arrival, as up to run r07, they
+missed output hold by the divider delay that the divided trees skip in that mode (-94.0 ps at SS).
 
 The divided path carries a divider clock-to-output and a root mux that the core path lacks, so the scan clock
 muxes, the divider flops and the trunk buffers are SLVT, and the divided trees, with about a tenth of the core
