@@ -7,49 +7,45 @@ beamformer with block floating point and sends eCPRI packets to the MAC. It runs
 on-block 2:1 and 4:1 divided clocks for the MAC and beamformer ports, holds 22 SRAM macros, and is implemented in
 ASAP7 with an own Yosys and OpenROAD flow.
 
-![Routed layout](runs/images/routed_r06.png)
+![Routed layout](runs/images/routed_r08.png)
 
-The picture shows the routed block of run r06, whose layout run r07 repeated: two macro rows of packet-buffer banks in facing pairs, the
+The picture shows the routed block of run r08: two macro rows of packet-buffer banks in facing pairs, the
 descriptor macros at their west end, the staging macros at their east end, the section tables at the northwest
 corner and the PLL keep-out at the southwest corner. M4 wiring is drawn in blue and M5 in orange.
 
 ## Status
 
 The design is not signed off. The RTL was frozen at commit 1f1b5f0; one change with its reason has followed
-(commit cda2522, specification section 11.1). Run r07 took commit a556463 from a clean checkout through one
-uninterrupted `make signoff`: RTL to GDS and views, the whole sign-off command and the project's checks. The
-sign-off command ended in SIGNOFF OPEN: 26 checks passed and slack and electrical are open, both on rows of
-`signoff/pending`; the project's clock-tree check fails its targets. The run is recorded in
-`runs/r07_uninterrupted_signoff.rst`, and it repeated run r06's figures exactly.
-
-The commits after r07 (cda2522 to d0088d9) address its causes: a select copy for each slice of the staging
-buffer's write entry, hold repair in rounds with delay cells at the SRAM inputs first and the slow corner loaded,
-`scan_en` left free in the flow's shift sessions, buffers on the `scan_in` ports, and the forwarded clocks as clocks
-in shift. At placement they took setup at SS from -246.3 ps to -4.6 ps (estimated) with hold met in both modes,
-and global routing has no overflow; they have not yet been through detailed routing and sign-off, so the table
-below gives r07's figures. The table gives the specification's targets against the figures measured so far, each
-with the run that gave it.
+(commit cda2522, specification section 11.1). Two whole `make signoff` runs from a clean checkout, each one
+uninterrupted command, are on record. Run r07 (commit a556463) ended in SIGNOFF OPEN with 26 checks passed and
+repeated run r06. Run r08 (commit d0088d9: the staging buffer's select copies, hold repair in rounds with delay
+cells at the SRAM inputs first, `scan_en` free in the flow's shift sessions, `scan_in` port buffers and the
+forwarded clocks as clocks in shift) ended in SIGNOFF FAIL with 25 passed: clocks failed on a clock pin slew at TT of
+61.3 ps against 60 on 7 pins, which r07 passed and which now has a pending row; slack and electrical are open. r08
+took setup at SS from -232.9 to -55.6 ps and the worst hold from -96.2 to -12.8 ps, and worsened slew. The records
+are `runs/r07_uninterrupted_signoff.rst` and `runs/r08_hold_rounds.rst`; the table gives the specification's
+targets against the figures measured so far, each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Downlink throughput | at least 245 M PRB/s | 281.2 M PRB/s | bench workload, r06, r07 |
-| Uplink throughput | at least 245 M PRB/s | 281.2 M PRB/s | bench workload, r06, r07 |
+| Downlink throughput | at least 245 M PRB/s | 281.2 M PRB/s | bench workload, r06 to r08 |
+| Uplink throughput | at least 245 M PRB/s | 281.2 M PRB/s | bench workload, r06 to r08 |
 | Uplink latency | at most 26 core cycles | 20 (workload), 22 (every width 6 to 16) | bench workload, ul_widths |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20; the three survivors proved equivalent | signoff mutants, mutant_equivalence |
-| Line and branch coverage | 90% | 100% and 100% | signoff coverage, r06, r07 |
-| Setup at SS, routed, func | slack not negative | -232.9 ps, 109 endpoints (core_clk); half_clk +184.7, quarter_clk +445.5 | r07 sign-off |
-| Hold at FF, routed, func | slack not negative | -20.1 ps, 89 endpoints | r07 sign-off |
-| Hold in scan shift, routed | slack not negative | -96.2 ps at SS (194 endpoints), -69.2 ps at FF (791), from scan_in and on registers behind clock gates; output hold -94.0 ps at SS on the forwarded clocks | r07 sign-off |
-| Routing, DRC, LVS | clean | 0 overflow, 0 DRC after routing; sign-off DRC and LVS passed; no antenna rules in the kit | r06, r07 |
-| Clock pin slew at TT | 60 ps | within the limit on every pin | r06, r07 sign-off clocks |
-| Clock insertion | 350 ps core, 420 ps divided | core 430.7, half 407.1, quarter 365.5 ps at SS; within limits at FF | r06, r07 |
-| Clock skew | 80 ps | core 88.9, half 65.1, quarter 20.9 ps at SS; 62.3, 48.8, 19.5 at FF | r06, r07 |
-| Inter-tree skew at crossings | 40 ps | 52.5 ps at SS, 61.7 ps at FF (south band); north and west within 40 at FF | r06, r07 |
+| Line and branch coverage | 90% | 100% and 100% | signoff coverage, r06 to r08 |
+| Setup at SS, routed, func | slack not negative | -55.6 ps, 30 endpoints (core_clk, clock-gate enables); half_clk +73.9, quarter_clk +210.3 | r08 sign-off |
+| Hold in func, routed | slack not negative | -12.8 ps at FF (22 endpoints), -10.5 at TT (2), -4.9 at SS (2) | r08 sign-off |
+| Hold in scan shift, routed | slack not negative | -7.4 ps at SS (1 endpoint), -7.2 at FF (23); output hold met | r08 sign-off |
+| Routing, DRC, LVS | clean | 0 overflow, 0 DRC after routing; sign-off DRC and LVS passed; no antenna rules in the kit | r06 to r08 |
+| Clock pin slew at TT | 60 ps | 61.3 ps on 7 of 23,274 pins (within the limit in r06 and r07) | r08 sign-off clocks |
+| Clock insertion | 350 ps core, 420 ps divided | core 450.5, half 433.6, quarter 408.7 ps at SS; within limits at FF (r07: 430.7, 407.1, 365.5) | r08 |
+| Clock skew | 80 ps | core 81.7, half 68.7, quarter 51.7 ps at SS; 70.4, 42.0, 32.5 at FF | r08 |
+| Inter-tree skew at crossings | 40 ps | 52.1 ps at SS, 71.7 ps at FF (south band); north 44.8 and west 40.5 at SS, within 40 at FF | r08 |
 | Forwarded clock alignment | 30 ps | 28.1 ps worst at SS, 18.0 at FF | r06, r07 |
 | Synthesized cells | about 50,000 planned, 100,000 ceiling | 74,016 at three lanes (74,109 since commit cda2522) | r06, r07 (r01 for the lane count) |
 | SLVT share | at most 25% of cells | 2,910 of 90,368 cells (3.22%), routed | r06, r07 |
 | Utilization at the start | 48%, outline 1.4:1 | 48.0% at freeze, die 284.904 x 203.310 um kept since (47.8% in r06 and r07) | r05, r06, r07 |
-| Static IR drop | 2% per rail | passed, 136.2 mW (sign-off ir, workload activity) | r06, r07 |
+| Static IR drop | 2% per rail | passed, 138.2 mW (sign-off ir, workload activity) | r08 |
 | Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run and in the four-state reset simulation | bench reset runs, r06, r07 |
 
 The lane count departs from the plan's rule of the count nearest 50,000, which would pick two lanes: at two lanes
@@ -86,9 +82,10 @@ which must also reject a database with planted faults, and the proofs of the sur
 | `make model` | the Murphi reorder models and the reference model's self-test (outside CI; needs `rumur`) |
 | `make cases` | writes the reference model's vectors to `tests/cases` |
 
-A whole `make signoff` takes about three hours on 8 threads without the ECO stage (run r07: 3 h 9 min, of which 25
-minutes to global route, 76 of detailed routing, 13 of finishing and GDS, 6 of views, 47 of sign-off and 21 of the
-project's checks), and needs about 40 GB of memory in detailed routing.
+A whole `make signoff` takes three to three and a half hours on 8 threads without the ECO stage (run r07: 3 h 9 min,
+of which 25 minutes to global route, 76 of detailed routing, 13 of finishing and GDS, 6 of views, 47 of sign-off and
+21 of the project's checks; run r08 spent 15 minutes in its hold rounds against r07's 5), and needs about 41 GB of
+memory in detailed routing.
 
 ## Documents
 
@@ -99,14 +96,13 @@ project's checks), and needs about 40 GB of memory in detailed routing.
 
 ## Open items
 
-Run r07 ended in SIGNOFF OPEN. Every item that is not met stands in `signoff/pending` with its figure: setup at SS
-after routing (the staging buffer's read select and hold buffers at its SRAM inputs), hold at FF and in scan shift
-(from the scan inputs and on registers behind clock gates), shift output hold on the forwarded clocks, slew on 33
-pins and the unbuffered scan inputs, the clock-tree insertion and core skew targets and the south band's inter-tree
-skew, the ECO stage, whose route stopped with DRT-1231 on an untouched pin in r06 and is switched off, and Liberty
-views without interface arcs. The lane count and the divided scan chains' lengths depart from the plan for the
-reasons given there. The commits after r07 address the slack and electrical rows; whether they close them is for
-the next whole run.
+Every item that is not met stands in `signoff/pending` with its figure from run r08: setup at SS on clock-gate
+enables (`group_valid_reg` into the cloned gates), hold in func on the receive port's inputs and in shift on one
+chain start and the receive port, slew on 92 pins at SS (no slew repair follows the hold stage), the clock pin slew
+at TT on 7 pins, the clock-tree insertion and core skew targets and the inter-tree skew in the south, north and west
+bands, the ECO
+stage, whose route stopped with DRT-1231 on an untouched pin in r06 and is switched off, and Liberty views without
+interface arcs. The lane count and the divided scan chains' lengths depart from the plan for the reasons given there.
 
 Three drawn mutants survive the bench (a frame-open record in the transmit port, a keep copy in the receive port
 and a buffer channel enable). `make mutant_equivalence` proves each equivalent at its unit's outputs: the first
