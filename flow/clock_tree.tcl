@@ -82,6 +82,16 @@ foreach mux {core half quarter} {
   collapse_output_buffers [$inst findITerm Y]
 }
 
+# The clock ports' own buffers are the first stage of every tree, so they are
+# made SLVT and stronger than the other ports' buffers
+foreach port $clock_tree(clock_ports) {
+  set driver [[[$block findBTerm $port] getNet] getITerms]
+  foreach iterm $driver {
+    set inst [$iterm getInst]
+    if {[string match port_buffer_* [$inst getName]]} { $inst swapMaster [$db findMaster $clock_tree(port_buffer)] }
+  }
+}
+
 # Each tree hangs on a root buffer beside its mux; the divider flops stay on
 # the core mux ahead of it
 proc add_root_buffer {mux} {
@@ -238,8 +248,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $clock_tree(cluster_size) \
   -sink_clustering_max_diameter $clock_tree(cluster_diameter) \
-  -macro_clustering_size $clock_tree(cluster_size) \
-  -macro_clustering_max_diameter $clock_tree(cluster_diameter) \
+  -macro_clustering_size $clock_tree(gate_leaf_size) \
+  -macro_clustering_max_diameter $clock_tree(gate_leaf_extent) \
   -repair_clock_nets
 
 
@@ -283,15 +293,22 @@ proc nearest_leaf {leaves x y} {
 }
 
 # Each SRAM clock pin, about 25 fF, gets a buffer of its own, so that it
-# slows no register leaf
-set core_leaves [leaf_nets [$block findNet core_clock_tree]]
+# slows no register leaf. The buffer hangs on the branch net that feeds the
+# nearest leaf buffer, one level above the registers: its own delay then
+# stands in for the leaf buffer's, and the SRAM is clocked with the registers
+# that feed it rather than a buffer's delay after them.
+set core_leaves {}
+foreach net [leaf_nets [$block findNet core_clock_tree]] {
+  if {[[[$net getFirstOutput] getInst] findITerm A] ne "NULL"} { lappend core_leaves $net }
+}
 foreach iterm $macro_pins {
   lassign [$iterm getAvgXY] found x y
   set name [[$iterm getInst] getName]
   set buffer [odb::dbInst_create $block [$db findMaster $clock_tree(macro_buffer)] ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [nearest_leaf $core_leaves $x $y]
+  set leaf [nearest_leaf $core_leaves $x $y]
+  [$buffer findITerm A] connect [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $x $y

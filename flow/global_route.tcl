@@ -54,8 +54,10 @@ if {[repair_antennas -iterations $route(antenna_iterations) -ratio_margin $route
 # =============================================================================
 # Timing repair
 # =============================================================================
-# Off by default: route(repair_timing) turns it on, with both corners loaded
-# and the margins of route(setup_margin) and route(hold_margin).
+# Slew, setup and hold are repaired again with global-route parasitics and
+# both corners loaded, since routed hold came out 23 to 30 ps below the
+# placement estimate (runs r07 and r08) and the hold stage's delay cells left
+# long nets over the slew limit. route(repair_timing) 0 skips it.
 
 if {$route(repair_timing)} {
   set ::clock_tree_built 1

@@ -105,6 +105,11 @@ if {[info exists ::env(HOLD_ROUND)]} {
     repair_timing -hold -hold_margin $hold(margin) -setup_margin $hold(setup_margin)
   }
   detailed_placement
+
+  # Slew and capacitance of the nets that the delay cells lengthened
+  estimate_parasitics -placement
+  repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+  detailed_placement
   check_placement -verbose
   global_connect
   check_supply_pins

@@ -146,11 +146,16 @@ set clock_tree(buffers)            {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12
 set clock_tree(root_buffer)        BUFx16f_ASAP7_75t_SL
 set clock_tree(forward_buffer)     BUFx8_ASAP7_75t_SL
 set clock_tree(gate_master)        ICGx4_ASAP7_75t_SL
-set clock_tree(gate_fanout)        16
-set clock_tree(gate_extent)        30.0
+set clock_tree(gate_fanout)        12
+set clock_tree(gate_extent)        20.0
 set clock_tree(cluster_size)       16
 set clock_tree(cluster_diameter)   30
+# The builder clusters the gates (its macro sinks) apart from the registers
+set clock_tree(gate_leaf_size)     8
+set clock_tree(gate_leaf_extent)   20
 set clock_tree(macro_buffer)       BUFx6f_ASAP7_75t_SL
+set clock_tree(clock_ports)        {core_clk scan_clk}
+set clock_tree(port_buffer)        BUFx6f_ASAP7_75t_SL
 set clock_tree(leaf_extent)        40.0
 set clock_tree(leaf_slew)          75.0
 set clock_tree(balance_cell)       BUFx4f_ASAP7_75t_SL
@@ -195,7 +200,7 @@ set route(layer_adjustment)      {M2 0.60 M3 0.50 M4 0.35 M5 0.15 M6 0.15 M7 0.1
 set route(congestion_iterations) 100
 set route(antenna_margin)        15
 set route(antenna_iterations)    5
-set route(repair_timing)         0
+set route(repair_timing)         1
 set route(corners)               {ss ff}
 set route(setup_margin)          0.0
 set route(hold_margin)           10.0
