@@ -130,6 +130,32 @@ foreach inst $root_cells {
   incr index
 }
 
+# Each divider is a scan flop, and its output, the divided clock's source,
+# also drives the scan input of the next flop in its chain, up to 105 um away.
+# That wire slowed the divided clocks by 33 ps at SS from this stage until a
+# hold delay cell cut it off, after the crossings had been balanced (run r08).
+# The scan load gets a buffer of its own beside the divider.
+foreach mux {half quarter} {
+  set divider [divider_flop $mux]
+  set mux_input [[$block findInst u_clock_reset.u_${mux}_clock_mux.u_mux] findITerm A1]
+  set source [$mux_input getNet]
+  set loads {}
+  foreach iterm [$source getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $mux_input} { lappend loads $iterm }
+  }
+  if {![llength $loads]} continue
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_tree(divider_buffer)] u_${mux}_divider_load_buffer]
+  set net [odb::dbNet_create $block u_${mux}_divider_load]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation {*}[$divider getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
 # =============================================================================
 # Clock gate clones
 # =============================================================================

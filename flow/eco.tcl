@@ -223,7 +223,31 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$
   error "global route of the touched nets printed no congestion table"
 }
 
-detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+# The route can stop with DRT-1231, a pin without access point, on a register
+# that the ECO did not touch (run r06). The nets of each named cell then lose
+# their wires too and are routed again with the rest.
+set retries 0
+while {[catch {detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_end_iter $route(end_iteration) \
+                 -verbose 1} message]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $message]
+  if {![llength $pins] || [incr retries] > $eco(route_retries)} { error "ECO route: $message" }
+  set released {}
+  foreach {line pin} $pins {
+    set pin [string map {\\ ""} $pin]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error "ECO route: no cell for $pin" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      dict set touched [$net getName] $net
+      lappend released $net
+    }
+  }
+  report_text "route retry $retries: [llength $released] more nets released for [expr {[llength $pins] / 2}] pins"
+  foreach net $released { grt::add_net_to_route $net }
+  global_route -allow_congestion
+}
 set violations [drt::detailed_route_num_drvs]
 global_connect
 check_supply_pins

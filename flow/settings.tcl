@@ -156,6 +156,7 @@ set clock_tree(gate_leaf_extent)   20
 set clock_tree(macro_buffer)       BUFx6f_ASAP7_75t_SL
 set clock_tree(clock_ports)        {core_clk scan_clk}
 set clock_tree(port_buffer)        BUFx6f_ASAP7_75t_SL
+set clock_tree(divider_buffer)     BUFx2_ASAP7_75t_R
 set clock_tree(leaf_extent)        40.0
 set clock_tree(leaf_slew)          75.0
 set clock_tree(balance_cell)       BUFx4f_ASAP7_75t_SL
@@ -226,6 +227,7 @@ set eco(steps)         {
 }
 set eco(setup_margin)  0.0
 set eco(hold_margin)   5.0
+set eco(route_retries) 3
 
 # =============================================================================
 # Finishing

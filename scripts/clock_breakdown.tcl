@@ -54,6 +54,7 @@ proc role {inst} {
     *clock_balance_*  { return "leaf balance" }
     *_clock_buffer    { return "SRAM clock buffer" }
     port_buffer_*     { return "port input buffer" }
+    wire[0-9]*        { return "wire repeater" }
   }
   if {[string match ICG* $master]} { return "clock gate" }
   if {[string match clkbuf_* $name] || [string match *clkbuf* $name]} { return "tree buffer" }
@@ -70,18 +71,22 @@ proc stages {pin} {
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     set chain [linsert $chain 0 [list $driver $inst]]
-    # the input on the clock path: CLK for a gate or divider, A/A1/A2 of a buffer or mux
-    set next ""
-    foreach input [$inst getITerms] {
+    # The clock path goes on through a CLK pin, or else the latest input that
+    # carries a clock
+    set next [$inst findITerm CLK]
+    set next_arrival -1e30
+    foreach input [expr {$next eq "NULL" ? [$inst getITerms] : {}}] {
       if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
       set input_pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
-      set clocks [get_property $input_pin clocks]
-      if {![llength $clocks]} continue
+      if {![llength [get_property $input_pin clocks]]} continue
       set input_arrival [get_property $input_pin arrival_max_rise]
       if {![string is double -strict $input_arrival] || abs($input_arrival) > 1e6} continue
-      if {$next eq "" || [[$input getMTerm] getName] in {CLK A A1}} { set next $input }
+      if {$input_arrival > $next_arrival} {
+        set next $input
+        set next_arrival $input_arrival
+      }
     }
-    if {$next eq ""} break
+    if {$next eq "" || $next eq "NULL"} break
     set iterm $next
   }
   return $chain
