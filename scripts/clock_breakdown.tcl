@@ -71,14 +71,15 @@ proc stages {pin} {
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     set chain [linsert $chain 0 [list $driver $inst]]
-    # The clock path goes on through a CLK pin, or else the latest input that
-    # carries a clock
+    # The clock path goes on through a CLK pin, a root mux's functional input
+    # A1 (the divider's output carries data arrivals only, since each divided
+    # clock is defined at its mux output), or else the latest input
     set next [$inst findITerm CLK]
+    if {$next eq "NULL" && [string match *_clock_mux.u_mux [$inst getName]]} { set next [$inst findITerm A1] }
     set next_arrival -1e30
     foreach input [expr {$next eq "NULL" ? [$inst getITerms] : {}}] {
       if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
       set input_pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
-      if {![llength [get_property $input_pin clocks]]} continue
       set input_arrival [get_property $input_pin arrival_max_rise]
       if {![string is double -strict $input_arrival] || abs($input_arrival) > 1e6} continue
       if {$input_arrival > $next_arrival} {
