@@ -10,8 +10,9 @@ Igualada-FHC design review
 ==========
 
 The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases through it.
-A second reading of the plan against the requirements added cases S1 to S5. Each finding below gives its failing
-case, its severity, the fix and the test or run that covers it. Bench runs are named by their `+test=` argument.
+A second reading of the plan against the requirements added cases S1 to S5, and verification of the frozen RTL
+added cases V1 to V3. Each finding below gives its failing case, its severity, the fix and the test or run that
+covers it. Bench runs are named by their `+test=` argument.
 
 .. list-table::
    :header-rows: 1
@@ -41,12 +42,12 @@ case, its severity, the fix and the test or run that covers it. Bench runs are n
      - core reset stopped the dividers; the divided domains never reset and a stale PRB was taken
      - medium
      - dividers run through core reset; ready and valid outputs gated by the asynchronously asserted reset
-     - bench reset_core; four-state reset simulation (scripts/reset_xcheck.tcl, each divider phase deposited)
+     - bench reset_core; four-state reset simulation (scripts/reset_xcheck.tcl, each divider phase deposited); divider phase simulation of the RTL and the final netlist (scripts/divider_phase.sh, each reset alone and power-up)
    * - R5
      - a section-table entry torn between its two AXI writes misparses a packet
      - medium
      - low word to a holding register; the high-word write commits 64 bits in one memory write
-     - bench section_table (lookup between the halves and in the commit cycle)
+     - bench section_table (lookup between the halves, and lookups in the commit cycle counted from the delayed write responses, V2)
    * - R6
      - layers 0 and 1 on sectionId 0 share one entry
      - high
@@ -91,7 +92,7 @@ case, its severity, the fix and the test or run that covers it. Bench runs are n
      - reloading the divider at core reset release gives the running beamformer a short ant_clk period
      - high
      - the divider is never reset or reloaded; the core reset release waits for phase 0
-     - bench reset_core (no short ant_clk or fh_clk period across every reset)
+     - bench reset_core (no short ant_clk or fh_clk period across every reset); scripts/divider_phase.sh on the RTL and the final netlist
    * - S3
      - forwarded clocks leave the block unaligned with the port registers they serve, which breaks the neighbours' hold or setup
      - medium
@@ -107,3 +108,18 @@ case, its severity, the fix and the test or run that covers it. Bench runs are n
      - medium
      - downlink udCompParam carries the shift S, as the uplink; worked value in the interface specification
      - bench dl_widths; model self-test
+   * - V1
+     - the kit's SRAM model drives unknown read data in every cycle without chip enable, where the bench models hold the last read; a consumer that sampled read data later than the cycle after its read would take garbage
+     - low
+     - none needed: every consumer of the 22 macros samples read data in the cycle after its own read (specification, section 5.1)
+     - sign-off bench on the kit's model with unknowns made random, every run
+   * - V2
+     - a lookup in the cycle of a section-table commit was only likely: the racing updates met none in eight seeds, because a one-section frame's lookup falls on an odd core phase and a commit request on an even one
+     - low
+     - bench sweep of the high-word write behind bad frames of 0 to 3 PRBs; a commit that a lookup delays answers one axi_aclk cycle late and is counted
+     - bench section_table (2 of 96 commits met a lookup; fails on none, seen to fail with +commit_sweep_ahead=1)
+   * - V3
+     - the reorder models classified a packet at its header and moved X at the end of its readout, while the interface specification and the RTL classify at the commit and move X at the readout start
+     - medium
+     - models brought to the specification's timing; their new counterexamples became bench cases
+     - make model; bench reorder (far commit on a fresh window, one eAxC filling the buffer, X + 1 committed while X waits in slot 0)

@@ -53,10 +53,10 @@ type
     part   : part_t;
   end;
 
-  slot_state_t   : enum { SLOT_EMPTY, SLOT_PENDING, SLOT_STORED, SLOT_LOST };
+  slot_state_t   : enum { SLOT_EMPTY, SLOT_STORED, SLOT_LOST };
   entry_state_t  : enum { ENTRY_FREE, ENTRY_RECEIVING, ENTRY_STORED, ENTRY_READING, ENTRY_DONE };
   parser_state_t : enum { PARSER_IDLE, PARSER_HEADER };
-  message_kind_t : enum { MESSAGE_NONE, MESSAGE_REQUEST, MESSAGE_GRANT, MESSAGE_DROP,
+  message_kind_t : enum { MESSAGE_NONE, MESSAGE_REQUEST, MESSAGE_GRANT,
                           MESSAGE_COMMIT, MESSAGE_ABORT, MESSAGE_JOB, MESSAGE_DONE };
 
   message_t : record
@@ -237,29 +237,30 @@ begin
   return window[e].started & window[e].slot[0] = SLOT_STORED;
 end;
 
-function storable(p: packet_t): boolean;
-begin
-  if !window[p.eaxc].started then return true; endif;
-  if p.offset = LATE | p.offset >= SLOT_COUNT then return false; endif;
-  return window[p.eaxc].slot[p.offset] = SLOT_EMPTY;
-end;
-
 function space_for(p: packet_t): boolean;
 begin
   return entry_used < ENTRY_COUNT & line_used + p.size <= LINE_COUNT;
 end;
 
--- Nothing is being read out: no job or completion in flight, and no read
--- out packet waiting to be freed.
+-- Nothing is being read out: no packet taken for readout and not yet done,
+-- and no read out packet waiting to be freed.
 function nothing_read_out(): boolean;
 begin
   if reorder_to_readout.kind != MESSAGE_NONE | readout_to_reorder.kind != MESSAGE_NONE then
     return false;
   endif;
+  for i: entry_t do
+    if entry[i].state = ENTRY_READING then return false; endif;
+  endfor;
   if entry_used > 0 then
     if entry[entry_head].state = ENTRY_DONE then return false; endif;
   endif;
   return true;
+end;
+
+function newest(i: entry_t): boolean;
+begin
+  return entry_used > 0 & i = (entry_head + entry_used - 1) % ENTRY_COUNT;
 end;
 
 -- An empty ring restarts at entry 0 and line 0. This only merges states
@@ -441,124 +442,42 @@ begin
   release_parser();
 end;
 
-rule "parser takes drop"
-  reorder_to_parser.kind = MESSAGE_DROP
-==>
-begin
-  clear_delivered();
-  if parser_state != PARSER_HEADER then error "drop while the parser holds no header"; endif;
-  release_parser();
-  take(reorder_to_parser);
-end;
-
 -- =============================================================================
--- Reorder: header requests
+-- Reorder: space for a header
 -- =============================================================================
 
-function far(p: packet_t): boolean;
-begin
-  return window[p.eaxc].started & p.offset != LATE & p.offset >= SLOT_COUNT;
-end;
-
--- A packet that would be stored waits for space. A far packet waits while
--- a stored packet holds the window back, if far packets move the window.
-function ready(p: packet_t): boolean;
-begin
-  if far(p) then return !FAR_MOVES_WINDOW; endif;
-  if storable(p) then return space_for(p); endif;
-  return true;
-end;
-
-procedure drop(p: packet_t);
-begin
-  if p.clean then error "packet dropped after the network settled"; endif;
-  post(reorder_to_parser, MESSAGE_DROP);
-end;
-
-rule "reorder classifies header"
-  parser_to_reorder.kind = MESSAGE_REQUEST & ready(parser_packet)
+-- Every frame waits for space at its header, since it is classified only
+-- when it commits. The grant reserves the newest entry and its lines.
+rule "reorder grants space"
+  parser_to_reorder.kind = MESSAGE_REQUEST & space_for(parser_packet)
 ==>
-var e: eaxc_t; d: offset_t; i: entry_t; l: line_t;
+var i: entry_t; l: line_t;
 begin
   clear_delivered();
   if parser_state != PARSER_HEADER then error "request without a header"; endif;
   take(parser_to_reorder);
-  e := parser_packet.eaxc;
-
-  -- The first header of an eAxC, good or bad, sets its expected ID.
-  if !window[e].started then
-    window[e].started := true;
-    move_expected(e, parser_packet.offset);
-  endif;
-  d := parser_packet.offset;
-
-  if d = LATE then
-    drop(parser_packet);
-  elsif d < SLOT_COUNT then
-    switch window[e].slot[d]
-    case SLOT_EMPTY:
-      i := (entry_head + entry_used) % ENTRY_COUNT;
-      if entry[i].state != ENTRY_FREE then error "allocated entry is in use"; endif;
-      entry[i].state := ENTRY_RECEIVING;
-      entry[i].packet := parser_packet;
-      undefine entry[i].packet.clean;
-      entry[i].first := (line_head + line_used) % LINE_COUNT;
-      entry_used := entry_used + 1;
-      for p: part_t do
-        if p < parser_packet.size then
-          l := (entry[i].first + p) % LINE_COUNT;
-          if !isundefined(line[l].owner) then error "allocated line is owned"; endif;
-          line[l].owner := i;
-        endif;
-      endfor;
-      line_used := line_used + parser_packet.size;
-      window[e].slot[d] := SLOT_PENDING;
-      window[e].owner[d] := i;
-      post_entry(reorder_to_parser, MESSAGE_GRANT, i);
-    case SLOT_PENDING:
-      error "header meets a packet still being received";
-    case SLOT_STORED:
-      drop(parser_packet);
-    case SLOT_LOST:
-      -- Its ID was declared lost, so the packet is late.
-      drop(parser_packet);
-    endswitch;
-  else
-    -- Far, as the interface states it: dropped, lowest missing ID lost.
-    for k: slot_t do
-      if window[e].slot[k] = SLOT_EMPTY & !exists j: slot_t do
-           j < k & window[e].slot[j] = SLOT_EMPTY endexists then
-        window[e].slot[k] := SLOT_LOST;
-      endif;
-    endfor;
-    skip_lost(e);
-    drop(parser_packet);
-  endif;
-end;
-
--- A far packet declares lost the missing IDs that keep it out of the window,
--- up to the first stored packet, and is then handled as a packet in the window.
-rule "reorder moves window for far header"
-  FAR_MOVES_WINDOW
-  & parser_to_reorder.kind = MESSAGE_REQUEST & far(parser_packet)
-  & window[parser_packet.eaxc].slot[0] = SLOT_EMPTY
-==>
-var e: eaxc_t;
-begin
-  clear_delivered();
-  e := parser_packet.eaxc;
-  while parser_packet.offset >= SLOT_COUNT & window[e].slot[0] = SLOT_EMPTY do
-    window[e].slot[0] := SLOT_LOST;
-    skip_lost(e);
-  end;
+  i := (entry_head + entry_used) % ENTRY_COUNT;
+  if entry[i].state != ENTRY_FREE then error "allocated entry is in use"; endif;
+  entry[i].state := ENTRY_RECEIVING;
+  entry[i].packet := parser_packet;
+  entry[i].first := (line_head + line_used) % LINE_COUNT;
+  entry_used := entry_used + 1;
+  for p: part_t do
+    if p < parser_packet.size then
+      l := (entry[i].first + p) % LINE_COUNT;
+      if !isundefined(line[l].owner) then error "allocated line is owned"; endif;
+      line[l].owner := i;
+    endif;
+  endfor;
+  line_used := line_used + parser_packet.size;
+  post_entry(reorder_to_parser, MESSAGE_GRANT, i);
 end;
 
 -- While a header waits for space and nothing can be read, the gaps before
 -- the oldest stored packet are declared lost.
 rule "reorder declares gap lost"
   LOST_GAP_RULE
-  & parser_to_reorder.kind = MESSAGE_REQUEST
-  & storable(parser_packet) & !space_for(parser_packet)
+  & parser_to_reorder.kind = MESSAGE_REQUEST & !space_for(parser_packet)
   & !(exists e: eaxc_t do readable(e) endexists)
   & nothing_read_out()
   & exists i: entry_t do entry[i].state = ENTRY_STORED endexists
@@ -591,89 +510,155 @@ end;
 -- Reorder: commit and abort
 -- =============================================================================
 
-function pending_in_slot(i: entry_t): boolean;
-var e: eaxc_t; d: offset_t;
+-- A dropped or aborted frame is the newest entry, so its lines and entry
+-- return at once.
+procedure rewind(i: entry_t);
 begin
-  e := entry[i].packet.eaxc;
-  d := entry[i].packet.offset;
-  if d = LATE | d >= SLOT_COUNT then return false; endif;
-  return window[e].slot[d] = SLOT_PENDING & window[e].owner[d] = i;
+  if entry[i].state != ENTRY_RECEIVING then error "frame end for an entry not receiving"; endif;
+  if !newest(i) then error "frame end for an entry that is not the newest"; endif;
+  release_entry(i);
+  restart_empty_ring();
 end;
 
-rule "reorder takes commit"
-  parser_to_reorder.kind = MESSAGE_COMMIT
+procedure drop(i: entry_t);
+begin
+  if entry[i].packet.clean then error "packet dropped after the network settled"; endif;
+  rewind(i);
+end;
+
+function far(p: packet_t): boolean;
+begin
+  return window[p.eaxc].started & p.offset != LATE & p.offset >= SLOT_COUNT;
+end;
+
+-- A far commit waits while a stored packet holds the window back, until
+-- that packet's readout starts, if far packets move the window.
+function commit_ready(): boolean;
+var p: packet_t;
+begin
+  if parser_to_reorder.kind != MESSAGE_COMMIT then return false; endif;
+  p := entry[parser_to_reorder.entry].packet;
+  if far(p) & FAR_MOVES_WINDOW then return false; endif;
+  return true;
+end;
+
+rule "reorder classifies commit"
+  commit_ready()
+==>
+var i: entry_t; e: eaxc_t; d: offset_t;
+begin
+  clear_delivered();
+  i := parser_to_reorder.entry;
+  if entry[i].state != ENTRY_RECEIVING then error "commit of an entry not receiving"; endif;
+  if !newest(i) then error "commit of an entry that is not the newest"; endif;
+  e := entry[i].packet.eaxc;
+
+  -- The first good packet of an eAxC sets its expected ID.
+  if !window[e].started then
+    window[e].started := true;
+    move_expected(e, entry[i].packet.offset);
+  endif;
+  d := entry[i].packet.offset;
+
+  if d = LATE then
+    drop(i);
+  elsif d < SLOT_COUNT then
+    switch window[e].slot[d]
+    case SLOT_EMPTY:
+      entry[i].state := ENTRY_STORED;
+      undefine entry[i].packet.clean;
+      window[e].slot[d] := SLOT_STORED;
+      window[e].owner[d] := i;
+    case SLOT_STORED:
+      drop(i);
+    case SLOT_LOST:
+      -- Its ID was declared lost, so the packet is late.
+      drop(i);
+    endswitch;
+  else
+    -- Far, as the interface first stated it: dropped, lowest missing ID lost.
+    for k: slot_t do
+      if window[e].slot[k] = SLOT_EMPTY & !exists j: slot_t do
+           j < k & window[e].slot[j] = SLOT_EMPTY endexists then
+        window[e].slot[k] := SLOT_LOST;
+      endif;
+    endfor;
+    skip_lost(e);
+    drop(i);
+  endif;
+  take(parser_to_reorder);
+end;
+
+-- A far packet declares lost the missing IDs that keep it out of the window,
+-- up to the first stored packet, and is then classified as a packet in the
+-- window.
+rule "reorder moves window for far commit"
+  FAR_MOVES_WINDOW
+  & parser_to_reorder.kind = MESSAGE_COMMIT
+  & far(entry[parser_to_reorder.entry].packet)
+  & window[entry[parser_to_reorder.entry].packet.eaxc].slot[0] = SLOT_EMPTY
+==>
+var e: eaxc_t; i: entry_t;
+begin
+  clear_delivered();
+  i := parser_to_reorder.entry;
+  e := entry[i].packet.eaxc;
+  while entry[i].packet.offset >= SLOT_COUNT & window[e].slot[0] = SLOT_EMPTY do
+    window[e].slot[0] := SLOT_LOST;
+    skip_lost(e);
+  end;
+end;
+
+rule "reorder takes abort"
+  parser_to_reorder.kind = MESSAGE_ABORT
 ==>
 var i: entry_t;
 begin
   clear_delivered();
   i := parser_to_reorder.entry;
   take(parser_to_reorder);
-  if entry[i].state != ENTRY_RECEIVING then error "commit of an entry not receiving"; endif;
-  if !pending_in_slot(i) then error "commit of a packet not pending in its slot"; endif;
-  entry[i].state := ENTRY_STORED;
-  window[entry[i].packet.eaxc].slot[entry[i].packet.offset] := SLOT_STORED;
-end;
-
-rule "reorder takes abort"
-  parser_to_reorder.kind = MESSAGE_ABORT
-==>
-var i: entry_t; e: eaxc_t; d: offset_t;
-begin
-  clear_delivered();
-  i := parser_to_reorder.entry;
-  take(parser_to_reorder);
-  if entry[i].state != ENTRY_RECEIVING then error "abort of an entry not receiving"; endif;
-  if i != (entry_head + entry_used - 1) % ENTRY_COUNT then error "abort of an entry that is not the newest"; endif;
-  if !pending_in_slot(i) then error "abort of a packet not pending in its slot"; endif;
-  e := entry[i].packet.eaxc;
-  d := entry[i].packet.offset;
-  window[e].slot[d] := SLOT_EMPTY;
-  undefine window[e].owner[d];
-
-  release_entry(i);
-  restart_empty_ring();
+  rewind(i);
 end;
 
 -- =============================================================================
 -- Reorder: readout schedule, completion and freeing
 -- =============================================================================
 
+-- A readout start takes the packet in slot 0 and moves the window up.
 ruleset e: eaxc_t do
-  rule "reorder issues job"
+  rule "reorder starts readout"
     readable(e) & reorder_to_readout.kind = MESSAGE_NONE
     & readout_to_reorder.kind = MESSAGE_NONE
-    & entry[window[e].owner[0]].state = ENTRY_STORED
   ==>
   var i: entry_t;
   begin
     clear_delivered();
     i := window[e].owner[0];
+    if entry[i].state != ENTRY_STORED then error "readout of an entry not stored"; endif;
+
+    -- order: the packet read out carries the expected ID
+    if entry[i].packet.eaxc != e | entry[i].packet.offset != 0 then
+      error "packet read out of sequence order";
+    endif;
+
     entry[i].state := ENTRY_READING;
     post_entry(reorder_to_readout, MESSAGE_JOB, i);
+    shift_window(e);
+    skip_lost(e);
   end;
 end;
 
 rule "reorder takes done"
   readout_to_reorder.kind = MESSAGE_DONE
 ==>
-var i: entry_t; e: eaxc_t;
+var i: entry_t;
 begin
   clear_delivered();
   i := readout_to_reorder.entry;
   take(readout_to_reorder);
   if entry[i].state != ENTRY_READING then error "done for an entry not being read"; endif;
-  e := entry[i].packet.eaxc;
-  if window[e].slot[0] != SLOT_STORED | window[e].owner[0] != i then
-    error "done for a packet not in slot 0";
-  endif;
-
-  -- order: the packet delivered carries the expected ID
-  if entry[i].packet.offset != 0 then error "packet delivered out of sequence order"; endif;
-
   entry[i].state := ENTRY_DONE;
-  shift_window(e);
-  skip_lost(e);
-  delivered[e] := true;
+  delivered[entry[i].packet.eaxc] := true;
 end;
 
 rule "reorder frees oldest entry"
@@ -736,9 +721,18 @@ invariant "line count matches entries"
 
 invariant "stored slots point at their entries"
   forall e: eaxc_t do forall k: slot_t do
-    (window[e].slot[k] != SLOT_STORED & window[e].slot[k] != SLOT_PENDING)
-    | (entry[window[e].owner[k]].packet.eaxc = e & entry[window[e].owner[k]].packet.offset = k)
+    window[e].slot[k] != SLOT_STORED
+    | (entry[window[e].owner[k]].state = ENTRY_STORED
+       & entry[window[e].owner[k]].packet.eaxc = e & entry[window[e].owner[k]].packet.offset = k)
   endforall endforall;
+
+invariant "stored entries sit in their slots"
+  forall i: entry_t do
+    entry[i].state != ENTRY_STORED
+    | (entry[i].packet.offset != LATE & entry[i].packet.offset < SLOT_COUNT
+       & window[entry[i].packet.eaxc].slot[entry[i].packet.offset] = SLOT_STORED
+       & window[entry[i].packet.eaxc].owner[entry[i].packet.offset] = i)
+  endforall;
 
 ruleset e: eaxc_t do
   liveness "every eAxC delivers again" delivered[e];

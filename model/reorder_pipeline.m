@@ -57,10 +57,10 @@ type
     part   : part_t;
   end;
 
-  slot_state_t    : enum { SLOT_EMPTY, SLOT_PENDING, SLOT_STORED, SLOT_LOST };
+  slot_state_t    : enum { SLOT_EMPTY, SLOT_STORED, SLOT_LOST };
   entry_state_t   : enum { ENTRY_FREE, ENTRY_RECEIVING, ENTRY_STORED, ENTRY_READING, ENTRY_DONE };
   parser_state_t  : enum { PARSER_IDLE, PARSER_HEADER, PARSER_BODY, PARSER_LAST };
-  response_t      : enum { RESPONSE_NONE, RESPONSE_GRANT, RESPONSE_DROP };
+  response_t      : enum { RESPONSE_NONE, RESPONSE_GRANT };
   end_t           : enum { END_NONE, END_COMMIT, END_ABORT };
   readout_state_t : enum { READOUT_IDLE, READOUT_DESCRIPTOR, READOUT_LINES };
 
@@ -240,18 +240,6 @@ begin
   return window[e].started & slot_of_x(e) = SLOT_STORED;
 end;
 
-function far(p: packet_t): boolean;
-begin
-  return window[p.eaxc].started & p.offset != LATE & p.offset >= SLOT_COUNT;
-end;
-
-function storable(p: packet_t): boolean;
-begin
-  if !window[p.eaxc].started then return true; endif;
-  if p.offset = LATE | p.offset >= SLOT_COUNT then return false; endif;
-  return window[p.eaxc].slot[slot_index(p.eaxc, p.offset)] = SLOT_EMPTY;
-end;
-
 function space_for(p: packet_t): boolean;
 begin
   return entry_used < ENTRY_COUNT & line_used + p.size <= LINE_COUNT;
@@ -405,13 +393,14 @@ end;
 -- =============================================================================
 
 -- Inputs of the cycle: a frame's first beat arrives, the funnel takes a
--- line, the frame ends bad, and the eAxC that the readout arbiter offers.
+-- line, the frame ends bad, and the readable eAxC that the readout arbiter
+-- offers, if any (EAXC_COUNT for none, so a readout may lag).
 -- The beats of a frame follow on consecutive cycles.
-ruleset beat: boolean; funnel_ready: boolean; bad: boolean; pick: eaxc_t do
+ruleset beat: boolean; funnel_ready: boolean; bad: boolean; pick: 0..EAXC_COUNT do
   rule "core clock edge"
     (!bad | (parser_state = PARSER_LAST & faults_left > 0))
     & (funnel_ready | readout_state = READOUT_LINES)
-    & (pick = 0 | readout_state = READOUT_IDLE)
+    & (pick = EAXC_COUNT | (readout_state = READOUT_IDLE & readable(pick)))
     & (!beat | (parser_state = PARSER_IDLE & !isundefined(mac_frame.eaxc)))
   ==>
   var
@@ -421,19 +410,20 @@ ruleset beat: boolean; funnel_ready: boolean; bad: boolean; pick: eaxc_t do
     descriptor_write: boolean;
 
     -- reorder decisions of this cycle
-    decide          : boolean;
-    decide_start    : boolean;
     decide_grant    : boolean;
-    decide_drop     : boolean;
-    decide_far_move : boolean;
-    decide_eaxc     : eaxc_t;
-    decide_slot     : slot_t;
     grant_entry     : entry_t;
     grant_first     : line_t;
+    commit_go       : boolean;
+    commit_start    : boolean;
+    commit_store    : boolean;
+    commit_drop     : boolean;
+    commit_far_move : boolean;
+    commit_eaxc     : eaxc_t;
+    commit_slot     : slot_t;
+    rewind_now      : boolean;
     gap_eaxc        : eaxc_t;
     gap_below       : offset_t;
     gap_found       : boolean;
-    commit_slot     : slot_t;
     moves           : array [eaxc_t] of boolean;
     free_now        : boolean;
     free_size       : size_t;
@@ -441,9 +431,7 @@ ruleset beat: boolean; funnel_ready: boolean; bad: boolean; pick: eaxc_t do
     job_entry       : entry_t;
     done_now        : boolean;
     done_index      : entry_t;
-    done_eaxc       : eaxc_t;
     i               : entry_t;
-    e               : eaxc_t;
     d               : offset_t;
     l               : line_t;
     n               : 0..ENTRY_COUNT;
@@ -464,51 +452,30 @@ ruleset beat: boolean; funnel_ready: boolean; bad: boolean; pick: eaxc_t do
       descriptor_write := parser_written = 0;
     endif;
 
-    -- header decision; a response waits one cycle in its register
-    decide := false;
-    decide_start := false;
+    -- readout arbiter; a readout start takes the packet in the slot of X
+    job_start := false;
+    if pick != EAXC_COUNT then
+      job_entry := window[pick].owner[slot_index(pick, 0)];
+      if entry[job_entry].state != ENTRY_STORED then error "readable slot without a stored entry"; endif;
+      if entry[job_entry].packet.offset != 0 then error "packet read out of sequence order"; endif;
+      job_start := true;
+    endif;
+
+    -- Space for a header, granted only once the last commit is settled; a
+    -- grant waits one cycle in its register
     decide_grant := false;
-    decide_drop := false;
-    decide_far_move := false;
-    if parser_state = PARSER_HEADER & response = RESPONSE_NONE then
-      decide_eaxc := parser_packet.eaxc;
-      d := parser_packet.offset;
-      if !window[decide_eaxc].started then
-        decide_start := true;
-        d := 0;
-      endif;
-      if !decide_start & d = LATE then
-        decide_drop := true;
-      elsif decide_start | d < SLOT_COUNT then
-        if decide_start then
-          decide_slot := window[decide_eaxc].base;
-        else
-          decide_slot := slot_index(decide_eaxc, d);
-        endif;
-        switch window[decide_eaxc].slot[decide_slot]
-        case SLOT_EMPTY:
-          if space_for(parser_packet) then
-            decide_grant := true;
-            grant_entry := (entry_head + entry_used) % ENTRY_COUNT;
-            grant_first := (line_head + line_used) % LINE_COUNT;
-          endif;
-        case SLOT_PENDING:
-          error "header meets a packet still being received";
-        else
-          decide_drop := true;
-        endswitch;
-      elsif slot_of_x(decide_eaxc) = SLOT_EMPTY then
-        -- far: X moves past one missing ID a cycle
-        decide_far_move := true;
-      endif;
-      decide := decide_grant | decide_drop;
+    if parser_state = PARSER_HEADER & response = RESPONSE_NONE & frame_end = END_NONE
+       & space_for(parser_packet) then
+      decide_grant := true;
+      grant_entry := (entry_head + entry_used) % ENTRY_COUNT;
+      grant_first := (line_head + line_used) % LINE_COUNT;
     endif;
 
     -- lost gap: a header waits for space and nothing can be read
     gap_found := false;
     if LOST_GAP_RULE
-       & parser_state = PARSER_HEADER & response = RESPONSE_NONE & !decide & !decide_far_move
-       & storable(parser_packet) & !space_for(parser_packet)
+       & parser_state = PARSER_HEADER & response = RESPONSE_NONE & frame_end = END_NONE
+       & !space_for(parser_packet)
        & !(exists x: eaxc_t do readable(x) endexists)
        & readout_state = READOUT_IDLE & !section_done
        & !(entry_used > 0 & entry[entry_head].state = ENTRY_DONE) then
@@ -524,47 +491,68 @@ ruleset beat: boolean; funnel_ready: boolean; bad: boolean; pick: eaxc_t do
       endfor;
     endif;
 
-    -- commit or abort at the end of the frame
+    -- Frame end, registered in the previous cycle. A commit is classified
+    -- against the window here, and a far commit stays pending while X moves
+    -- towards it. A readout start of the same eAxC may move X on this edge.
+    commit_go := false;
+    commit_start := false;
+    commit_store := false;
+    commit_drop := false;
+    commit_far_move := false;
+    rewind_now := false;
     if frame_end != END_NONE then
       i := frame_entry;
       if entry[i].state != ENTRY_RECEIVING then error "frame end for an entry not receiving"; endif;
-      d := entry[i].packet.offset;
-      if d = LATE | d >= SLOT_COUNT then error "frame end outside the window"; endif;
-      commit_slot := slot_index(entry[i].packet.eaxc, d);
-      if window[entry[i].packet.eaxc].slot[commit_slot] != SLOT_PENDING
-         | window[entry[i].packet.eaxc].owner[commit_slot] != i then
-        error "frame end for a packet not pending in its slot";
-      endif;
-      if frame_end = END_ABORT & i != (entry_head + entry_used - 1) % ENTRY_COUNT then
-        error "abort of an entry that is not the newest";
+      if i != (entry_head + entry_used - 1) % ENTRY_COUNT then error "frame end for an entry that is not the newest"; endif;
+      commit_eaxc := entry[i].packet.eaxc;
+      if frame_end = END_ABORT then
+        rewind_now := true;
+      else
+        d := entry[i].packet.offset;
+        if !window[commit_eaxc].started then
+          commit_start := true;
+          commit_store := true;
+          commit_slot := window[commit_eaxc].base;
+        elsif d = LATE then
+          commit_drop := true;
+        elsif d < SLOT_COUNT then
+          commit_slot := slot_index(commit_eaxc, d);
+          if window[commit_eaxc].slot[commit_slot] = SLOT_EMPTY then
+            commit_store := true;
+          else
+            commit_drop := true;
+          endif;
+        elsif slot_of_x(commit_eaxc) = SLOT_EMPTY then
+          -- far: X moves past one missing ID a cycle
+          commit_far_move := true;
+        endif;
+        commit_go := commit_store | commit_drop;
+        if commit_drop then
+          if entry[i].packet.clean then error "packet dropped after the network settled"; endif;
+          rewind_now := true;
+        endif;
       endif;
     endif;
 
-    -- section done: the packet in slot X is delivered and X moves up
+    -- section done: the packet's last line was granted
     done_now := false;
     if section_done then
-      i := done_entry;
-      done_index := i;
-      done_eaxc := entry[i].packet.eaxc;
-      if entry[i].state != ENTRY_READING then error "done for an entry not being read"; endif;
-      if slot_of_x(done_eaxc) != SLOT_STORED | window[done_eaxc].owner[slot_index(done_eaxc, 0)] != i then
-        error "done for a packet not in the slot of X";
-      endif;
-      if entry[i].packet.offset != 0 then error "packet delivered out of sequence order"; endif;
+      done_index := done_entry;
+      if entry[done_index].state != ENTRY_READING then error "done for an entry not being read"; endif;
       done_now := true;
     endif;
 
-    -- X of each eAxC moves past a lost ID, a far move, or a delivery
+    -- X of each eAxC moves past a lost ID, a far move, or a readout start
     for x: eaxc_t do
       moves[x] := window[x].started & slot_of_x(x) = SLOT_LOST;
     endfor;
-    if decide_far_move then
-      if moves[decide_eaxc] then error "two moves of X in one cycle"; endif;
-      moves[decide_eaxc] := true;
+    if commit_far_move then
+      if moves[commit_eaxc] then error "two moves of X in one cycle"; endif;
+      moves[commit_eaxc] := true;
     endif;
-    if done_now then
-      if moves[done_eaxc] then error "two moves of X in one cycle"; endif;
-      moves[done_eaxc] := true;
+    if job_start then
+      if moves[pick] then error "two moves of X in one cycle"; endif;
+      moves[pick] := true;
     endif;
 
     -- freeing in arrival order, one packet a cycle
@@ -575,13 +563,6 @@ ruleset beat: boolean; funnel_ready: boolean; bad: boolean; pick: eaxc_t do
         free_size := entry[entry_head].packet.size;
         if entry[entry_head].first != line_head then error "lines freed out of arrival order"; endif;
       endif;
-    endif;
-
-    -- readout arbiter
-    job_start := false;
-    if readout_state = READOUT_IDLE & readable(pick) then
-      job_entry := window[pick].owner[slot_index(pick, 0)];
-      if entry[job_entry].state = ENTRY_STORED then job_start := true; endif;
     endif;
 
     -- ==========================================================================
@@ -650,44 +631,47 @@ ruleset beat: boolean; funnel_ready: boolean; bad: boolean; pick: eaxc_t do
       descriptor[parser_entry].part := 0;
     endif;
 
-    -- frame end, decided in the previous cycle
-    if frame_end = END_COMMIT then
-      entry[frame_entry].state := ENTRY_STORED;
-      window[entry[frame_entry].packet.eaxc].slot[commit_slot] := SLOT_STORED;
-    elsif frame_end = END_ABORT then
-      e := entry[frame_entry].packet.eaxc;
-      window[e].slot[commit_slot] := SLOT_EMPTY;
-      undefine window[e].owner[commit_slot];
-      release_lines(frame_entry);
-      line_used := line_used - entry[frame_entry].packet.size;
-      entry_used := entry_used - 1;
-      clear_entry(frame_entry);
-    endif;
-    frame_end := END_NONE;
-    undefine frame_entry;
-
     -- delivery
     if done_now then
       entry[done_index].state := ENTRY_DONE;
-      delivered[done_eaxc] := true;
+      delivered[entry[done_index].packet.eaxc] := true;
     endif;
 
-    -- The window moves before the header's slot write, as a register written
+    -- The window moves before the commit's slot write, as a register written
     -- at an index decided from the old X would.
     for x: eaxc_t do
       if moves[x] then advance(x); endif;
     endfor;
 
-    -- header decision
-    if decide_start then
-      window[decide_eaxc].started := true;
-      move_expected(decide_eaxc, parser_packet.offset);
+    -- commit: the first good packet of an eAxC sets its expected ID
+    if commit_start then
+      window[commit_eaxc].started := true;
+      move_expected(commit_eaxc, entry[frame_entry].packet.offset);
     endif;
+    if commit_store then
+      entry[frame_entry].state := ENTRY_STORED;
+      undefine entry[frame_entry].packet.clean;
+      window[commit_eaxc].slot[commit_slot] := SLOT_STORED;
+      window[commit_eaxc].owner[commit_slot] := frame_entry;
+    endif;
+
+    -- a dropped or aborted frame returns its lines and entry at once
+    if rewind_now then
+      release_lines(frame_entry);
+      line_used := line_used - entry[frame_entry].packet.size;
+      entry_used := entry_used - 1;
+      clear_entry(frame_entry);
+    endif;
+    if commit_go | rewind_now then
+      frame_end := END_NONE;
+      undefine frame_entry;
+    endif;
+
+    -- header grant
     if decide_grant then
       if entry[grant_entry].state != ENTRY_FREE then error "allocated entry is in use"; endif;
       entry[grant_entry].state := ENTRY_RECEIVING;
       entry[grant_entry].packet := parser_packet;
-      undefine entry[grant_entry].packet.clean;
       entry[grant_entry].first := grant_first;
       for q: part_t do
         if q < parser_packet.size then
@@ -696,14 +680,8 @@ ruleset beat: boolean; funnel_ready: boolean; bad: boolean; pick: eaxc_t do
           line[l].owner := grant_entry;
         endif;
       endfor;
-      window[decide_eaxc].slot[decide_slot] := SLOT_PENDING;
-      window[decide_eaxc].owner[decide_slot] := grant_entry;
       response := RESPONSE_GRANT;
       response_entry := grant_entry;
-    endif;
-    if decide_drop then
-      if parser_packet.clean then error "packet dropped after the network settled"; endif;
-      response := RESPONSE_DROP;
     endif;
 
     -- lost gap: the missing IDs below the oldest stored packet
@@ -749,10 +727,6 @@ ruleset beat: boolean; funnel_ready: boolean; bad: boolean; pick: eaxc_t do
         parser_written := 0;
         response := RESPONSE_NONE;
         undefine response_entry;
-      elsif response = RESPONSE_DROP then
-        parser_state := PARSER_IDLE;
-        undefine parser_packet;
-        response := RESPONSE_NONE;
       endif;
     case PARSER_BODY:
       if line_write then
@@ -784,8 +758,17 @@ invariant "line count matches entries"
 
 invariant "stored slots point at their entries"
   forall x: eaxc_t do forall k: slot_t do
-    (window[x].slot[slot_index(x, k)] != SLOT_STORED & window[x].slot[slot_index(x, k)] != SLOT_PENDING)
-    | (entry[window[x].owner[slot_index(x, k)]].packet.eaxc = x
+    window[x].slot[slot_index(x, k)] != SLOT_STORED
+    | (entry[window[x].owner[slot_index(x, k)]].state = ENTRY_STORED
+       & entry[window[x].owner[slot_index(x, k)]].packet.eaxc = x
        & entry[window[x].owner[slot_index(x, k)]].packet.offset = k)
   endforall endforall;
+
+invariant "stored entries sit in their slots"
+  forall i: entry_t do
+    entry[i].state != ENTRY_STORED
+    | (entry[i].packet.offset != LATE & entry[i].packet.offset < SLOT_COUNT
+       & window[entry[i].packet.eaxc].slot[slot_index(entry[i].packet.eaxc, entry[i].packet.offset)] = SLOT_STORED
+       & window[entry[i].packet.eaxc].owner[slot_index(entry[i].packet.eaxc, entry[i].packet.offset)] = i)
+  endforall;
 
