@@ -17,7 +17,7 @@ RTL_FILES := rtl/fhc_pkg.sv $(filter-out rtl/fhc_pkg.sv,$(sort $(wildcard rtl/*.
 export LANES THREADS TIMING_DRIVEN RTL_FILES
 export BUILD_DIR := $(FLOW)
 
-.PHONY: all signoff check_final views synth floorplan pdn scan global_place scan_chains place clock_tree hold global_route route eco final gds drop picture check_floorplan early clock_targets clock_targets_fault forwarded_clocks reset_xcheck scan_shift mutant_equivalence model cases ci clean FORCE
+.PHONY: all signoff check_final views synth floorplan pdn scan global_place scan_chains place clock_tree hold global_route route eco final gds drop picture check_floorplan early clock_targets clock_targets_fault forwarded_clocks abstract_check reset_xcheck divider_phase scan_shift mutant_equivalence model cases ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: drop picture
@@ -135,7 +135,8 @@ $(FLOW)/5_drop.rpt: $(call stamps,$(FLOW)/5_3_place.odb $(FLOW)/3_bumps.pads flo
 $(FLOW)/5_place.png: $(call stamps,$(FLOW)/5_3_place.odb flow/picture.py)
 	$(call run,5_picture,$(PYTHON) flow/picture.py $(FLOW)/5_3_place.def $@)
 
-$(FLOW)/views/fhc.lef: $(call stamps,$(FLOW)/final.odb flow/views.tcl flow/procedures.tcl $(CONSTRAINTS)) \
+$(FLOW)/views/fhc.lef: $(call stamps,$(FLOW)/final.odb $(FLOW)/final.gds flow/views.tcl flow/procedures.tcl \
+                         scripts/handoff_sdc.tcl scripts/timing_abstract.tcl $(CONSTRAINTS)) \
                        $(call settings,finishing views)
 	$(call run,10_views,$(OPENROAD) flow/views.tcl)
 
@@ -205,11 +206,39 @@ forwarded_clocks: $(DB)
 	  cat $(FLOW)/forwarded_clocks_$$corner.rpt 2>/dev/null || tail -n 5 $(FLOW)/forwarded_clocks_$$corner.log; \
 	done; exit $$status
 
+# Hand-off SDC of both modes and the timing abstract against flat timing at
+# both corners, each beside a planted case that must fail
+ABSTRACT_CHECK := $(FLOW)/abstract_check
+
+abstract_check: $(FLOW)/views/fhc.lef
+	@rm -rf $(ABSTRACT_CHECK)
+	@mkdir -p $(ABSTRACT_CHECK)/planted
+	tclsh scripts/handoff_sdc_check.tcl $(FLOW)/views/fhc.v $(FLOW)/views/fhc_func.sdc $(FLOW)/views/fhc_shift.sdc
+	@if tclsh scripts/handoff_sdc_check.tcl $(FLOW)/views/fhc.v tests/cases/handoff_sdc_unresolved.sdc > $(ABSTRACT_CHECK)/planted_sdc.log 2>&1; then \
+	  cat $(ABSTRACT_CHECK)/planted_sdc.log; echo "handoff_sdc_check passed the planted SDC"; exit 1; fi
+	@echo "handoff_sdc_check rejects tests/cases/handoff_sdc_unresolved.sdc"
+	VIEWS=$(FLOW)/views OUT=$(ABSTRACT_CHECK) tclsh scripts/abstract_check.tcl
+	@tclsh tests/cases/abstract_wrong_arc.tcl $(FLOW)/views $(ABSTRACT_CHECK)/planted/views
+	@cp $(ABSTRACT_CHECK)/flat_* $(ABSTRACT_CHECK)/references_* $(ABSTRACT_CHECK)/context.v $(ABSTRACT_CHECK)/planted
+	@if VIEWS=$(FLOW)/views ABSTRACT=$(ABSTRACT_CHECK)/planted/views OUT=$(ABSTRACT_CHECK)/planted \
+	  tclsh scripts/abstract_check.tcl > $(ABSTRACT_CHECK)/planted.log 2>&1; then \
+	  echo "abstract_check passed the planted wrong arc"; exit 1; fi
+	@test "$$(grep -c '^  MISS' $(ABSTRACT_CHECK)/planted/abstract_check.rpt)" = 1 && \
+	  grep -q '^  MISS  ant_ul_valid hold rise' $(ABSTRACT_CHECK)/planted/abstract_check.rpt || \
+	  { cat $(ABSTRACT_CHECK)/planted.log; echo "abstract_check failed, but not on the planted arc alone"; exit 1; }
+	@echo "abstract_check rejects the planted wrong arc of ant_ul_valid"
+
 # Four-state reset simulation of a netlist, the final one by default
 NETLIST ?= $(FLOW)/final.v
 
 reset_xcheck:
 	tclsh scripts/reset_xcheck.tcl -out $(FLOW)/reset_xcheck $(NETLIST)
+
+# Divided clock phase after each reset release and power-up, in the RTL and in
+# a netlist, the final one by default
+divider_phase:
+	bash scripts/divider_phase.sh rtl $(FLOW)/divider_phase/rtl
+	bash scripts/divider_phase.sh $(NETLIST) $(FLOW)/divider_phase/netlist
 
 # =============================================================================
 # Sign-off
@@ -218,7 +247,8 @@ reset_xcheck:
 # it does not make. Each runs whatever the others gave, and the target fails if
 # any failed.
 
-PROJECT_CHECKS := check_final scan_shift reset_xcheck clock_targets clock_targets_fault forwarded_clocks mutant_equivalence
+PROJECT_CHECKS := check_final scan_shift reset_xcheck divider_phase clock_targets clock_targets_fault forwarded_clocks \
+                  abstract_check mutant_equivalence
 
 check_final: $(FLOW)/final.odb
 	FLOORPLAN_DB=$(FLOW)/2_floorplan.odb PLACED_DB=$< $(OPENROAD) scripts/check_floorplan.tcl

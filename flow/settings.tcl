@@ -248,8 +248,18 @@ set finish(cell_gds)     [lmap flavour {R L SL} { string cat $platform_dir/gds/a
 # Views
 # =============================================================================
 
-set views(mode)         func
-set views(included_sdc) {constraints/fhc_clocks.sdc constraints/fhc_ports.sdc}
+# The hand-off SDC picks its reference registers at the slow corner; the
+# timing abstract is written in the functional mode
+set views(mode)        func
+set views(sdc_corner)  ss
+# Forwarded clock of each interface, the divided clock it carries, its ports
+set views(forwarded)   {fh_clk   {half_clk    {fh_rx_* fh_tx_*}}
+                        axi_aclk {half_clk    {axi_*}}
+                        ant_clk  {quarter_clk {ant_dl_* ant_ul_*}}}
+# Table points of the abstract: input transition in ps, and output load in
+# fF with the specified loads among them
+set views(transitions) {5 10 20 40 80}
+set views(loads)       {2 4 6 20 40}
 
 # =============================================================================
 # Static drop

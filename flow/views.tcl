@@ -9,43 +9,66 @@ set_thread_count $thread_count
 set views_dir $build_dir/views
 file mkdir $views_dir
 
-# =============================================================================
-# Timing model of one corner
-# =============================================================================
-# With several corners loaded the fast model takes the slow clock-to-output,
-# so each corner is written in a session of its own, started from the main one.
+# Hand-off constraints of one mode
+# The project SDC is read as sign-off reads it, after the parasitics and with
+# the trees built, and written back with every value resolved.
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  load_checkpoint $build_dir/final.odb $views(sdc_corner)
+  read_spef $build_dir/final.spef
+  set ::clock_tree_built 1
+  read_constraints [dict get $finish(modes) $mode]
+  set_propagated_clock [all_clocks]
 
+  set resolved $views_dir/$synth(top)_${mode}_resolved.sdc
+  write_sdc -no_timestamp -digits 4 $resolved
+  exec tclsh scripts/handoff_sdc.tcl $resolved [dict get $finish(modes) $mode] $views_dir/$synth(top)_$mode.sdc >@ stdout 2>@ stderr
+  file delete $resolved
+  exit
+}
+
+# Timing abstract of one corner
+# With several corners loaded the fast view takes the slow clock-to-output,
+# so each corner is written in a session of its own. The driving cells would
+# count into every arc and the abstract sets its own port delays, so the
+# hand-off SDC is read without either.
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
   load_checkpoint $build_dir/final.odb $corner
   read_spef $build_dir/final.spef
-  set ::clock_tree_built 1
 
-  # The model would count each input's driving cell into every arc, so the
-  # constraints are read with set_driving_cell ignored
-  rename set_driving_cell set_driving_cell_ignored
-  proc set_driving_cell {args} {}
-  read_constraints [dict get $finish(modes) $views(mode)]
-  rename set_driving_cell {}
-  rename set_driving_cell_ignored set_driving_cell
+  foreach command {set_driving_cell set_input_delay set_output_delay} {
+    rename $command ${command}_kept
+    proc $command {args} {}
+  }
+  read_sdc $views_dir/$synth(top)_$views(mode).sdc
+  foreach command {set_driving_cell set_input_delay set_output_delay} {
+    rename $command {}
+    rename ${command}_kept $command
+  }
 
-  set_propagated_clock [all_clocks]
-  write_timing_model -library_name $synth(top)_$corner -cell_name $synth(top) $views_dir/$synth(top)_$corner.lib
+  source scripts/timing_abstract.tcl
   exit
 }
 
-# =============================================================================
-# Abstract, netlist, parasitics and constraints
-# =============================================================================
-
+# Layout, abstract and netlist
 load_checkpoint $build_dir/final.odb [lindex $finish(corners) 0]
 write_abstract_lef -bloat_occupied_layers $views_dir/$synth(top).lef
 
+file copy -force $build_dir/final.gds $views_dir/$synth(top).gds
 file copy -force $build_dir/final.v $views_dir/$synth(top).v
+
+# The kit's extraction rules hold one process corner, and sign-off extracts
+# once with them for every corner. The one SPEF therefore stands for the
+# maximum RC of the slow corner and the minimum RC of the fast one alike.
 file copy -force $build_dir/final.spef $views_dir/$synth(top).spef
-foreach sdc [concat [dict values $finish(modes)] $views(included_sdc)] {
-  file copy -force $sdc $views_dir
+
+# Constraints by mode, timing abstract by corner
+foreach mode [dict keys $finish(modes)] {
+  set ::env(VIEW_MODE) $mode
+  exec openroad -no_init -exit flow/views.tcl >@ stdout 2>@ stderr
 }
+unset ::env(VIEW_MODE)
 
 foreach corner $finish(corners) {
   set ::env(VIEW_CORNER) $corner
