@@ -40,11 +40,14 @@ LANES  Capacity (M PRB/s)    Margin over load    Layers served at 2 carriers
 
 At four lanes the downlink is held to one PRB per `ant_clk` cycle by the beamformer bus.
 
-`LANES` is 3. The plan chooses the lane count whose synthesized cell count comes nearest 50,000. The first
-synthesis (run r01) gave 69,742 cells at two lanes, 74,550 at three and 78,741 at four, because most of the block
-does not scale with the lanes. Two lanes would come nearest, but at two lanes the uplink latency stays within 26
-core cycles only from W = 12 up, so the block keeps three lanes, which hold the latency at every width from 6 to 16
-and serve 32 layers.
+`LANES` is 3, a design decision that departs from the plan. The plan chooses the lane count whose synthesized cell
+count comes nearest 50,000. The first synthesis (run r01) gave 69,742 cells at two lanes, 74,550 at three and 78,741
+at four, because most of the block does not scale with the lanes, so the rule picks two lanes. At two lanes a PRB
+takes six core cycles in the compressor and the packer, and the uplink latency exceeds 26 core cycles at every width
+below W = 12 (run r01), which excludes the 9-bit width of ordinary traffic. The block keeps three lanes, which hold
+the latency at every width from 6 to 16 and serve 32 layers. The cost is size. Three lanes took 4,808 cells more
+than two in run r01, and the plan's size estimate of about 50,000 cells is corrected to about 74,000 synthesized
+cells (74,109 since commit cda2522, run r08), within the ceiling of 100,000.
 
 2.2 Fronthaul rates
 -------------------
@@ -94,6 +97,17 @@ flops of one cell type (DFFHQNx2, SLVT) clocked by the core root drive the half 
 scan clock muxes. half_clk rises on the core edges on which `phase` becomes 0 or 2, and quarter_clk on the edge on
 which it becomes 0, so both rise together on every fourth core edge.
 
+The divider needs no reset. A 2-bit counter that only increments passes through all four values from any start
+value, and both retime flops sample that one counter, so every start value is a valid phase. From the first core
+edge the two divided clocks keep their fixed relation, and the start value only decides which of the first four
+core edges is a common rising edge. The core reset release waits for such an edge (section 3.3), and a reset of
+the divider could only shorten a divided period. In four-state simulation, however, a flip-flop without reset
+powers up unknown, and an incrementing counter stays unknown for good. The four-state reset simulation
+(`scripts/reset_xcheck.tcl`) and the divider phase simulation (`scripts/divider_phase.sh`) therefore deposit each
+of the four values into the counter across the first core edge, one run for each value. The deposit stands for the
+value that the counter's flip-flops hold after power-up in silicon, which is unknown but always 0 or 1 on each
+bit. It sets nothing that the design relies on, and each value is simulated.
+
 No false path, multicycle path or clock group is set among the three functional clocks. Every crossing between
 core_clk and a divided clock is an ordinary single-cycle path of one core period. The core side of each crossing
 knows the slow edges from `phase`, as the next table shows.
@@ -124,6 +138,28 @@ needed. The half and quarter synchronizers are cleared by their own reset or by 
 resets are also held while the core is in reset. Ready and valid outputs are ANDed with the synchronizer output of
 their domain, which falls at once when a reset is asserted, so no transfer completes on the edge after assertion.
 The effect of each reset alone is given in the interface specification, section 7.
+
+The divided clocks must rise on the same core edge after every reset release. `make divider_phase` shows this in
+four-state simulation (Icarus) of the RTL and of a netlist, the final one by default, with the script
+`scripts/divider_phase.sh` and the bench `tb/divider_phase_tb.sv`. Each run starts from one of the four counter
+values, releases every reset together after power-up and then pulses `core_rst_n`, `half_rst_n` and `quarter_rst_n`
+alone, each released at each of the four divider phases. The AXI4-Lite front end has no reset input of its own. It
+runs on half_clk and is reset by `half_rst_n`, so the `half_rst_n` pulses cover it. At the ports, over all 1,058
+core edges of a run, fh_clk and axi_aclk must rise on every second core edge and ant_clk on every fourth, always
+with fh_clk and without a runt pulse, and both must rise together within four core edges of each release. The
+results are listed below.
+
+================================ ============ ========= ========================== =======
+Design                           Start values Releases  Divided edges out of step  Result
+================================ ============ ========= ========================== =======
+RTL                              0 to 3       13 each   none                       pass
+final netlist of run r08         0 to 3       13 each   none                       pass
+RTL, divider flops swapped       0 to 3       13 each   263 or 264 of fh_clk       fail
+run r08, divider flops swapped   0 to 3       13 each   263 or 264 of fh_clk       fail
+================================ ============ ========= ========================== =======
+
+The planted case `tests/cases/divider_phase_swap.case` exchanges the D inputs of the two divider flops, so that
+fh_clk divides by four and ant_clk by two, and the script must fail on it.
 
 4 Units
 =======
@@ -201,6 +237,39 @@ uplink staging        2 x fakeram_256x64   256 entries of 128 bits              
 ===================== ==================== ======================================== =======================================
 
 The macro area is 20 x 702.24 + 2 x 375.06 = 14,795 um2.
+
+5.1 Read data
+-------------
+
+The kit's behavioural model of both macros drives unknown read data after every clock edge without chip enable,
+while the project's bench models keep the last read. Every consumer of read data takes it only in the cycle after
+its own read, from a flag that the read itself sets, so no consumer relies on read data holding. The consumers of
+all 22 macros are listed below. A read is issued in cycle n and the macro clocks it at the end of that cycle.
+
+=================== ================================= ============================================== ==============
+Memory              Consumer                          Sampled                                        Relies on hold
+=================== ================================= ============================================== ==============
+packet buffer       channel read register of each     cycle n + 1 with `channel_read_wait`, and the  no
+                    group, then the AND-OR read bus   bus reads the register with
+                                                      `channel_read_valid`
+descriptors         job register (`job_low`,          cycle n + 1 with `fetch_valid`, which also     no
+                    `job_high`), frame end flag       masks the end flag
+section table       read data register for lookups    cycle n + 1 with `read_pending`, and the       no
+                    and AXI reads                     parser and the register file read the register
+uplink staging      low-half register, hold queue     cycle n + 1 with `low_capture` for the low     no
+                                                      half and `read_push` for the high half
+=================== ================================= ============================================== ==============
+
+The packet buffer's channels register the enable, so there cycle n is the cycle of the channel's enable register.
+The sign-off bench runs on the kit's model, whose unknown values Verilator turns into random ones, and passes in
+every run.
+
+A parser lookup wins the section table over an AXI access, so a high-word commit whose cycle a lookup takes goes
+one core cycle later, reads nothing torn and answers one axi_aclk cycle late. The bench's `section_table` run
+sweeps the high-word write across the lookup of a racing frame, behind bad frames that move the lookup to either
+core phase, and counts the commits answered one cycle late. It fails when none is (2 of 96 in each run), and it
+was seen to fail with the bad frames left out (`+commit_sweep_ahead=1`), where every lookup of a one-section frame
+falls on an odd phase and every commit request on an even one.
 
 6 Downlink reorder
 ==================
@@ -364,16 +433,25 @@ The trees are built as follows (flow/clock_tree.tcl).
 1. The three root muxes, the two divider flops and one SLVT root buffer for each tree are placed as one group at
    the clock entry and held there. The divider flops hang on the core root mux ahead of its root buffer, so each
    divided root starts one clock-to-output and one mux after the core root, on short local nets. Each clock port
-   keeps its own input buffer.
+   keeps its own input buffer, an SLVT BUFx6f for `core_clk` and `scan_clk`, which are the first stage of every
+   tree. Each divider is a scan flip-flop whose output also feeds the next flip-flop's scan input in its chain,
+   up to 105 um away, so that load gets a buffer of its own beside the divider. Without it the divided clocks'
+   source was 33 ps slower at SS during the tree stage than after the hold stage, whose delay cell cut the wire
+   off, and the crossing balance was made against the slower source (run r08).
 2. Synthesis gives one clock gate to each enable, and some gates serve over 2,000 registers across the die. Each
-   gate is cloned by location until every clone drives at most 16 registers within 30 um, and the clones (ICGx4,
-   SLVT) drive their clusters directly. The tree builder then builds only the three root nets.
+   gate is cloned by location until every clone drives at most 12 registers within 20 um, and the clones (ICGx4,
+   SLVT) drive their clusters directly. The tree builder then builds only the three root nets, and clusters at most
+   8 gates within 20 um on a leaf buffer. In run r08, with 16 registers within 30 um and 16 gates a leaf, the leaf
+   buffers drove 30 to 43 fF and took 43 to 76 ps at SS, and the gated sinks, 19,547 of the 21,676 core sinks,
+   spread over 123 ps before balance (placement estimate).
 3. The builder puts the gates on a subtree of their own, which reaches the gated registers about 60 ps after the
    ungated ones. A chain of buffers ahead of the ungated registers' subtree closes that gap. Leaf nets wider than
    40 um or slower than 75 ps at SS get a buffer for each local cluster, and a leaf that still leads its clock's
    late end by more than 60 ps gets one more buffer at its input.
-4. Each SRAM clock pin gets a buffer of its own on the nearest ungated leaf of the core tree, since the tree builder
-   would put the SRAMs on a macro tree of their own.
+4. Each SRAM clock pin gets a buffer of its own, since the tree builder would put the SRAMs on a macro tree of
+   their own. The buffer hangs on the branch net that feeds the nearest ungated leaf buffer, so that its delay takes
+   the place of the leaf buffer's. Hung below the leaf, as up to run r08, the SRAMs were clocked about 70 ps after
+   the registers that feed them at FF, and the macros' 50 ps hold then took 6,162 delay cells at 1,489 inputs.
 5. At each crossing band the launch and capture clock pins of every crossing path are collected. The divided
    side's pins are delayed to within 15 ps of the band's latest pin and the core partners to within 25 ps of a
    point 10 ps ahead of it, since the divided trees come out about 20 ps earlier against the core tree at FF than
@@ -393,24 +471,69 @@ The trees are built as follows (flow/clock_tree.tcl).
    In every round `scan_en` is left free: held at 1, as sign-off's shift mode holds it, the timer passes no clock
    edge through a clock gate whose test enable is held, so the registers behind the gates would go untimed in the
    flow while sign-off times them (run r06: sign-off found 791 hold misses in shift at FF that the flow did not
-   see).
+   see). Each round ends with a slew and capacitance repair of the nets its delay cells lengthened.
+7. Global routing repairs slew, setup and hold once more with its own parasitics, SS and FF loaded and the same
+   10 ps hold margin. Routed hold came out 23 to 30 ps below the placement estimate in runs r07 and r08, and the
+   slew of long nets behind the hold stage's delay cells (up to 412.5 ps at SS in run r08) was not repaired after
+   placement.
+
+9.3 Timing abstract
+-------------------
+
+The chip top times the block from a timing abstract (flow/views.tcl, scripts/timing_abstract.tcl), since the views
+that OpenROAD's write_timing_model gives have no arc for a port timed against a generated clock. Each interface port
+gets its setup and hold, or clock-to-output, arcs against the forwarded clock of its interface, and each forwarded
+clock an arc from `core_clk`, at SS and at FF, each corner written in a session of its own. The abstract is checked
+against flat timing of the block with the same port budgets (scripts/abstract_check.tcl): every port's slack must lie
+within 6 ps of the flat slack at both corners. The abstract gives each input pin the whole capacitance of its port
+net, up to 23.2 fF, while flat timing sees the wire's resistance shield part of it, which moves a check by up to 6 ps
+on the port nets of 10 to 11 fF. The chip top keeps 6 ps of hold margin at the block's inputs for the same reason.
 
 10 Test
 =======
 
 Flip-flops are swapped for scan flip-flops and stitched by location in an OpenROAD script, because the kit's scan
-replacement fails on ASAP7. The 16 chains do not mix clock trees, and their lengths differ by at most 10%. The
-ASAP7 scan flip-flop has only an inverted output, so each chain inverts where the script records it. Clock gates are
-the kit's ICG with the test enable tied to `scan_en`, inserted by Yosys on the units' pipeline enables.
+replacement fails on ASAP7. The 16 chains do not mix clock trees, and within each clock tree their lengths differ by
+at most 10%. The ASAP7 scan flip-flop has only an inverted output, so each chain inverts where the script records it.
 
 `scan_en` reaches every scan flip-flop and clock gate through a buffer tree that the chain stage builds by location
 once the cells are placed, at most 24 loads a buffer and three levels, so that no enable net spans the die.
 
-The core tree holds 21,622 scan flip-flops, the half tree 748 and the quarter tree 866. The core flip-flops form 14
-chains of 1,544 or 1,545, and each divided tree forms one chain of its own. The two rules of the plan cannot both
-hold: with 16 chains the average is 1,453, and a chain on the half or quarter tree can reach that length only by
-taking flip-flops of another tree. The chains keep to their trees, so no shift path crosses between trees, and the
-10% rule holds among the core chains. The shift time is set by the core chains.
+The chain lengths depart from the plan by design. The core tree holds 21,654 scan flip-flops, the half tree 748 and
+the quarter tree 866 (run r08). The core flip-flops form 14 chains of 1,546 or 1,547, and each divided tree forms one
+chain of its own. The two rules of the plan cannot both hold. Sixteen equal chains would hold 1,454 or 1,455
+flip-flops, and a chain on the half or quarter tree can reach that length only by taking flip-flops of another tree.
+A shift path between two trees would see the divided trees' early clock in shift, where they skip the divider
+(section 9.2), as hold skew that no balance step covers. The chains therefore keep to their trees, and the 10% rule
+holds within each tree, where the 14 core chains differ by one flip-flop. The cost is test time. A load takes 1,547
+shift cycles, set by the core chains, against 1,455 with 16 equal chains, so every pattern shifts 92 cycles or 6.3%
+longer.
+
+Clock gates are inserted by Yosys (`clockgate -min_net_size 4`) after generic synthesis. Every set of at least four
+rising-edge flip-flops that share one clock and one enable loses its enable muxes and is clocked through one gate,
+the kit's ICGx1. Most registers load under an enable, and many on few edges, such as the core partners of the
+crossings, which load on one core edge in two or four (section 3.2). A gate takes the clock power of the idle edges
+off its flip-flops. Narrower enables keep their muxes, where a gate would add a clock sink and an enable path for
+little saving. The reset synchronizers and the divider flops are instantiated cells and are never gated. Each gate's
+test enable is joined to `scan_en`, so in scan shift every gate is open and every register behind it shifts, while
+in functional mode, with `scan_en` at 0, each gate follows its own enable.
+
+The clock tree stage swaps every gate for an ICGx4 (SLVT) and clones it by location until each clone drives at most
+12 registers within 20 um (section 9.2, step 2; 16 within 30 um up to run r08). Synthesis gives some gates very wide loads (up to 2,202 registers in
+run r08), which would put a gate in the middle of a tree and drive a slow net across the die. The clones sit at the
+leaves and drive their clusters directly. The cost falls on the enables. A clone's clock arrives ahead of its
+registers' clock, so its enable has less time than a register path, and the worst setup endpoints of run r08 are
+clone enables (-55.6 ps at SS, 30 endpoints). The counts of run r08 are given below.
+
+============================================================ ==========
+Clock gating, run r08                                        Count
+============================================================ ==========
+Inferred flip-flops                                          23,266
+Flip-flops behind a gate                                     21,131
+Gates after synthesis (ICGx1), 4 to 2,202 flip-flops each    524
+Clones added in the clock tree stage                         1,602
+Gates in the routed block (ICGx4, SLVT)                      2,126
+============================================================ ==========
 
 11 RTL freeze
 =============
