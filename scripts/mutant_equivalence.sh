@@ -106,12 +106,56 @@ $harness/packet_buffer_miter.sv
 TASK
 }
 
+# The staging miter reaches into both copies, so every unit is read in one
+# slang session. The RTL's own assertions hold only for the block's inputs
+# and are removed by source file. The proof is a k-induction over the
+# miter's invariants; the cases that must fail run abc pdr without them.
+staging_task() {
+  local copy=$1 defines=$2 mode=$3
+  local engine="abc pdr" depth=""
+  if [ $mode = induction ]; then
+    engine="smtbmc yices"
+    depth="depth 8"
+  fi
+  cat << TASK
+[options]
+mode prove
+$depth
+multiclock on
+
+[engines]
+$engine
+
+[script]
+read_verilog -formal global_clock.v kit_cells_formal.v
+read_slang $defines fakeram_256x64_shared.sv sram_256x64.sv ul_staging.sv ul_staging_mutant.sv clock_mux.sv clock_divider_flop.sv reset_synchronizer.sv clock_reset.sv ul_staging_miter.sv --top ul_staging_miter
+chformal -remove a:src=ul_staging.sv:* a:src=ul_staging_mutant.sv:*
+prep -flatten -top ul_staging_miter
+memory_map
+opt_clean
+setundef -undriven -anyseq
+setundef -zero -init
+opt -full
+opt_clean
+
+[files]
+$root/rtl/sram_256x64.sv
+$root/rtl/ul_staging.sv
+$copy
+$harness/global_clock.v
+$harness/kit_cells_formal.v
+$harness/fakeram_256x64_shared.sv
+$harness/ul_staging_miter.sv
+$(echo $clock_reset_files | tr ' ' '\n')
+TASK
+}
+
 # =============================================================================
 # Cases
 # =============================================================================
 # name, expected result, RTL file, line, text, mutated text, task. Each proof
-# has a case that must fail beside it: the same mutant with the input rule
-# lifted, and a planted mutant that changes the outputs.
+# has a case that must fail beside it: the same mutant with the input rule or
+# the real reset unit lifted, and a planted mutant that changes the outputs.
 
 run_case() {
   local name=$1 expect=$2 file=$3 line=$4 old=$5 new=$6 kind=$7 defines=${8:-}
@@ -119,9 +163,11 @@ run_case() {
   mkdir -p $folder
   mutate $root/$file $line "$old" "$new" $module $folder/${module}_mutant.sv
   case $kind in
-    port)   port_task $module $folder/${module}_mutant.sv "$defines" > $folder/task.sby ;;
-    buffer) buffer_task $folder/${module}_mutant.sv "$defines" prove > $folder/task.sby ;;
-    bmc)    buffer_task $folder/${module}_mutant.sv "$defines" bmc > $folder/task.sby ;;
+    port)    port_task $module $folder/${module}_mutant.sv "$defines" > $folder/task.sby ;;
+    staging) staging_task $folder/${module}_mutant.sv "$defines" pdr > $folder/task.sby ;;
+    induct)  staging_task $folder/${module}_mutant.sv "$defines" induction > $folder/task.sby ;;
+    buffer)  buffer_task $folder/${module}_mutant.sv "$defines" prove > $folder/task.sby ;;
+    bmc)     buffer_task $folder/${module}_mutant.sv "$defines" bmc > $folder/task.sby ;;
   esac
   local start=$(date +%s)
   timeout ${PROOF_SECONDS:-1800} sby -f $folder/task.sby > $folder/task.log 2>&1
@@ -132,16 +178,24 @@ run_case() {
   echo "$name $expect $result $(( $(date +%s) - start ))" > $folder/result
 }
 
+# The staging mutant lifts core_reset from the enable of the increment of
+# select copy 2 alone, and that increment then overrides the clear, which the
+# case writes into the clear. It shows only in a core reset of one edge.
 cases=(
-  "tx_terminator       pass rtl/fh_tx_port.sv    193 |& ~terminator_at_port)|& 1'b1)|port"
-  "tx_terminator_free  fail rtl/fh_tx_port.sv    193 |& ~terminator_at_port)|& 1'b1)|port|-DFREE_CLOCKS"
-  "tx_planted          fail rtl/fh_tx_port.sv    193 |~terminator_at_port|terminator_at_port|port"
-  "rx_capture          pass rtl/fh_rx_port.sv    90  |if (capture_enable & port_valid)|if (1'b1)|port"
-  "rx_capture_free     fail rtl/fh_rx_port.sv    90  |if (capture_enable & port_valid)|if (1'b1)|port|-DFREE_CLOCKS"
-  "rx_planted          fail rtl/fh_rx_port.sv    90  |if (capture_enable & port_valid)|if (1'b0)|port"
-  "buffer_enable       pass rtl/packet_buffer.sv 55  |channel_enable[g]     <= 1'b0;|channel_enable[g]     <= (g == 0) ? 1'b1 : 1'b0;|buffer|-DINVARIANTS"
-  "buffer_enable_free  fail rtl/packet_buffer.sv 55  |channel_enable[g]     <= 1'b0;|channel_enable[g]     <= (g == 0) ? 1'b1 : 1'b0;|bmc|-DFREE_INPUTS"
-  "buffer_planted      fail rtl/packet_buffer.sv 56  |channel_read_issue[g] <= 1'b0;|channel_read_issue[g] <= (g == 0) ? 1'b1 : 1'b0;|buffer|-DINVARIANTS"
+  "tx_terminator        pass rtl/fh_tx_port.sv    193 |& ~terminator_at_port)|& 1'b1)|port"
+  "tx_terminator_free   fail rtl/fh_tx_port.sv    193 |& ~terminator_at_port)|& 1'b1)|port|-DFREE_CLOCKS"
+  "tx_planted           fail rtl/fh_tx_port.sv    193 |~terminator_at_port|terminator_at_port|port"
+  "staging_select       pass rtl/ul_staging.sv    225 |slice_read[k] <= 3'd0;|slice_read[k] <= (k == 2 && spill_pop) ? slice_read[k] + 3'd1 : 3'd0;|induct|-DINVARIANTS"
+  "staging_select_free  fail rtl/ul_staging.sv    225 |slice_read[k] <= 3'd0;|slice_read[k] <= (k == 2 && spill_pop) ? slice_read[k] + 3'd1 : 3'd0;|staging|-DFREE_CLOCKS"
+  "staging_planted      fail rtl/ul_staging.sv    225 |slice_read[k] <= 3'd0;|slice_read[k] <= (k == 2) ? slice_read[k] : 3'd0;|staging"
+  "buffer_enable        pass rtl/packet_buffer.sv 55  |channel_enable[g]     <= 1'b0;|channel_enable[g]     <= (g == 0) ? 1'b1 : 1'b0;|buffer|-DINVARIANTS"
+  "buffer_enable_free   fail rtl/packet_buffer.sv 55  |channel_enable[g]     <= 1'b0;|channel_enable[g]     <= (g == 0) ? 1'b1 : 1'b0;|bmc|-DFREE_INPUTS"
+  "buffer_planted       fail rtl/packet_buffer.sv 56  |channel_read_issue[g] <= 1'b0;|channel_read_issue[g] <= (g == 0) ? 1'b1 : 1'b0;|buffer|-DINVARIANTS"
+
+  # earlier survivor (mutant 14), which sign-off itself proves equivalent since run r08
+  "rx_capture           pass rtl/fh_rx_port.sv    90  |if (capture_enable & port_valid)|if (1'b1)|port"
+  "rx_capture_free      fail rtl/fh_rx_port.sv    90  |if (capture_enable & port_valid)|if (1'b1)|port|-DFREE_CLOCKS"
+  "rx_planted           fail rtl/fh_rx_port.sv    90  |if (capture_enable & port_valid)|if (1'b0)|port"
 )
 
 for entry in "${cases[@]}"; do
@@ -168,4 +222,4 @@ for entry in "${cases[@]}"; do
   [ ${expect^^} = $result ] || status=1
 done
 [ $status -eq 0 ] || fail "a case did not give its expected result, see $work"
-echo "PASS  mutant_equivalence: three mutants equivalent, every planted case fails"
+echo "PASS  mutant_equivalence: the three surviving mutants and one earlier survivor equivalent, every planted case fails"
