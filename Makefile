@@ -17,7 +17,7 @@ RTL_FILES := rtl/fhc_pkg.sv $(filter-out rtl/fhc_pkg.sv,$(sort $(wildcard rtl/*.
 export LANES THREADS TIMING_DRIVEN RTL_FILES
 export BUILD_DIR := $(FLOW)
 
-.PHONY: all signoff check_final views synth floorplan pdn scan global_place scan_chains place clock_tree hold global_route route eco final gds drop picture check_floorplan early clock_targets clock_targets_fault forwarded_clocks abstract_check reset_xcheck divider_phase scan_shift mutant_equivalence model cases ci clean FORCE
+.PHONY: all signoff check_final views synth floorplan pdn scan global_place scan_chains place clock_tree hold global_route route eco final gds drop picture check_floorplan early clock_targets clock_breakdown clock_targets_fault forwarded_clocks abstract_check reset_xcheck divider_phase scan_shift mutant_equivalence model cases ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: drop picture
@@ -169,8 +169,8 @@ check_floorplan: $(FLOW)/5_2_scan_chains.odb
 scan_shift: $(FLOW)/final.v $(FLOW)/5_2_scan_chains.odb
 	bash scripts/scan_shift.sh $(FLOW)/final.v $(FLOW)/5_2_scan_chains.txt $(FLOW)/scan_shift
 
-# Proofs that the three surviving mutants are equivalent at the ports, each
-# beside a planted mutant that must fail
+# Proofs that the surviving mutants are equivalent at the ports, each beside a
+# planted mutant that must fail
 mutant_equivalence:
 	bash scripts/mutant_equivalence.sh $(FLOW)/mutant_equivalence
 
@@ -188,6 +188,14 @@ clock_targets: $(DB)
 	  DB=$< SPEF=$(SPEF) CORNER=$$corner $(OPENROAD) scripts/clock_targets.tcl > $(FLOW)/clock_targets_$$corner.log 2>&1 || status=1; \
 	  cat $(FLOW)/clock_targets_$$corner.rpt 2>/dev/null || tail -n 5 $(FLOW)/clock_targets_$$corner.log; \
 	done; exit $$status
+
+# Insertion delay of the earliest and latest sink of each tree, stage by
+# stage, at both corners (a report, not a check)
+clock_breakdown: $(DB)
+	@for corner in ss ff; do \
+	  DB=$< SPEF=$(SPEF) CORNER=$$corner $(OPENROAD) scripts/clock_breakdown.tcl > $(FLOW)/clock_breakdown_$$corner.log 2>&1 || \
+	    { tail -n 5 $(FLOW)/clock_breakdown_$$corner.log; exit 1; }; \
+	done
 
 # The clock-tree check must reject one delayed quarter_clk leaf cluster
 clock_targets_fault: $(DB)

@@ -74,10 +74,12 @@ which must also reject a database with planted faults, and the proofs of the sur
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `scan_chains`, `place` | one flow stage each, from its checkpoint in `build/flow` |
 | `make clock_tree`, `hold`, `global_route`, `route`, `eco`, `final`, `gds` | the later stages, to `build/flow/final.gds` |
-| `make views` | hand-off views in `build/flow/views`: abstract LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | hand-off views in `build/flow/views`: GDS, abstract LEF, netlist, SPEF, each mode's resolved SDC and the timing abstract (late and early Liberty at SS and FF) |
+| `make abstract_check` | reads both hand-off SDCs in a bare session and compares every port's slack in the timing abstract with flat timing at SS and FF (6 ps), each beside a planted case that must fail |
 | `make signoff` | the whole flow, `signoff run signoff/fhc.toml --record`, then every project check below; fails if any fails |
-| `make check_final`, `scan_shift`, `reset_xcheck`, `clock_targets`, `clock_targets_fault`, `forwarded_clocks` | the project's own checks of what the sign-off command does not measure |
-| `make mutant_equivalence` | formal proofs that the three surviving mutants are equivalent at the ports, each beside a planted mutant that must fail |
+| `make check_final`, `scan_shift`, `reset_xcheck`, `divider_phase`, `clock_targets`, `clock_targets_fault`, `forwarded_clocks` | the project's own checks of what the sign-off command does not measure |
+| `make clock_breakdown` | the insertion delay of the earliest and the latest sink of each tree, stage by stage, at SS and FF (a report) |
+| `make mutant_equivalence` | formal proofs that the surviving mutants (and one earlier survivor) are equivalent at the ports, each beside a planted mutant that must fail |
 | `make drop` | static IR drop of the placed database with estimated power |
 | `make model` | the Murphi reorder models and the reference model's self-test (outside CI; needs `rumur`) |
 | `make cases` | writes the reference model's vectors to `tests/cases` |
@@ -91,6 +93,8 @@ memory in detailed routing.
 
 - `doc/specification.rst`: the implementation, with sizing, clocks, floorplan, power and timing budgets.
 - `doc/interface.rst`: ports, frame formats, registers and the outcome of every transfer.
+- `doc/integration.rst`: the datasheet for chip integration, with pins, clocks, budgets, resets, scan, power and the
+  timing abstract.
 - `doc/design_review.rst`: the findings against the plan and the test or run that covers each.
 - `runs/`: the run table and a record of each run that decided something.
 
@@ -104,11 +108,17 @@ bands, the ECO
 stage, whose route stopped with DRT-1231 on an untouched pin in r06 and is switched off, and Liberty views without
 interface arcs. The lane count and the divided scan chains' lengths depart from the plan for the reasons given there.
 
-Three drawn mutants survive the bench (a frame-open record in the transmit port, a keep copy in the receive port
-and a buffer channel enable). `make mutant_equivalence` proves each equivalent at its unit's outputs: the first
-two with the real clock and reset unit as driver (the receive port's proof on one data bit, by symmetry of the
-vector registers), the third under the rule that no line is read after a reset before it is written, which the
-RTL gives but which is not proved at the block's level.
+Three drawn mutants survive the bench in run r08, and the same three survive the mutant check repeated after the
+core reset run gained traffic through the staging memory (27 of 30 caught, 20 of 20 in control logic). `make
+mutant_equivalence` proves each equivalent, beside a case without its constraint and a planted mutant that must both
+fail. The frame-open record in the transmit port (mutant 13) is proved at the port's outputs with the real clock and
+reset unit as driver. Select copy 2 of the staging buffer (mutant 5) keeps counting on a core reset edge that meets a
+spill write, and the next edge clears it, because the reset unit holds the core reset for at least two edges. It is
+proved by k-induction at the staging buffer's outputs and macro pins with the real reset unit, on one data bit of the
+slice by symmetry, and a reset of one edge makes the copy write a wrong word. The buffer channel enable (mutant 24) is
+proved under the rule that no line is read after a reset before it is written, which the RTL gives but which is not
+proved at the block's level. The keep copy in the receive port (mutant 14), which survived earlier runs, has been
+proved equivalent by the sign-off check itself since run r08, and its project proof is kept as an earlier survivor.
 
 The project's clock check rejects its planted case (a delayed quarter_clk leaf cluster) on the final database
 since run r07, whose `make signoff` ran it.
