@@ -72,6 +72,47 @@ proc report_timing_line {step mode checks} {
   close $file
 }
 
+# Signal nets (clock nets aside) of the cells that were there before the
+# stage, did not move, and stand within distance (um) of a new or moved cell
+proc release_neighbours {block before_cells touched distance} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($distance * $dbu)}]
+  set bucket [expr {10 * $dbu}]
+  set grid [dict create]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
+      lappend changed $box
+      continue
+    }
+    dict lappend grid "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
+  }
+  set nets [dict create]
+  foreach box $changed {
+    set x0 [expr {[$box xMin] - $reach}]; set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]; set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
+        if {![dict exists $grid "$bx,$by"]} continue
+        foreach inst [dict get $grid "$bx,$by"] {
+          set other [$inst getBBox]
+          if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[dict exists $touched [$net getName]]} continue
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 proc report_text {text} {
   set file [open $::report a]
   puts $file $text
@@ -211,6 +252,13 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
   }
 }
+
+# Pins of the cells beside a new or moved one get new access points, and the
+# old wires of their nets can block them (DRT-1231 in run r06, on a register
+# that the ECO did not touch). Those neighbours' signal nets are rerouted too.
+set neighbours [release_neighbours $block $before_cells $touched $eco(neighbour_distance)]
+report_text "[llength $neighbours] nets of neighbouring cells released with the touched ones"
+foreach net $neighbours { dict set touched [$net getName] $net }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -226,10 +274,15 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$
 # The route can stop with DRT-1231, a pin without access point, on a register
 # that the ECO did not touch (run r06). The nets of each named cell then lose
 # their wires too and are routed again with the rest.
+# The error's own text is only its code, so the pins are read from the log.
 set retries 0
-while {[catch {detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_end_iter $route(end_iteration) \
-                 -verbose 1} message]} {
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $message]
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_end_iter $route(end_iteration) \
+                       -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
   if {![llength $pins] || [incr retries] > $eco(route_retries)} { error "ECO route: $message" }
   set released {}
   foreach {line pin} $pins {

@@ -74,6 +74,23 @@ proc delay_macro_inputs {margin cell passes} {
 # One round in a session of its own
 # =============================================================================
 
+# Hold endpoints below the margin before the round's repair, by launch and
+# capture clock, so that a round's delay cells can be traced to their paths
+proc report_hold_pairs {report margin} {
+  set pairs [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set key {}
+    foreach end {startpoint_clock endpoint_clock} {
+      set clock [get_property $path $end]
+      lappend key [expr {$clock in {"" NULL} ? "none" : [get_name $clock]}]
+    }
+    set key [join $key " -> "]
+    dict incr pairs $key
+  }
+  dict for {key count} $pairs { puts $report [format "  below margin %6d  %s" $count $key] }
+}
+
 if {[info exists ::env(HOLD_ROUND)]} {
   set index   $::env(HOLD_ROUND)
   set round   [lindex $hold(rounds) $index]
@@ -96,6 +113,9 @@ if {[info exists ::env(HOLD_ROUND)]} {
   set report [open $build_dir/$name.rpt w]
   puts $report "round [dict get $round name]: mode $mode, corners $corners, estimated parasitics"
   puts $report [format "before   setup %8.1f ps  hold %8.1f ps" [worst_slack -max] [worst_slack -min]]
+  report_hold_pairs $report $hold(margin)
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 \
+    > $build_dir/${name}_before_paths.rpt
   if {[dict exists $round macro_inputs]} {
     lassign [dict get $round macro_inputs] cell passes
     set inserted [delay_macro_inputs $hold(margin) $cell $passes]

@@ -214,10 +214,13 @@ set route(end_iteration)         64
 # Repairs on the routed database, one session each and one route for all:
 # hold at FF in the functional mode and in sign-off's shift mode, then setup
 # at SS. Setup repair only sizes cells and swaps pins there.
-# Off since run r06, whose ECO route stopped with DRT-1231 on a pin of an
-# untouched register: the routed database then goes on to the final stage as
-# it is.
-set eco(enabled)       0
+# Run r06's ECO route stopped with DRT-1231 on a pin of an untouched
+# register beside a new cell: the nets of the cells within
+# eco(neighbour_distance) um of a new or moved cell are now rerouted with the
+# touched ones, and a route that still stops so releases the named cells' nets
+# and runs again, up to eco(route_retries) times. With eco(enabled) 0 the
+# routed database goes on to the final stage as it is.
+set eco(enabled)       1
 set eco(input)         7_2_route.odb
 set eco(output)        8_eco.odb
 set eco(steps)         {
@@ -228,6 +231,7 @@ set eco(steps)         {
 set eco(setup_margin)  0.0
 set eco(hold_margin)   5.0
 set eco(route_retries) 3
+set eco(neighbour_distance) 0.5
 
 # =============================================================================
 # Finishing
