@@ -445,28 +445,38 @@ The trees are built as follows (flow/clock_tree.tcl).
    buffers drove 30 to 43 fF and took 43 to 76 ps at SS, and the gated sinks, 19,547 of the 21,676 core sinks,
    spread over 123 ps before balance (placement estimate).
 3. The builder puts the gates on a subtree of their own, which reaches the gated registers about 60 ps after the
-   ungated ones. A chain of buffers ahead of the ungated registers' subtree closes that gap. Leaf nets wider than
+   ungated ones. A chain of buffers ahead of the ungated registers' subtree closes that gap, and stops a step short
+   of it: a chain one step past the gated registers (about 20 ps, run r09) set the late end of the whole tree,
+   since every leaf is then balanced up to that end less a window. Leaf nets wider than
    40 um or slower than 75 ps at SS get a buffer for each local cluster, and a leaf that still leads its clock's
    late end by more than 60 ps gets one more buffer at its input.
 4. Each SRAM clock pin gets a buffer of its own, since the tree builder would put the SRAMs on a macro tree of
    their own. The buffer hangs on the branch net that feeds the nearest ungated leaf buffer, so that its delay takes
    the place of the leaf buffer's. Hung below the leaf, as up to run r08, the SRAMs were clocked about 70 ps after
    the registers that feed them at FF, and the macros' 50 ps hold then took 6,162 delay cells at 1,489 inputs.
-5. At each crossing band the launch and capture clock pins of every crossing path are collected. The divided
-   side's pins are delayed to within 15 ps of the band's latest pin and the core partners to within 25 ps of a
-   point 10 ps ahead of it, since the divided trees come out about 20 ps earlier against the core tree at FF than
-   at SS. Each step is a buffer for each local group of pins, and the number of steps follows from the measured
-   delay of the first.
-6. Setup is repaired at SS in the same session. Hold is repaired in four rounds of their own (flow/hold.tcl).
+5. At each crossing band the launch and capture clock pins of every crossing path between two registers are
+   collected; a path that ends on a clock gate's enable, on either side, is left out. The divided side's pins are
+   delayed to within 15 ps of the band's latest pin and the core partners to within 15 ps of a point 10 ps ahead
+   of it, since the divided trees come out about 20 ps earlier against the core tree at FF than at SS. Each step is
+   a buffer for each local group of pins, and the number of steps follows from the measured delay of the first.
+   Up to run r10 a divided clock gate's clock pin was taken as a crossing pin when a core path ended on its
+   enable; delaying it moved every register behind the gate, which then got steps of its own as well, and the west
+   band's AXI read-data registers ended 40 ps past the band's late end (65.0 ps of inter-tree skew at SS,
+   estimated). With the gates left out and the core window narrowed from 25 to 15 ps, the tree stage's estimate on
+   run r10's placement gave at most 25.2 ps at SS and 32.4 ps at FF in every band.
+6. Setup is repaired at SS in the same session. Hold is repaired in five rounds of their own (flow/hold.tcl).
    The first puts delay cells (HB1xp67, one a pass, up to six passes) straight at every SRAM input below the hold
    margin at FF: the macros need 50 ps of hold at every corner, and the repair would put its delay cells inside
    the mux trees ahead of the staging buffer's data inputs, at several points of the long select paths, where
    their delay at SS adds up (up to 490 ps on one path). Then func with SS and FF loaded, so that no delay cell
-   breaks setup at SS; func at FF alone; and shift with SS and FF, where all three trees carry scan_clk and the
-   divided trees lose the divider's delay. With both corners
-   loaded the divided clocks take the slow latency up to the divider at the fast corner too, so the first round
-   sees hold misses at the crossings that the fast corner alone does not have (and hides others); the second
-   round judges the crossings as sign-off does. The staging buffer's SRAM data inputs end both long select paths
+   breaks setup at SS, but without the crossings between `core_clk` and the divided clocks; func at FF alone and at
+   SS alone, which repair the crossings; and shift with SS and FF, where all three trees carry scan_clk and the
+   divided trees lose the divider's delay. With both corners loaded the divided clocks take the slow latency up to
+   and through the divider at the fast corner too (run r10: 103.3 ps at the half_clk divider's output at FF,
+   against 61.1 with FF alone), so that round would see hold misses at the crossings that the fast corner alone
+   does not have, and hide others. In run r10, which still repaired them there, that round added 5,706 hold
+   buffers at 4,626 endpoints, 1,466 of them crossings; on the same tree, leaving the crossings to the rounds with
+   one corner loaded took 3,279 and 1,346 buffers, and shift 983 (5,608 in all, against 6,386). The staging buffer's SRAM data inputs end both long select paths
    and short data paths; repaired at FF alone, as up to run r07, their delay cells cost up to 370 ps at SS.
    In every round `scan_en` is left free: held at 1, as sign-off's shift mode holds it, the timer passes no clock
    edge through a clock gate whose test enable is held, so the registers behind the gates would go untimed in the

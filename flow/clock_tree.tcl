@@ -539,7 +539,10 @@ proc split_wide_leaves {pins tag} {
 
 # The ungated registers and the SRAMs hang on the builder's register tree,
 # whose root is delayed by a chain of balance buffers until either its sinks'
-# mean arrival or their late end meets that of the gated registers
+# mean arrival or their late end meets that of the gated registers. The chain
+# stops a step short rather than a step past: rounded, it ended about 20 ps
+# after the gated registers (run r09), which set the late end of the whole
+# tree, since every leaf is balanced up to the late end less a window.
 proc delay_root {clock tree pins} {
   set block [ord::get_db_block]
   set regs [$block findNet ${tree}_regs]
@@ -563,7 +566,7 @@ proc delay_root {clock tree pins} {
   delay_inputs [list $root] ${tree}_root_1
   estimate_parasitics -placement
   set step [expr {max(5.0, [mean_arrival $ungated] - $before)}]
-  set more [expr {min($::clock_tree(balance_steps) - 1, round(($gap - $step) / $step))}]
+  set more [expr {min($::clock_tree(balance_steps) - 1, int(floor(($gap - $step) / $step)))}]
   for {set chain 1} {$chain <= $more} {incr chain} { delay_inputs [list $root] ${tree}_root_[expr {$chain + 1}] }
   if {$more > 0} { estimate_parasitics -placement }
   return [expr {$more + 1}]
@@ -626,9 +629,12 @@ proc crossing_pins {} {
           dict set cells $side [get_cells -of_objects $pin]
         }
         if {[dict size $cells] < 2} continue
-        set core_side [expr {$divided_side eq "startpoint" ? "endpoint" : "startpoint"}]
-        # A crossing into a clock gate's enable moves no register pair
-        if {[string match ICG* [get_property [dict get $cells $core_side] ref_name]]} continue
+        # A crossing into a clock gate's enable moves no register pair, on
+        # either side: a divided gate's clock pin taken as a crossing pin
+        # delayed every register behind the gate, which then got a step of
+        # its own as well (run r10: the west band's axi_rdata registers 40
+        # ps past the band's late end)
+        if {[string match ICG* [get_property [dict get $cells endpoint] ref_name]]} continue
         set band [band_of [dict get $cells $divided_side]]
         foreach side {startpoint endpoint} {
           set pin [clock_pin_of [dict get $cells $side]]

@@ -11,8 +11,10 @@
 # repair leaves a path alone where a delay cell would break setup at SS: the
 # staging buffer's SRAM inputs are the ends of long select paths and short
 # data paths at once. With both corners loaded, a divided clock takes the slow
-# corner's latency up to its divider at FF too, so such a round is followed
-# by one at FF alone, which sees the crossings as sign-off does.
+# corner's latency up to its divider at FF too, so such a round leaves the
+# crossings between core_clk and the divided clocks out (crossings 0), and
+# rounds with one corner loaded, at FF and then at SS, repair them as
+# sign-off sees them.
 #
 # The flow leaves scan_en free in every round. With scan_en held at 1, as in
 # sign-off's shift mode, the timer passes no clock edge through a clock gate
@@ -105,6 +107,18 @@ if {[info exists ::env(HOLD_ROUND)]} {
   foreach port $clock_tree(free_ports) { unset_case_analysis [get_ports $port] }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+
+  # With both corners loaded, the divided clocks' FF latency holds the slow
+  # corner's delays up to and through the divider (run r10: 103.3 ps against
+  # 61.1 at the divider's output), so a crossing between core_clk and a
+  # divided clock shows hold misses at FF that sign-off does not see. Such a
+  # round leaves the crossings to the rounds with one corner loaded.
+  if {[dict exists $round crossings] && ![dict get $round crossings]} {
+    foreach divided {half_clk quarter_clk} {
+      set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $divided]
+      set_false_path -hold -from [get_clocks $divided] -to [get_clocks core_clk]
+    }
+  }
 
   # The forwarded clocks keep the alignment that the tree stage gave them
   set_dont_touch [get_nets $place(forwarded_clocks)]

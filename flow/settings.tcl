@@ -165,7 +165,7 @@ set clock_tree(root_tolerance)     10.0
 set clock_tree(late_fraction)      0.995
 set clock_tree(leaf_window)        60.0
 set clock_tree(divided_window)     15.0
-set clock_tree(core_window)        25.0
+set clock_tree(core_window)        15.0
 set clock_tree(crossing_lead)      10.0
 set clock_tree(setup_margin)       0.0
 # The flow leaves scan_en free so that the shift paths into SI get hold repair,
@@ -182,12 +182,15 @@ set hold(margin)       10.0
 set hold(setup_margin) 0.0
 set hold(input)        6_1_clock_tree.odb
 # SRAM inputs first, with delay cells at the pins; then the functional mode
-# with both corners, so that no repair breaks setup at SS; then FF alone for
-# the crossings that two corners misjudge; then shift
+# with both corners, so that no repair breaks setup at SS, without the
+# crossings between core_clk and the divided clocks, which two corners
+# misjudge; then the functional mode at FF alone and at SS alone, which see
+# the crossings as sign-off does; then shift
 set hold(rounds) {
   {name macro     mode func  corners ff      macro_inputs {HB1xp67_ASAP7_75t_R 6}}
-  {name func_both mode func  corners {ss ff}}
+  {name func_both mode func  corners {ss ff} crossings 0}
   {name func_ff   mode func  corners ff}
+  {name func_ss   mode func  corners ss}
   {name shift     mode shift corners {ss ff}}
 }
 
