@@ -659,6 +659,92 @@ dict for {band sides} [crossing_pins] {
 close $balance_report
 
 # =============================================================================
+# Forwarded clocks after the balance
+# =============================================================================
+# The crossing balance delays the port registers of each interface (up to six
+# steps in the south band), which left ant_clk, taken from a leaf before the
+# balance, 39.9 ps ahead of its port registers at SS (run r10, tree stage).
+# Each forwarded clock's buffer is now joined to whichever of three nets puts
+# its pin nearest the mean arrival of its interface's port registers: the
+# leaf it had, the clock net of the divided register nearest the pin, and the
+# net one stage above that register's clock driver.
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc midway {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+proc port_register_pins {clock patterns forwarded_port} {
+  set ports [get_ports $patterns]
+  set inputs  [lmap port $ports { if {[get_property $port direction] ne "input"} continue; set port }]
+  set outputs [lmap port $ports {
+    if {[get_property $port direction] ne "output" || [get_name $port] eq $forwarded_port} continue
+    set port
+  }]
+  set on_clock [lmap pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] { get_full_name $pin }]
+  set found {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[get_property $pin is_port]} continue
+    foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {[get_property $candidate is_register_clock]} { dict set found [get_full_name $candidate] 1 }
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock]} { dict set found [get_full_name $pin] 1 }
+  }
+  return [lmap name [dict keys $found] { if {$name ni $on_clock} continue; get_pins $name }]
+}
+
+set forward_report [open $build_dir/6_1_forwarded_clocks.rpt w]
+puts $forward_report [format "%-9s %-44s %10s %10s %10s" port net "pin (ps)" "mean (ps)" "offset"]
+foreach {iterm mux x y} $forwarded port {fh_clk axi_aclk ant_clk} patterns {{fh_rx_* fh_tx_*} {axi_*} {ant_dl_* ant_ul_*}} {
+  set clock ${mux}_clk
+  set registers [port_register_pins $clock $patterns $port]
+  if {![llength $registers]} { error "$port: no $clock port register" }
+  set best ""
+  set best_distance 1e30
+  foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
+    set sink [sta::sta_to_db_pin $pin]
+    if {[string match u_clock_reset.u_*_divider.* [[$sink getInst] getName]]} continue
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $sink
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no $clock register for $port" }
+  set candidates [list [$iterm getNet] [$best getNet]]
+  set driver [[[$best getNet] getFirstOutput] getInst]
+  set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  if {$input ne "NULL" && [$input getNet] ne "NULL"} { lappend candidates [$input getNet] }
+  set port_pin [sta::get_port_pin [get_ports $port]]
+  set chosen ""
+  set chosen_offset 1e30
+  foreach net [lsort -unique $candidates] {
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set mean [mean_of [lmap pin $registers { midway $pin }]]
+    set offset [expr {[midway $port_pin] - $mean}]
+    puts $forward_report [format "%-9s %-44s %10.1f %10.1f %10.1f" $port [$net getName] [midway $port_pin] $mean $offset]
+    if {abs($offset) < abs($chosen_offset)} {
+      set chosen $net
+      set chosen_offset $offset
+    }
+  }
+  $iterm disconnect
+  $iterm connect $chosen
+  puts $forward_report [format "%-9s chosen %s, offset %.1f ps" $port [$chosen getName] $chosen_offset]
+  flush $forward_report
+}
+close $forward_report
+estimate_parasitics -placement
+
+# =============================================================================
 # Setup repair on the built trees
 # =============================================================================
 

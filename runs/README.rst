@@ -24,6 +24,7 @@ r05   1f1b5f0    GDS, sign-off    -118.9     -5.23       -112.4     0         0 
 r06   1f1b5f0    GDS, sign-off    -232.9     -8.04       -96.2      0         0         15,582       r06_clean_checkout_pass.rst
 r07   1f1b5f0    GDS, sign-off    -232.9     -8.04       -96.2      0         0         15,582       r07_uninterrupted_signoff.rst
 r08   cda2522    GDS, sign-off    -55.6      -0.83       -12.8      0         0         16,234       r08_hold_rounds.rst
+r09   cda2522    GDS, views       -11.7      -           -16.1      0         0         -            r09_clock_tree_design.rst
 ===== ========== ================ ========== =========== ========== ========= ========= ============ =========================
 
 Area is that of the synthesized netlist with its macros for r01, of the placed design for r02 to r04, and the sign-off
@@ -33,4 +34,6 @@ uninterrupted, from a clean checkout of commit a556463, and repeated r06's figur
 d0088d9, with the one RTL change after the freeze (cda2522). Run r02 read the reorder unit with the working changes that
 became commit 133b52b, as its record says. From r05 on, slack is the sign-off command's, with extracted parasitics and
 propagated clocks: setup at SS in func, hold the worst of every mode and corner (shift at SS). DRC counts the
-violations that detailed routing left.
+violations that detailed routing left. Run r09, from a clean checkout of commit e530501, lost its build with the
+machine it ran on before its sign-off ended: its slack figures are the final stage's, with extracted parasitics, and
+its TNS and area were not read.

@@ -119,5 +119,31 @@ foreach {clock root interfaces} {
   puts $report [format "%-9s %-18s %9d %12.1f %12.1f %12.1f %7s %s" $clock [join $interfaces ,] [llength $clock_pins] \
     $at_pin $mean $difference $bound $result]
 }
+# Duty cycle at each forwarded clock pin: the falling edge's arrival less the
+# rising edge's, against the divided clock's period. The dividers give 50% at
+# their outputs; the pins add the difference between the trees' rise and fall
+# delays. The specification sets no limit, so this table is a measurement.
+proc fall_arrival {pin} {
+  set early [get_property $pin arrival_min_fall]
+  set late  [get_property $pin arrival_max_fall]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    error "no falling clock edge arrives at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+puts $report ""
+puts $report [format "%-9s %-12s %12s %12s %12s %12s %9s" clock source "period (ps)" "rise (ps)" "fall (ps)" \
+  "high (ps)" "duty (%)"]
+foreach {clock root} {fh_clk half_clk axi_aclk half_clk ant_clk quarter_clk} {
+  set pin    [sta::get_port_pin [get_ports $clock]]
+  set period [get_property [get_clocks $root] period]
+  set rise   [arrival $pin]
+  set fall   [fall_arrival $pin]
+  set high   [expr {$fall - $rise}]
+  if {$high <= 0 || $high >= $period} { error "$clock: falling edge $fall ps not within the period after the rise $rise ps" }
+  puts $report [format "%-9s %-12s %12.1f %12.1f %12.1f %12.1f %9.2f" $clock $root $period $rise $fall $high \
+    [expr {100.0 * $high / $period}]]
+}
+
 close $report
 if {$failed} { exit 1 }
