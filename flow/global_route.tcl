@@ -65,6 +65,18 @@ if {$route(repair_timing)} {
   foreach port $clock_tree(free_ports) { unset_case_analysis [get_ports $port] }
   set_propagated_clock [all_clocks]
   set_dont_use [get_lib_cells $clock_tree(logic_dont_use)]
+  # With both corners loaded the divided clocks take the slow latency through
+  # the divider at FF too (see hold.tcl). Run r11 repaired the crossings here
+  # after the hold rounds with one corner loaded had repaired them as sign-off
+  # sees them, and added 1,318 hold buffers (run r10: 252). With
+  # route(crossings) 0 the crossings' hold is left to the ECO stage, which
+  # repairs it at FF and at SS alone with extracted parasitics.
+  if {!$route(crossings)} {
+    foreach divided {half_clk quarter_clk} {
+      set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $divided]
+      set_false_path -hold -from [get_clocks $divided] -to [get_clocks core_clk]
+    }
+  }
   estimate_parasitics -global_routing
 
   repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)

@@ -208,6 +208,9 @@ set route(repair_timing)         1
 set route(corners)               {ss ff}
 set route(setup_margin)          0.0
 set route(hold_margin)           10.0
+# Hold at the crossings between core_clk and the divided clocks: 0 leaves it
+# to the ECO stage, since two corners misjudge it (global_route.tcl)
+set route(crossings)             0
 set route(end_iteration)         64
 
 # =============================================================================
@@ -215,8 +218,8 @@ set route(end_iteration)         64
 # =============================================================================
 
 # Repairs on the routed database, one session each and one route for all:
-# hold at FF in the functional mode and in sign-off's shift mode, then setup
-# at SS. Setup repair only sizes cells and swaps pins there.
+# hold at FF and at SS in the functional mode (the global route leaves the
+# crossings' hold here) and at FF in sign-off's shift mode, then setup at SS. Setup repair only sizes cells and swaps pins there.
 # Run r06's ECO route stopped with DRT-1231 on a pin of an untouched
 # register beside a new cell: the nets of the cells within
 # eco(neighbour_distance) um of a new or moved cell are now rerouted with the
@@ -228,6 +231,7 @@ set eco(input)         7_2_route.odb
 set eco(output)        8_eco.odb
 set eco(steps)         {
   {mode func  corner ff check hold}
+  {mode func  corner ss check hold}
   {mode shift corner ff check hold}
   {mode func  corner ss check setup}
 }
