@@ -490,7 +490,16 @@ The trees are built as follows (flow/clock_tree.tcl).
 7. Global routing repairs slew, setup and hold once more with its own parasitics, SS and FF loaded and the same
    10 ps hold margin. Routed hold came out 23 to 30 ps below the placement estimate in runs r07 and r08, and the
    slew of long nets behind the hold stage's delay cells (up to 412.5 ps at SS in run r08) was not repaired after
-   placement.
+   placement. Its hold repair leaves the crossings between `core_clk` and the divided clocks out, for the reason
+   of step 6: in run r11, which repaired them there after the rounds with one corner loaded, it added 1,318 hold
+   buffers against run r10's 252. The crossings' routed hold is repaired by the ECO stage at FF and at SS alone,
+   with extracted parasitics.
+8. The ECO stage (flow/eco.tcl) repairs the routed database with the sign-off extraction: hold in func at FF and at
+   SS alone, hold in shift at FF, each in a session of its own, then setup in func at SS by sizing and pin swaps
+   only, with a 5 ps hold margin. Only new and resized cells move; their nets and the signal nets of every cell
+   within 0.5 um of them lose their wires and are routed again, since in run r06 the old wires of an untouched
+   neighbour left its pin without access (DRT-1231). A route that still stops so releases the named cells' nets
+   and runs again. Run r10 so repaired 76 cells and rerouted 1,173 nets with no DRC violation.
 
 9.3 Timing abstract
 -------------------

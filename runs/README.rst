@@ -26,6 +26,7 @@ r07   1f1b5f0    GDS, sign-off    -232.9     -8.04       -96.2      0         0 
 r08   cda2522    GDS, sign-off    -55.6      -0.83       -12.8      0         0         16,234       r08_hold_rounds.rst
 r09   cda2522    GDS, views       -11.7      -           -16.1      0         0         -            r09_clock_tree_design.rst
 r10   a8b51e6    ECO (stopped)    +3.7       -           +3.4       0         0         -            r10_eco_stage.rst
+r11   4e552ee    global route     -          -           -          -         -         -            r11_hold_rounds_one_corner.rst
 ===== ========== ================ ========== =========== ========== ========= ========= ============ =========================
 
 Area is that of the synthesized netlist with its macros for r01, of the placed design for r02 to r04, and the sign-off
@@ -38,4 +39,6 @@ propagated clocks: setup at SS in func, hold the worst of every mode and corner 
 violations that detailed routing left. Run r09, from a clean checkout of commit e530501, lost its build with the
 machine it ran on before its sign-off ended: its slack figures are the final stage's, with extracted parasitics, and
 its TNS and area were not read. Run r10, from a clean checkout of commit a8b51e6, was stopped by hand in its
-final stage: its slack figures are the ECO stage's own timing after the ECO route, with no sign-off verdict.
+final stage: its slack figures are the ECO stage's own timing after the ECO route, with no sign-off verdict. Run r11, from a clean checkout of commit
+4e552ee, was killed in detailed routing for memory and lost with its machine on its second start; it decided the
+global route's crossing repair (commit fbfb2c8).
