@@ -421,10 +421,15 @@ arrival at the pin must lie within 30 ps of the mean clock arrival at the port r
 at FF, so that the neighbour sees the clock with the data that the port budgets count from that mean. Once the
 crossings are balanced, the tree stage joins the buffer to whichever of three nets puts the pin nearest that mean at
 SS: the leaf of its divided tree nearest the pin, the clock net of the divided register nearest the pin, or the net
-one stage above that register's clock driver (flow/clock_tree.tcl writes the three offsets to
-6_1_forwarded_clocks.rpt). Fed from the leaf before the balance, as up to run r10, ant_clk came out 39.9 ps ahead
-of its port registers at SS, since the balance delays the south band's quarter_clk registers by up to six steps;
-on run r10's placement the choice gave -9.3, -7.3 and +15.9 ps at SS and -7.6, -8.2 and +7.8 ps at FF (estimated). In scan shift the forwarded clocks carry scan_clk through the same root muxes and
+one stage above that register's clock driver, each taken above any clock gate. A pin still early then gets balance
+cells (BUFx4f) ahead of its buffer, one at a time, while each brings it nearer the mean (flow/clock_tree.tcl writes
+every offset to 6_1_forwarded_clocks.rpt, and stops if a forwarded clock is left below a gate). Fed from the leaf
+before the balance, as up to run r10, ant_clk came out 39.9 ps ahead of its port registers at SS, since the balance
+delays the south band's quarter_clk registers by up to six steps. Run r12 took ant_clk from the output of the
+downlink port's load gate, below which the register nearest its pin sat, so that ant_clk toggled only while that
+port loaded: the sign-off's equivalence, RTL and gate-level checks and the project's reset checks failed on it.
+Taken above the gates with one, one and three balance cells, the tree stage on run r12's placement gives -0.3,
++4.4 and +1.5 ps at SS (estimated). In scan shift the forwarded clocks carry scan_clk through the same root muxes and
 trees and are generated clocks there too; timed as data against the mean scan_clk arrival, as up to run r07, they
 missed output hold by the divider delay that the divided trees skip in that mode (-94.0 ps at SS).
 

@@ -667,7 +667,35 @@ close $balance_report
 # Each forwarded clock's buffer is now joined to whichever of three nets puts
 # its pin nearest the mean arrival of its interface's port registers: the
 # leaf it had, the clock net of the divided register nearest the pin, and the
-# net one stage above that register's clock driver.
+# net one stage above that register's clock driver, each taken above any
+# clock gate; a pin still early then gets balance cells ahead of its buffer.
+
+# The net above every clock gate on the way from a net to its tree's root. A
+# forwarded clock taken below a gate stops with the gate's enable: in run r12
+# the nearest register to ant_clk's pin sat behind the downlink port's load
+# gate, and ant_clk toggled only while that port loaded (the sign-off's
+# equivalence and gate-level checks failed on it).
+proc ungated {net} {
+  set result $net
+  set current $net
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$current getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    set input [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set current [$input getNet]
+    if {$gate} { set result $current }
+  }
+  return $result
+}
+
+proc forwarded_offset {iterm port_pin registers} {
+  estimate_parasitics -placement
+  set mean [mean_of [lmap pin $registers { midway $pin }]]
+  return [list [expr {[midway $port_pin] - $mean}] $mean]
+}
 
 proc mean_of {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
@@ -724,12 +752,10 @@ foreach {iterm mux x y} $forwarded port {fh_clk axi_aclk ant_clk} patterns {{fh_
   set port_pin [sta::get_port_pin [get_ports $port]]
   set chosen ""
   set chosen_offset 1e30
-  foreach net [lsort -unique $candidates] {
+  foreach net [lsort -unique [lmap net $candidates { ungated $net }]] {
     $iterm disconnect
     $iterm connect $net
-    estimate_parasitics -placement
-    set mean [mean_of [lmap pin $registers { midway $pin }]]
-    set offset [expr {[midway $port_pin] - $mean}]
+    lassign [forwarded_offset $iterm $port_pin $registers] offset mean
     puts $forward_report [format "%-9s %-44s %10.1f %10.1f %10.1f" $port [$net getName] [midway $port_pin] $mean $offset]
     if {abs($offset) < abs($chosen_offset)} {
       set chosen $net
@@ -739,6 +765,35 @@ foreach {iterm mux x y} $forwarded port {fh_clk axi_aclk ant_clk} patterns {{fh_
   $iterm disconnect
   $iterm connect $chosen
   puts $forward_report [format "%-9s chosen %s, offset %.1f ps" $port [$chosen getName] $chosen_offset]
+
+  # A pin still early gets balance cells ahead of its buffer, one step at a
+  # time, while each step brings it nearer the mean
+  set master [$db findMaster $clock_tree(balance_cell)]
+  for {set step 0} {$chosen_offset < 0 && $step < $clock_tree(balance_steps)} {incr step} {
+    set source [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master clock_forward_${port}_$step]
+    set output [odb::dbNet_create $block clock_forward_net_${port}_$step]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    lassign [forwarded_offset $iterm $port_pin $registers] offset mean
+    puts $forward_report [format "%-9s step %d: %-36s %10.1f %10.1f %10.1f" $port $step [$buffer getName] \
+      [midway $port_pin] $mean $offset]
+    if {abs($offset) >= abs($chosen_offset)} {
+      $iterm disconnect
+      $iterm connect $source
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      break
+    }
+    set chosen_offset $offset
+  }
+  if {[ungated [$iterm getNet]] ne [$iterm getNet]} { error "$port is taken below a clock gate" }
+  puts $forward_report [format "%-9s final offset %.1f ps after %d balance cells" $port $chosen_offset $step]
   flush $forward_report
 }
 close $forward_report
