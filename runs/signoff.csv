@@ -3,16 +3,16 @@ fhc,bench_cycles,10580
 fhc,bench_dl_mprbps,281.2
 fhc,bench_ul_latency_cycles,20
 fhc,bench_ul_mprbps,281.2
-fhc,cell_area_um2,16234.2
+fhc,cell_area_um2,16056.6
 fhc,core_area_um2,55833.4
 fhc,die_area_um2,57923.8
 fhc,excepted_endpoints,104
 fhc,exceptions,16
-fhc,hold_slack_ns,-0.012751
+fhc,hold_slack_ns,0.001607
 fhc,max_delays_ns,5.88889
 fhc,period_ns,0.888889
-fhc,power_mw,138.159
-fhc,setup_slack_ns,-0.055641
+fhc,power_mw,140.002
+fhc,setup_slack_ns,0.003007
 fhc,synth_cells,74087
-fhc,timed_endpoints,102044
-fhc,wire_length_um,785396
+fhc,timed_endpoints,103818
+fhc,wire_length_um,776468

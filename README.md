@@ -7,24 +7,26 @@ beamformer with block floating point and sends eCPRI packets to the MAC. It runs
 on-block 2:1 and 4:1 divided clocks for the MAC and beamformer ports, holds 22 SRAM macros, and is implemented in
 ASAP7 with an own Yosys and OpenROAD flow.
 
-![Routed layout](runs/images/routed_r08.png)
+![Routed layout](runs/images/routed_r12.png)
 
-The picture shows the routed block of run r08: two macro rows of packet-buffer banks in facing pairs, the
+The picture shows the routed block of run r12: two macro rows of packet-buffer banks in facing pairs, the
 descriptor macros at their west end, the staging macros at their east end, the section tables at the northwest
 corner and the PLL keep-out at the southwest corner. M4 wiring is drawn in blue and M5 in orange.
 
 ## Status
 
 The design is not signed off. The RTL was frozen at commit 1f1b5f0; one change with its reason has followed
-(commit cda2522, specification section 11.1). Two whole `make signoff` runs from a clean checkout, each one
-uninterrupted command, are on record. Run r07 (commit a556463) ended in SIGNOFF OPEN with 26 checks passed and
-repeated run r06. Run r08 (commit d0088d9: the staging buffer's select copies, hold repair in rounds with delay
-cells at the SRAM inputs first, `scan_en` free in the flow's shift sessions, `scan_in` port buffers and the
-forwarded clocks as clocks in shift) ended in SIGNOFF FAIL with 25 passed: clocks failed on a clock pin slew at TT of
-61.3 ps against 60 on 7 pins, which r07 passed and which now has a pending row; slack and electrical are open. r08
-took setup at SS from -232.9 to -55.6 ps and the worst hold from -96.2 to -12.8 ps, and worsened slew. The records
-are `runs/r07_uninterrupted_signoff.rst` and `runs/r08_hold_rounds.rst`; the table gives the specification's
-targets against the figures measured so far, each with the run that gave it.
+(commit cda2522, specification section 11.1). The latest whole run, r12 (`make signoff` once, uninterrupted, from a
+clean checkout of commit fbfb2c8), ended in SIGNOFF FAIL with 22 checks passed. Setup and hold are met at SS, TT
+and FF in both modes (setup +3.0 ps at SS in func, worst hold +1.6 ps in shift at FF), the clock checks pass, the
+inter-tree skew is within 40 ps in every band at SS and FF, and the ECO stage repairs the routed database with no
+DRC violation. The sign-off's slack and clocks checks failed only because their pending rows had nothing left to
+cover; those rows are gone. equiv, rtl and gatesim, and the project's reset_xcheck and divider_phase, failed on one
+defect of the tree stage: `ant_clk` was taken below the downlink port's clock gate and toggled only while that
+port loaded. The fix (commit 61cde30: forwarded clocks taken above every gate) has not had a whole run. Open are
+slew on 4 pins at SS and core_clk's insertion at SS (`signoff/pending`). The record is
+`runs/r12_signoff_timing_met.rst`; the table gives the specification's targets against the figures measured so
+far, each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,20 +35,20 @@ targets against the figures measured so far, each with the run that gave it.
 | Uplink latency | at most 26 core cycles | 20 (workload), 22 (every width 6 to 16) | bench workload, ul_widths |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20; the three survivors proved equivalent | signoff mutants, mutant_equivalence |
 | Line and branch coverage | 90% | 100% and 100% | signoff coverage, r06 to r08 |
-| Setup at SS, routed, func | slack not negative | -55.6 ps, 30 endpoints (core_clk, clock-gate enables); half_clk +73.9, quarter_clk +210.3 | r08 sign-off |
-| Hold in func, routed | slack not negative | -12.8 ps at FF (22 endpoints), -10.5 at TT (2), -4.9 at SS (2) | r08 sign-off |
-| Hold in scan shift, routed | slack not negative | -7.4 ps at SS (1 endpoint), -7.2 at FF (23); output hold met | r08 sign-off |
-| Routing, DRC, LVS | clean | 0 overflow, 0 DRC after routing; sign-off DRC and LVS passed; no antenna rules in the kit | r06 to r08 |
-| Clock pin slew at TT | 60 ps | 61.3 ps on 7 of 23,274 pins (within the limit in r06 and r07) | r08 sign-off clocks |
-| Clock insertion | 350 ps core, 420 ps divided | core 450.5, half 433.6, quarter 408.7 ps at SS; within limits at FF (r07: 430.7, 407.1, 365.5) | r08 |
-| Clock skew | 80 ps | core 81.7, half 68.7, quarter 51.7 ps at SS; 70.4, 42.0, 32.5 at FF | r08 |
-| Inter-tree skew at crossings | 40 ps | 52.1 ps at SS, 71.7 ps at FF (south band); north 44.8 and west 40.5 at SS, within 40 at FF | r08 |
-| Forwarded clock alignment | 30 ps | 28.1 ps worst at SS, 18.0 at FF | r06, r07 |
+| Setup at SS, routed, func | slack not negative | +3.0 ps (core_clk); half_clk +210.6, quarter_clk +469.7; TNS 0 in every mode and corner | r12 sign-off |
+| Hold in func, routed | slack not negative | +4.7 ps at FF, +7.9 at TT, +9.6 at SS | r12 sign-off |
+| Hold in scan shift, routed | slack not negative | +1.6 ps at FF, +13.3 at TT, +31.8 at SS | r12 sign-off |
+| Routing, DRC, LVS | clean | 0 overflow, 0 DRC after routing and after the ECO; sign-off DRC and LVS passed; no antenna rules in the kit | r06 to r08, r12 |
+| Clock pin slew at TT | 60 ps | within the limit on every pin (r08: 61.3 ps on 7 pins) | r12 sign-off clocks |
+| Clock insertion | 350 ps core, 420 ps divided | core 342.2 to 407.5 ps at SS (missed), half 343.5 to 396.3, quarter 326.3 to 400.6; all within limits at FF | r12 clock_targets |
+| Clock skew | 80 ps | core 65.3, half 52.9, quarter 74.3 ps at SS; 57.1, 37.9, 50.7 at FF | r12 clock_targets |
+| Inter-tree skew at crossings | 40 ps | worst 32.9 ps at SS, 31.6 at FF (south band); every band and direction within 40 | r12 clock_targets |
+| Forwarded clock alignment | 30 ps | -13.0, -7.0, +15.0 ps at SS, -12.3, -7.9, +7.4 at FF (ant_clk gated in r12, see Status); tree-stage estimate after the fix -0.3, +4.4, +1.5 at SS | r12 forwarded_clocks; commit 61cde30 |
 | Synthesized cells | about 50,000 planned, 100,000 ceiling | 74,016 at three lanes (74,109 since commit cda2522) | r06, r07 (r01 for the lane count) |
 | SLVT share | at most 25% of cells | 2,910 of 90,368 cells (3.22%), routed | r06, r07 |
 | Utilization at the start | 48%, outline 1.4:1 | 48.0% at freeze, die 284.904 x 203.310 um kept since (47.8% in r06 and r07) | r05, r06, r07 |
-| Static IR drop | 2% per rail | passed, 138.2 mW (sign-off ir, workload activity) | r08 |
-| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run and in the four-state reset simulation | bench reset runs, r06, r07 |
+| Static IR drop | 2% per rail | 1.02% VDD, 1.10% VSS at 140.0 mW (sign-off ir, workload activity) | r12 |
+| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run and in the RTL runs; the final netlist of r12 failed on its gated ant_clk | bench reset runs, r06, r07, r12 divider_phase |
 
 The lane count departs from the plan's rule of the count nearest 50,000, which would pick two lanes: at two lanes
 the uplink latency exceeds 26 core cycles below W = 12 (run r01). The scan chains keep to their clock trees, so
@@ -84,10 +86,10 @@ which must also reject a database with planted faults, and the proofs of the sur
 | `make model` | the Murphi reorder models and the reference model's self-test (outside CI; needs `rumur`) |
 | `make cases` | writes the reference model's vectors to `tests/cases` |
 
-A whole `make signoff` takes three to three and a half hours on 8 threads without the ECO stage (run r07: 3 h 9 min,
-of which 25 minutes to global route, 76 of detailed routing, 13 of finishing and GDS, 6 of views, 47 of sign-off and
-21 of the project's checks; run r08 spent 15 minutes in its hold rounds against r07's 5), and needs about 41 GB of
-memory in detailed routing.
+A whole `make signoff` takes about three and a half hours on 8 threads (run r12: 3 h 29 min, of which 16 minutes
+to the clock tree, 14 of hold rounds, 6 of global route, 53 of detailed routing, 52 of ECO, 14 of finishing, GDS
+and views, 34 of sign-off and 21 of the project's checks), and needs about 44 GB of memory in the ECO stage's route
+(41 GB in detailed routing): a second such run does not fit beside it on a 48 GB machine.
 
 ## Documents
 
@@ -100,13 +102,14 @@ memory in detailed routing.
 
 ## Open items
 
-Every item that is not met stands in `signoff/pending` with its figure from run r08: setup at SS on clock-gate
-enables (`group_valid_reg` into the cloned gates), hold in func on the receive port's inputs and in shift on one
-chain start and the receive port, slew on 92 pins at SS (no slew repair follows the hold stage), the clock pin slew
-at TT on 7 pins, the clock-tree insertion and core skew targets and the inter-tree skew in the south, north and west
-bands, the ECO
-stage, whose route stopped with DRT-1231 on an untouched pin in r06 and is switched off, and Liberty views without
-interface arcs. The lane count and the divided scan chains' lengths depart from the plan for the reasons given there.
+What is not met stands in `signoff/pending` with its figure from run r12: slew over 320 ps on 4 pins at SS (up to
+340.3 ps; no slew repair runs after the ECO stage, and a repair on the extracted database left 3 pins over), the
+core_clk insertion at SS (342.2 to 407.5 ps against 350, after three recorded attempts; the limiting cause is in
+the pending row and the specification, section 9.2), and Liberty views without interface arcs, which the timing
+abstract stands in for. Run r12's failures of equiv, rtl, gatesim, reset_xcheck and divider_phase come from the
+gated `ant_clk`, whose fix has not had a whole run. The global route's hold repair leaves the crossings to the ECO
+stage, since with both corners loaded it misjudges them. The lane count and the divided scan chains' lengths
+depart from the plan for the reasons given there.
 
 Three drawn mutants survive the bench in run r08, and the same three survive the mutant check repeated after the
 core reset run gained traffic through the staging memory (27 of 30 caught, 20 of 20 in control logic). `make
