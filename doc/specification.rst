@@ -154,9 +154,15 @@ Design                           Start values Releases  Divided edges out of ste
 ================================ ============ ========= ========================== =======
 RTL                              0 to 3       13 each   none                       pass
 final netlist of run r08         0 to 3       13 each   none                       pass
+final netlist of run r12         0 to 3       13 each   57 of ant_clk              fail
+run r13, global-route netlist    0 to 3       13 each   none                       pass
 RTL, divider flops swapped       0 to 3       13 each   263 or 264 of fh_clk       fail
 run r08, divider flops swapped   0 to 3       13 each   263 or 264 of fh_clk       fail
 ================================ ============ ========= ========================== =======
+
+Run r12's `ant_clk` hung below a clock gate and stopped with its enable (section 9.2); run r13 took it above the
+gates (commit 61cde30), and its netlist was written from the global-route database, since that run had not
+reached its final stage.
 
 The planted case `tests/cases/divider_phase_swap.case` exchanges the D inputs of the two divider flops, so that
 fh_clk divides by four and ant_clk by two, and the script must fail on it.

@@ -48,7 +48,7 @@ far, each with the run that gave it.
 | SLVT share | at most 25% of cells | 2,910 of 90,368 cells (3.22%), routed | r06, r07 |
 | Utilization at the start | 48%, outline 1.4:1 | 48.0% at freeze, die 284.904 x 203.310 um kept since (47.8% in r06 and r07) | r05, r06, r07 |
 | Static IR drop | 2% per rail | 1.02% VDD, 1.10% VSS at 140.0 mW (sign-off ir, workload activity) | r12 |
-| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run and in the RTL runs; the final netlist of r12 failed on its gated ant_clk | bench reset runs, r06, r07, r12 divider_phase |
+| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run and in the RTL runs; the final netlist of r12 failed on its gated ant_clk, the global-route netlist of r13 (commit 61cde30) passes | bench reset runs, r06, r07, r12 and r13 divider_phase |
 
 The lane count departs from the plan's rule of the count nearest 50,000, which would pick two lanes: at two lanes
 the uplink latency exceeds 26 core cycles below W = 12 (run r01). The scan chains keep to their clock trees, so
