@@ -21,7 +21,8 @@ Stage                    Time (s)   Result
 clock tree               545        forwarded clocks above every gate: -0.3, +4.4, +1.5 ps at SS (estimated)
 hold repair              about 840  3,291 HB1xp67 at the SRAM inputs, then 3,056, 1,248, 0 and 975 hold buffers
 global route             448        no overflow, 968,336 um; 198 hold buffers; setup -13.2 ps (estimated)
-detailed route           DR_STATE
+detailed route           3,339      0 DRC violations
+ECO                      -          repairs done (below); its route had not ended when this record was written
 ======================== ========== ==========================================================================
 
 Every figure of the hold and global-route stages equals run r12's but one hold buffer (1,248 against 1,249 in the
@@ -44,7 +45,27 @@ The tree stage's report (`6_1_forwarded_clocks.rpt`), SS, estimated, ps:
     ant_clk   step 2: clock_forward_ant_clk_2                   412.7      411.2        1.5
     ant_clk   final offset 1.5 ps after 3 balance cells
 
-3 Netlist checks on the global-route database
+3 ECO repairs
+=============
+
+The ECO stage's report up to its route, extracted parasitics of the routed database, ps:
+
+::
+
+    step      mode   corner check    WNS (ps)    under 0  under margin
+    before    func   ff     hold         -0.3          2             3
+    repaired  func   ff     hold          5.1          0             0
+    before    func   ss     setup         2.3          0             3
+    before    func   ss     hold         11.4          0             0
+    before    shift  ff     hold         -9.4          3            20
+    repaired  shift  ff     hold          5.1          0             0
+    before    func   ss     setup         2.3          0             0
+    287 nets of neighbouring cells released with the touched ones
+
+Setup at SS in func is met on the routed database before any ECO repair (+2.3 ps; run r12: -4.7), and the ECO
+repairs hold only. Whether its route ends clean, and the final and sign-off figures, are not known from this run.
+
+4 Netlist checks on the global-route database
 =============================================
 
 The project's two netlist reset checks ran on a netlist written from this run's global-route database (fill and
