@@ -505,7 +505,11 @@ The trees are built as follows (flow/clock_tree.tcl).
    of step 6: in run r11, which repaired them there after the rounds with one corner loaded, it added 1,318 hold
    buffers against run r10's 252. The crossings' routed hold is repaired by the ECO stage at FF and at SS alone,
    with extracted parasitics.
-8. The ECO stage (flow/eco.tcl) repairs the routed database with the sign-off extraction: hold in func at FF and at
+8. The ECO stage (flow/eco.tcl) repairs the routed database with the sign-off extraction: first slew in func at SS,
+   where the driver of each net with a pin over 310 ps (the Liberty limit of 320 ps less 10) takes the next stronger
+   cell of its kind and threshold voltage, since run r12 left 4 pins over 320 ps (up to 340.3 ps, a weak SDFHx1
+   output) that the global route's repair saw within its margin on estimated parasitics; sizing keeps the routed
+   net and its extracted parasitics, where a buffer would split it into nets without any. Then hold in func at FF and at
    SS alone, hold in shift at FF, each in a session of its own, then setup in func at SS by sizing and pin swaps
    only, with a 5 ps hold margin. Only new and resized cells move; their nets and the signal nets of every cell
    within 0.5 um of them lose their wires and are routed again, since in run r06 the old wires of an untouched

@@ -38,7 +38,7 @@ proc use_step {index} {
   set ::mode   [dict get $step mode]
   set ::corner [dict get $step corner]
   set ::check  [dict get $step check]
-  set ::margin [expr {$::check eq "setup" ? $::eco(setup_margin) : $::eco(hold_margin)}]
+  set ::margin $::eco(${::check}_margin)
 }
 
 proc step_input {index} {
@@ -57,6 +57,7 @@ proc load_mode {checkpoint mode parasitics} {
 }
 
 proc failing_endpoints {check margin} {
+  if {$check eq "slew"} { return [llength [slew_violators $margin]] }
   set delay [expr {$check eq "setup" ? "max" : "min"}]
   return [llength [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max $margin]]
@@ -65,6 +66,13 @@ proc failing_endpoints {check margin} {
 proc report_timing_line {step mode checks} {
   set file [open $::report a]
   foreach check $checks {
+    if {$check eq "slew"} {
+      set over [llength [slew_violators 0.0]]
+      set worst [expr {$over ? [format %.1f $::slew_worst] : "-"}]
+      puts $file [format "%-9s %-6s %-6s %-6s %10s %10d %13d" $step $mode $::corner $check $worst $over \
+        [llength [slew_violators $::eco(slew_margin)]]]
+      continue
+    }
     set delay [expr {$check eq "setup" ? "max" : "min"}]
     puts $file [format "%-9s %-6s %-6s %-6s %10.1f %10d %13d" $step $mode $::corner $check [worst_slack -$delay] \
       [failing_endpoints $check 0.0] [failing_endpoints $check $::margin]]
@@ -113,6 +121,107 @@ proc release_neighbours {block before_cells touched distance} {
   return [dict values $nets]
 }
 
+# Pins whose slew is over the limit less margin (ps), read from the timer's
+# own report. The limit is tightened for the query alone: the lower of the
+# Liberty and the constraint limit applies, so a margin of 0 reads the
+# Liberty limits as they are.
+proc slew_violators {margin} {
+  set limit [expr {$::eco(slew_limit) - $margin}]
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $::eco(slew_limit) [current_design]
+  set pins {}
+  set table 0
+  # Worst slack against the limit itself
+  set ::slew_worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*$} $line] || [regexp {^-+$} [string trim $line]]} continue
+    if {[regexp {^max slew} $line]} continue
+    if {[regexp {^Pin\s+Limit\s+Slew\s+Slack} [string trim $line]]} { set table 1; continue }
+    if {!$table} { error "slew report: line before its table: $line" }
+    if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*(\(VIOLATED\))?$} [string trim $line] -> pin]} {
+      error "slew report: unparsed line: $line"
+    }
+    lappend pins $pin
+    set slack [lindex [string trim $line] 3]
+    if {$::slew_worst eq "" || $slack < $::slew_worst} { set ::slew_worst $slack }
+  }
+  if {$::slew_worst ne ""} { set ::slew_worst [expr {$::slew_worst + $margin}] }
+  return $pins
+}
+
+# Drive strength read from an ASAP7 cell name: xp33 0.33, x1p5 1.5, and an f
+# (the fast variant of a buffer) a little above its plain twin
+proc drive_strength {drive} {
+  regexp {^x(p?)([0-9]*)(p?)([0-9]*)(f?)$} $drive -> lead whole point fraction fast
+  set value [expr {$lead eq "p" ? "0.$whole" : ($point eq "p" ? "$whole.$fraction" : $whole)}]
+  return [expr {$value + ($fast eq "f" ? 0.05 : 0.0)}]
+}
+
+# The next stronger cell of the same function and threshold voltage: the
+# same base name and flavour, the same ports, the next larger drive in the
+# name, and not in the flow's don't-use list
+proc stronger_cell {lib_cell} {
+  set name [get_name $lib_cell]
+  if {![regexp {^(.+?)(x[0-9p]+f?)(_ASAP7_75t_[A-Z]+)$} $name -> base drive flavour]} { return "" }
+  foreach pattern $::clock_tree(logic_dont_use) {
+    if {[string match $pattern $name]} { return "" }
+  }
+  set strength [drive_strength $drive]
+  set best ""
+  foreach cell [get_lib_cells */${base}x*$flavour] {
+    set other [get_name $cell]
+    if {![regexp "^[string map {. \\.} $base](x\[0-9p\]+f?)$flavour\$" $other -> other_drive]} continue
+    if {![sta::equiv_cell_ports $lib_cell $cell]} continue
+    set other_strength [drive_strength $other_drive]
+    if {$other_strength <= $strength} continue
+    if {$best eq "" || $other_strength < $best_strength} {
+      set best $cell
+      set best_strength $other_strength
+    }
+  }
+  return $best
+}
+
+# Slew repair by driver sizing, on extracted parasitics: the driver of each
+# net with a pin over the limit less margin takes the next stronger cell of
+# its kind, until no pin is over or no driver can grow. Sizing keeps the
+# routed net as it is, where a buffer would need a net without parasitics.
+proc repair_slew {margin} {
+  set sized 0
+  set left {}
+  for {set pass 1} {$pass <= $::eco(slew_passes)} {incr pass} {
+    set pins [slew_violators $margin]
+    if {![llength $pins]} break
+    set drivers [dict create]
+    set left {}
+    foreach pin $pins {
+      set object [get_pins -quiet $pin]
+      if {![llength $object]} { lappend left "$pin (port)"; continue }
+      set net [get_nets -quiet -of_objects $object]
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} { lappend left "$pin (driven by a port)"; continue }
+      dict set drivers [get_name [get_cells -of_objects $driver]] $pin
+    }
+    set grown 0
+    dict for {inst pin} $drivers {
+      set cell [get_lib_cells -of_objects [get_cells $inst]]
+      set stronger [stronger_cell $cell]
+      if {$stronger eq ""} { lappend left "$pin ($inst, [get_name $cell], none stronger)"; continue }
+      if {![replace_cell $inst [get_full_name $stronger]]} { error "slew repair: $inst not resized to [get_name $stronger]" }
+      report_text "slew     pass $pass: $inst [get_name $cell] -> [get_name $stronger] for $pin"
+      incr grown
+    }
+    incr sized $grown
+    if {!$grown} break
+  }
+  set pins [slew_violators $margin]
+  report_text "slew     $sized drivers resized, [llength $pins] pins still over [expr {$::eco(slew_limit) - $margin}] ps"
+  foreach item $left { report_text "slew     left: $item" }
+}
+
 proc report_text {text} {
   set file [open $::report a]
   puts $file $text
@@ -125,7 +234,9 @@ proc report_text {text} {
 # miss a pin (RSZ-0074), so setup repair only sizes cells and swaps pins.
 proc repair {} {
   global_route -start_incremental
-  if {$::check eq "setup"} {
+  if {$::check eq "slew"} {
+    repair_slew $::margin
+  } elseif {$::check eq "setup"} {
     repair_timing -setup -setup_margin $::margin -skip_vt_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning
   } else {
     repair_timing -hold -hold_margin $::margin
@@ -158,7 +269,7 @@ if {[info exists ::env(ECO_PART)]} {
     }
     repair {
       load_mode $build_dir/[step_input $::env(ECO_INDEX)] $mode $spef
-      report_timing_line "before" $mode {setup hold}
+      report_timing_line "before" $mode {setup hold slew}
       if {[failing_endpoints $check $margin]} {
         repair
         report_timing_line "repaired" $mode $check
@@ -167,7 +278,7 @@ if {[info exists ::env(ECO_PART)]} {
     }
     timing {
       load_mode $build_dir/$output $mode $build_dir/8_eco_output.spef
-      report_timing_line "after" $mode {setup hold}
+      report_timing_line "after" $mode {setup hold slew}
     }
   }
   exit
@@ -192,7 +303,7 @@ for {set index 0} {$index < $last} {incr index} {
 }
 use_step $last
 load_mode $build_dir/[step_input $last] $mode $spef
-report_timing_line "before" $mode {setup hold}
+report_timing_line "before" $mode {setup hold slew}
 if {[failing_endpoints $check $margin]} {
   repair
   report_timing_line "repaired" $mode $check
@@ -312,7 +423,7 @@ if {!$violations} { write_db $build_dir/$output }
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $finish(rc_rules)
-report_timing_line "after" $mode {setup hold}
+report_timing_line "after" $mode {setup hold slew}
 report_text "$moved cells new, resized or moved, $overflow global-route overflow"
 report_text "rerouted [dict size $touched] nets, $violations DRC violations"
 if {$violations} {

@@ -218,7 +218,7 @@ set route(end_iteration)         64
 # =============================================================================
 
 # Repairs on the routed database, one session each and one route for all:
-# hold at FF and at SS in the functional mode (the global route leaves the
+# slew at SS by driver sizing, hold at FF and at SS in the functional mode (the global route leaves the
 # crossings' hold here) and at FF in sign-off's shift mode, then setup at SS. Setup repair only sizes cells and swaps pins there.
 # Run r06's ECO route stopped with DRT-1231 on a pin of an untouched
 # register beside a new cell: the nets of the cells within
@@ -230,6 +230,7 @@ set eco(enabled)       1
 set eco(input)         7_2_route.odb
 set eco(output)        8_eco.odb
 set eco(steps)         {
+  {mode func  corner ss check slew}
   {mode func  corner ff check hold}
   {mode func  corner ss check hold}
   {mode shift corner ff check hold}
@@ -237,6 +238,14 @@ set eco(steps)         {
 }
 set eco(setup_margin)  0.0
 set eco(hold_margin)   5.0
+# Slew first, at SS on extracted parasitics: the driver of a net with a pin
+# over the Liberty limit (320 ps at SS) less the margin takes the next stronger
+# cell of its kind, in up to eco(slew_passes) passes. Run r12 left 4 pins over
+# 320 ps that the global route's repair, on estimated parasitics, saw within
+# its margin.
+set eco(slew_limit)    320.0
+set eco(slew_margin)   10.0
+set eco(slew_passes)   3
 set eco(route_retries) 3
 set eco(neighbour_distance) 0.5
 
