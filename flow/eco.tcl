@@ -397,8 +397,11 @@ while 1 {
   if {![llength $pins] || [incr retries] > $eco(route_retries)} { error "ECO route: $message" }
   set released {}
   foreach {line pin} $pins {
-    set pin [string map {\\ ""} $pin]
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    # The router prints the database's own name, whose brackets keep their
+    # backslashes (run r14: u_reorder.entry_symbol\[8\]\[9\]_reg/SE)
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
     if {$inst eq "NULL"} { error "ECO route: no cell for $pin" }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
