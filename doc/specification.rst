@@ -513,8 +513,9 @@ The trees are built as follows (flow/clock_tree.tcl).
    SS alone, hold in shift at FF, each in a session of its own, then setup in func at SS by sizing and pin swaps
    only, with a 5 ps hold margin. Only new and resized cells move; their nets and the signal nets of every cell
    within 0.5 um of them lose their wires and are routed again, since in run r06 the old wires of an untouched
-   neighbour left its pin without access (DRT-1231). A route that still stops so releases the named cells' nets
-   and runs again. Run r10 so repaired 76 cells and rerouted 1,173 nets with no DRC violation.
+   neighbour left its pin without access (DRT-1231). A route that still stops so names the pins' cells, and the
+   route runs again in a new session from the placed database with their nets released too (run r15: a retry in
+   the session of the stopped route left 546 DRC violations). Run r10 so repaired 76 cells and rerouted 1,173 nets with no DRC violation.
 
 9.3 Timing abstract
 -------------------

@@ -19,6 +19,8 @@ set output    $eco(output)
 set spef      $build_dir/8_eco_input.spef
 set cell_list $build_dir/8_eco_cells.tcl
 set report    $build_dir/8_eco.rpt
+set route_nets  $build_dir/8_eco_route_nets.tcl
+set retry_cells $build_dir/8_eco_retry_cells.tcl
 
 # =============================================================================
 # Procedures
@@ -244,6 +246,83 @@ proc repair {} {
   global_route -end_incremental -allow_congestion
 }
 
+# Route of the nets that the placement touched, with those of the cells that
+# earlier attempts named; timing and parasitics of the result
+proc route_touched_nets {} {
+  set block [ord::get_db_block]
+  set file [open $::route_nets]
+  set names [read $file]
+  close $file
+  set cells {}
+  if {[file exists $::retry_cells]} {
+    set file [open $::retry_cells]
+    set cells [read $file]
+    close $file
+  }
+  set touched [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "ECO route: no net $name" }
+    dict set touched $name $net
+  }
+  set released 0
+  foreach name $cells {
+    # The router prints the database's own name, whose brackets keep their
+    # backslashes (run r14: u_reorder.entry_symbol\[8\]\[9\]_reg/SE)
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
+    if {$inst eq "NULL"} { error "ECO route: no cell $name" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
+      dict set touched [$net getName] $net
+      incr released
+    }
+  }
+  if {[llength $cells]} { report_text "$released more nets released for [llength $cells] cells named by DRT-1231" }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  foreach net [dict values $touched] { grt::add_net_to_route $net }
+  utl::teeStringBegin
+  global_route -allow_congestion -verbose
+  set messages [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> overflow]} {
+    error "global route of the touched nets printed no congestion table"
+  }
+  # The error's own text is only its code, so the pins are read from the log
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::build_dir/8_eco_drc.rpt -droute_end_iter $::route(end_iteration) \
+                       -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} { error "ECO route: $message" }
+    foreach {line pin} $pins {
+      lappend cells [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+    set file [open $::retry_cells w]
+    puts $file [lsort -unique $cells]
+    close $file
+    report_text "route stopped on DRT-1231 at [expr {[llength $pins] / 2}] pins"
+    exit 3
+  }
+  set violations [drt::detailed_route_num_drvs]
+  global_connect
+  check_supply_pins
+  if {!$violations} { write_db $::build_dir/$::output }
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::finish(rc_rules)
+  report_timing_line "after" $::mode {setup hold slew}
+  report_text "$overflow global-route overflow"
+  report_text "rerouted [dict size $touched] nets, $violations DRC violations"
+  if {$violations} {
+    error "the ECO leaves $violations DRC violations, see $::build_dir/8_eco_drc.rpt"
+  }
+  write_spef $::build_dir/8_eco_output.spef
+}
+
 # =============================================================================
 # Parts in sessions of their own
 # =============================================================================
@@ -275,6 +354,10 @@ if {[info exists ::env(ECO_PART)]} {
         report_timing_line "repaired" $mode $check
       }
       write_db $build_dir/8_eco_step$::env(ECO_INDEX).odb
+    }
+    route {
+      load_mode $build_dir/8_eco_placed.odb $mode $spef
+      route_touched_nets
     }
     timing {
       load_mode $build_dir/$output $mode $build_dir/8_eco_output.spef
@@ -370,70 +453,25 @@ foreach inst [$block getInsts] {
 set neighbours [release_neighbours $block $before_cells $touched $eco(neighbour_distance)]
 report_text "[llength $neighbours] nets of neighbouring cells released with the touched ones"
 foreach net $neighbours { dict set touched [$net getName] $net }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
+report_text "$moved cells new, resized or moved"
 
-foreach net [dict values $touched] { grt::add_net_to_route $net }
-utl::teeStringBegin
-global_route -allow_congestion -verbose
-set messages [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> overflow]} {
-  error "global route of the touched nets printed no congestion table"
-}
+# The placed database and the nets to reroute go to the route, which runs in a
+# session of its own so that a retry starts again from this database: in run
+# r15 a retry in the session of the stopped route left 546 DRC violations.
+write_db $build_dir/8_eco_placed.odb
+set file [open $route_nets w]
+puts $file [dict keys $touched]
+close $file
+file delete $retry_cells
 
 # The route can stop with DRT-1231, a pin without access point, on a register
-# that the ECO did not touch (run r06). The nets of each named cell then lose
-# their wires too and are routed again with the rest.
-# The error's own text is only its code, so the pins are read from the log.
+# that the ECO did not touch (runs r06, r14 and r15). The route session then
+# names the pins' cells, whose nets are released too in the next attempt.
 set retries 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/8_eco_drc.rpt -droute_end_iter $route(end_iteration) \
-                       -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {![llength $pins] || [incr retries] > $eco(route_retries)} { error "ECO route: $message" }
-  set released {}
-  foreach {line pin} $pins {
-    # The router prints the database's own name, whose brackets keep their
-    # backslashes (run r14: u_reorder.entry_symbol\[8\]\[9\]_reg/SE)
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
-    if {$inst eq "NULL"} { error "ECO route: no cell for $pin" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      dict set touched [$net getName] $net
-      lappend released $net
-    }
-  }
-  report_text "route retry $retries: [llength $released] more nets released for [expr {[llength $pins] / 2}] pins"
-  foreach net $released { grt::add_net_to_route $net }
-  global_route -allow_congestion
+while {[catch {run_part route $last} message]} {
+  if {![file exists $retry_cells] || [incr retries] > $eco(route_retries)} { error "ECO route: $message" }
+  report_text "route retry $retries"
 }
-set violations [drt::detailed_route_num_drvs]
-global_connect
-check_supply_pins
-if {!$violations} { write_db $build_dir/$output }
-
-# =============================================================================
-# Timing after repair
-# =============================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $finish(rc_rules)
-report_timing_line "after" $mode {setup hold slew}
-report_text "$moved cells new, resized or moved, $overflow global-route overflow"
-report_text "rerouted [dict size $touched] nets, $violations DRC violations"
-if {$violations} {
-  error "the ECO leaves $violations DRC violations, see $build_dir/8_eco_drc.rpt"
-}
-
-write_spef $build_dir/8_eco_output.spef
 for {set index 0} {$index < $last} {incr index} {
   run_part timing $index
 }
