@@ -30,6 +30,7 @@ r11   cda2522    global route     -          -           -          -         - 
 r12   cda2522    GDS, sign-off    +3.0       0.00        +1.6       0         0         16,057       r12_signoff_timing_met.rst
 r13   cda2522    ECO (stopped)    +2.3       -           -9.4       0         0         -            r13_forwarded_clocks_above_gates.rst
 r14   cda2522    ECO (stopped)    +2.3       -           -9.4       0         0         -            r14_eco_route_retry.rst
+r15   cda2522    GDS, sign-off    +2.3       0.00        -9.4       0         0         16,053       r15_eco_slew_and_route.rst
 ===== ========== ================ ========== =========== ========== ========= ========= ============ =========================
 
 Area is that of the synthesized netlist with its macros for r01, of the placed design for r02 to r04, and the sign-off
@@ -48,4 +49,7 @@ global route's crossing repair (commit fbfb2c8). Run r12 ran `make signoff` once
 commit fbfb2c8; its hold figure is shift at FF. Run r13 went on from run r12's placement with commit 61cde30 and ended with
 the session in its ECO stage: its slack figures are those of the routed database before the ECO's repairs.
 Run r14, from a clean checkout of commit ec5ffc4, stopped in its ECO route on a name lookup of the stage's own
-retry, with r13's figures to that point.
+retry, with r13's figures to that point. Run r15 went on from r14's routed database with commits 73286b1 and
+fc2833c (ECO slew step and route retry), and its ECO route did not end clean in either attempt; its sign-off
+figures are those of r14's routed database taken to the final stage without the ECO and judged by the sign-off
+command alone (SIGNOFF FAIL on two hold misses at FF that the ECO mends, slew open).

@@ -16,17 +16,19 @@ corner and the PLL keep-out at the southwest corner. M4 wiring is drawn in blue 
 ## Status
 
 The design is not signed off. The RTL was frozen at commit 1f1b5f0; one change with its reason has followed
-(commit cda2522, specification section 11.1). The latest whole run, r12 (`make signoff` once, uninterrupted, from a
-clean checkout of commit fbfb2c8), ended in SIGNOFF FAIL with 22 checks passed. Setup and hold are met at SS, TT
-and FF in both modes (setup +3.0 ps at SS in func, worst hold +1.6 ps in shift at FF), the clock checks pass, the
-inter-tree skew is within 40 ps in every band at SS and FF, and the ECO stage repairs the routed database with no
-DRC violation. The sign-off's slack and clocks checks failed only because their pending rows had nothing left to
-cover; those rows are gone. equiv, rtl and gatesim, and the project's reset_xcheck and divider_phase, failed on one
-defect of the tree stage: `ant_clk` was taken below the downlink port's clock gate and toggled only while that
-port loaded. The fix (commit 61cde30: forwarded clocks taken above every gate) has not had a whole run. Open are
-slew on 4 pins at SS and core_clk's insertion at SS (`signoff/pending`). The record is
-`runs/r12_signoff_timing_met.rst`; the table gives the specification's targets against the figures measured so
-far, each with the run that gave it.
+(commit cda2522, specification section 11.1). The latest whole run to a sign-off verdict, r12 (`make signoff` once,
+uninterrupted, from a clean checkout of commit fbfb2c8), ended in SIGNOFF FAIL with 22 checks passed, on `ant_clk`
+taken below the downlink port's clock gate. The fix (commit 61cde30: forwarded clocks taken above every gate) has
+since had a clean run, r14 (commit ec5ffc4), which stopped in its ECO route (DRT-1231 on two scan-enable pins, and
+a retry that did not find the cells by name). Run r15 went on from r14's routed database: its ECO route did not end
+clean in two attempts (546 DRC violations, then 484 when stopped), so the sign-off command judged r14's routed
+database without the ECO: SIGNOFF FAIL with 27 checks passed. equiv, rtl, gatesim, clocks, crossings, DRC and LVS
+pass, so the forwarded-clock fix works; slack fails on two hold misses at FF (-0.3 ps in func, -9.4 ps in shift)
+that the ECO's repairs mend when its route ends clean, and slew stays open (10 pins at SS, which the ECO's new
+sizing step mends, and 25 pins at FF on one 80-load net, which it does not). Setup is met at every corner (+2.3 ps
+at SS in func). Also open is core_clk's insertion at SS (`signoff/pending`). The records are
+`runs/r12_signoff_timing_met.rst` and `runs/r15_eco_slew_and_route.rst`; the table gives the specification's
+targets against the figures measured so far, each with the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,15 +42,16 @@ far, each with the run that gave it.
 | Hold in scan shift, routed | slack not negative | +1.6 ps at FF, +13.3 at TT, +31.8 at SS | r12 sign-off |
 | Routing, DRC, LVS | clean | 0 overflow, 0 DRC after routing and after the ECO; sign-off DRC and LVS passed; no antenna rules in the kit | r06 to r08, r12 |
 | Clock pin slew at TT | 60 ps | within the limit on every pin (r08: 61.3 ps on 7 pins) | r12 sign-off clocks |
-| Clock insertion | 350 ps core, 420 ps divided | core 342.2 to 407.5 ps at SS (missed), half 343.5 to 396.3, quarter 326.3 to 400.6; all within limits at FF | r12 clock_targets |
-| Clock skew | 80 ps | core 65.3, half 52.9, quarter 74.3 ps at SS; 57.1, 37.9, 50.7 at FF | r12 clock_targets |
-| Inter-tree skew at crossings | 40 ps | worst 32.9 ps at SS, 31.6 at FF (south band); every band and direction within 40 | r12 clock_targets |
-| Forwarded clock alignment | 30 ps | -13.0, -7.0, +15.0 ps at SS, -12.3, -7.9, +7.4 at FF (ant_clk gated in r12, see Status); tree-stage estimate after the fix -0.3, +4.4, +1.5 at SS | r12 forwarded_clocks; commit 61cde30 |
+| Signal slew | 320 ps (Liberty) | missed: 10 pins at SS up to 383.2 ps and 25 at FF up to 337.7 ps on the routed database before the ECO (the ECO's sizing step leaves none over 310 ps at SS; not yet routed); r12: 4 pins at SS up to 340.3 ps | r15 sign-off electrical, r15 ECO report |
+| Clock insertion | 350 ps core, 420 ps divided | core 342.5 to 408.9 ps at SS (missed), half 347.8 to 402.4, quarter 328.6 to 400.0; all within limits at FF (r12: core 342.2 to 407.5) | r15 clock_targets |
+| Clock skew | 80 ps | core 66.4, half 54.6, quarter 71.3 ps at SS; 56.9, 37.3, 48.8 at FF | r15 clock_targets |
+| Inter-tree skew at crossings | 40 ps | worst 30.6 ps at SS, 28.7 at FF (south band); every band and direction within 40 | r15 clock_targets |
+| Forwarded clock alignment | 30 ps | -0.6, +7.1, -0.2 ps at SS, -4.4, +0.9, -3.3 at FF (fh_clk, axi_aclk, ant_clk), every one taken above the clock gates | r15 forwarded_clocks |
 | Synthesized cells | about 50,000 planned, 100,000 ceiling | 74,016 at three lanes (74,109 since commit cda2522) | r06, r07 (r01 for the lane count) |
 | SLVT share | at most 25% of cells | 2,910 of 90,368 cells (3.22%), routed | r06, r07 |
 | Utilization at the start | 48%, outline 1.4:1 | 48.0% at freeze, die 284.904 x 203.310 um kept since (47.8% in r06 and r07) | r05, r06, r07 |
 | Static IR drop | 2% per rail | 1.02% VDD, 1.10% VSS at 140.0 mW (sign-off ir, workload activity) | r12 |
-| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run and in the RTL runs; the final netlist of r12 failed on its gated ant_clk, the global-route netlist of r13 (commit 61cde30) passes | bench reset runs, r06, r07, r12 and r13 divider_phase |
+| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run, in the RTL runs and on the final netlist of r15 (deposits 0 to 3, each reset alone and power-up); the final netlist of r12 failed on its gated ant_clk | bench reset runs, r06, r07, r12, r13 and r15 divider_phase |
 
 The lane count departs from the plan's rule of the count nearest 50,000, which would pick two lanes: at two lanes
 the uplink latency exceeds 26 core cycles below W = 12 (run r01). The scan chains keep to their clock trees, so
@@ -102,13 +105,14 @@ and views, 34 of sign-off and 21 of the project's checks), and needs about 44 GB
 
 ## Open items
 
-What is not met stands in `signoff/pending` with its figure from run r12: slew over 320 ps on 4 pins at SS (up to
-340.3 ps; no slew repair runs after the ECO stage, and a repair on the extracted database left 3 pins over), the
-core_clk insertion at SS (342.2 to 407.5 ps against 350, after three recorded attempts; the limiting cause is in
+What is not met stands in `signoff/pending`: slew over 320 ps (run r15: 10 pins at SS up to 383.2 ps, behind weak
+SDFHx1 outputs, which the ECO stage now repairs by driver sizing; 25 pins at FF up to 337.7 ps, 22 of them loads of
+one 80-load net whose routed wire the global-route estimate reads at about half the extracted slew), the core_clk
+insertion at SS (run r12: 342.2 to 407.5 ps against 350, after three recorded attempts; the limiting cause is in
 the pending row and the specification, section 9.2), and Liberty views without interface arcs, which the timing
-abstract stands in for. Run r12's failures of equiv, rtl, gatesim, reset_xcheck and divider_phase come from the
-gated `ant_clk`, whose fix has not had a whole run. The global route's hold repair leaves the crossings to the ECO
-stage, since with both corners loaded it misjudges them. The lane count and the divided scan chains' lengths
+abstract stands in for. The ECO stage's incremental route does not end clean on run r14's database (run r15), so
+the last hold repairs at FF have no routed result yet. The global route's hold repair leaves the crossings to the
+ECO stage, since with both corners loaded it misjudges them. The lane count and the divided scan chains' lengths
 depart from the plan for the reasons given there.
 
 Three drawn mutants survive the bench in run r08, and the same three survive the mutant check repeated after the
