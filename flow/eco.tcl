@@ -21,6 +21,7 @@ set cell_list $build_dir/8_eco_cells.tcl
 set report    $build_dir/8_eco.rpt
 set route_nets  $build_dir/8_eco_route_nets.tcl
 set retry_cells $build_dir/8_eco_retry_cells.tcl
+set split_nets  $build_dir/8_eco_split_nets.tcl
 
 # =============================================================================
 # Procedures
@@ -187,13 +188,90 @@ proc stronger_cell {lib_cell} {
   return $best
 }
 
-# Slew repair by driver sizing, on extracted parasitics: the driver of each
-# net with a pin over the limit less margin takes the next stronger cell of
-# its kind, until no pin is over or no driver can grow. Sizing keeps the
-# routed net as it is, where a buffer would need a net without parasitics.
+# Loads of a net split in two by location: the half away from the driver
+# moves to a copy of the driver, placed at that half's centre and fed from the
+# same inputs. The net is listed so that the route releases its old wires.
+proc split_net {inst_name pin_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set output [$inst findITerm $pin_name]
+  set net [$output getNet]
+  if {[llength [$net getBTerms]]} { return "" }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "split: no location for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    lappend loads [list $iterm $x $y]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set middle [expr {[llength $sorted] / 2}]
+  set halves [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+  lassign [$inst getLocation] driver_x driver_y
+  set far ""
+  set far_distance -1
+  foreach half $halves {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $half { lindex $load 1 }]] / double([llength $half]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $half { lindex $load 2 }]] / double([llength $half]))}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $half
+      set far_distance $distance
+      set centre [list $x $y]
+    }
+  }
+
+  set name ${inst_name}_split
+  while {[$block findInst $name] ne "NULL"} { append name _1 }
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet] }
+  }
+  set net_name [$net getName]_split
+  while {[$block findNet $net_name] ne "NULL"} { append net_name _1 }
+  set new_net [odb::dbNet_create $block $net_name]
+  [$copy findITerm $pin_name] connect $new_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $copy setOrient R0
+  $copy setLocation {*}$centre
+  $copy setPlacementStatus PLACED
+
+  set file [open $::split_nets a]
+  puts $file [$net getName]
+  close $file
+  return "$name drives [llength $far] of [llength $loads] loads"
+}
+
+# Slew repair on extracted parasitics. Where the driver's own output is fast
+# and its loads are slow, the slew is made in the routed wire, and a larger
+# driver does not mend it (run r15: 33.8 ps at a BUFx10, 337.7 ps at its far
+# loads at FF; 122.7 and 318.4 ps at SS), so such a net is split. Every other driver of a pin over the
+# limit less margin takes the next stronger cell of its kind, until no pin is
+# over or no driver can grow. Sizing keeps the routed net as it is, where a
+# buffer would need a net without parasitics.
 proc repair_slew {margin} {
   set sized 0
+  set split 0
   set left {}
+  # A net split in an earlier step still carries its whole extracted network
+  # in this session, so it is not split again
+  set done [dict create]
+  if {[file exists $::split_nets]} {
+    set file [open $::split_nets]
+    foreach name [read $file] {
+      set driver [get_pins -of_objects [get_nets $name] -filter "direction==output"]
+      dict set done [get_name [get_cells -of_objects $driver]] 1
+    }
+    close $file
+  }
   for {set pass 1} {$pass <= $::eco(slew_passes)} {incr pass} {
     set pins [slew_violators $margin]
     if {![llength $pins]} break
@@ -205,22 +283,38 @@ proc repair_slew {margin} {
       set net [get_nets -quiet -of_objects $object]
       set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
       if {[llength $driver] != 1} { lappend left "$pin (driven by a port)"; continue }
-      dict set drivers [get_name [get_cells -of_objects $driver]] $pin
+      set inst [get_name [get_cells -of_objects $driver]]
+      if {[dict exists $done $inst]} { lappend left "$pin ($inst split before)"; continue }
+      dict set drivers $inst [list $pin $driver]
     }
     set grown 0
-    dict for {inst pin} $drivers {
+    dict for {inst item} $drivers {
+      lassign $item pin driver
       set cell [get_lib_cells -of_objects [get_cells $inst]]
+      set driver_slew [get_property $driver slew_max]
+      set pin_slew [get_property [get_pins $pin] slew_max]
+      set fanout [expr {[llength [get_pins -of_objects [get_nets -of_objects $driver]]] - 1}]
+      if {$driver_slew < $::eco(split_slew_share) * $pin_slew && $fanout >= $::eco(split_fanout)} {
+        set result [split_net $inst [get_property $driver lib_pin_name]]
+        if {$result eq ""} { lappend left "$pin ($inst drives a port)"; continue }
+        report_text [format "slew     pass %d: %s split, %s, for %s (%.1f ps at the driver, %.1f ps at the pin)" \
+          $pass $inst $result $pin $driver_slew $pin_slew]
+        dict set done $inst 1
+        incr split
+        incr grown
+        continue
+      }
       set stronger [stronger_cell $cell]
       if {$stronger eq ""} { lappend left "$pin ($inst, [get_name $cell], none stronger)"; continue }
       if {![replace_cell $inst [get_full_name $stronger]]} { error "slew repair: $inst not resized to [get_name $stronger]" }
       report_text "slew     pass $pass: $inst [get_name $cell] -> [get_name $stronger] for $pin"
+      incr sized
       incr grown
     }
-    incr sized $grown
     if {!$grown} break
   }
   set pins [slew_violators $margin]
-  report_text "slew     $sized drivers resized, [llength $pins] pins still over [expr {$::eco(slew_limit) - $margin}] ps"
+  report_text "slew     $sized drivers resized, $split nets split, [llength $pins] pins still over [expr {$::eco(slew_limit) - $margin}] ps"
   foreach item $left { report_text "slew     left: $item" }
 }
 
@@ -367,7 +461,7 @@ if {[info exists ::env(ECO_PART)]} {
   exit
 }
 
-file delete $report
+file delete $report $split_nets
 if {!$eco(enabled)} {
   report_text "ECO off in the settings, database passed on unchanged"
   file copy -force $build_dir/$input $build_dir/$output
@@ -445,6 +539,17 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
   }
+}
+
+# A split net keeps its driver but loses loads, so its old wires go too
+if {[file exists $split_nets]} {
+  set file [open $split_nets]
+  foreach name [read $file] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "ECO: no split net $name" }
+    dict set touched $name $net
+  }
+  close $file
 }
 
 # Pins of the cells beside a new or moved one get new access points, and the

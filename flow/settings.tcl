@@ -218,7 +218,7 @@ set route(end_iteration)         64
 # =============================================================================
 
 # Repairs on the routed database, one session each and one route for all:
-# slew at SS by driver sizing, hold at FF and at SS in the functional mode (the global route leaves the
+# slew at SS and FF by driver sizing or net split, hold at FF and at SS in the functional mode (the global route leaves the
 # crossings' hold here) and at FF in sign-off's shift mode, then setup at SS. Setup repair only sizes cells and swaps pins there.
 # Run r06's ECO route stopped with DRT-1231 on a pin of an untouched
 # register beside a new cell: the nets of the cells within
@@ -231,6 +231,7 @@ set eco(input)         7_2_route.odb
 set eco(output)        8_eco.odb
 set eco(steps)         {
   {mode func  corner ss check slew}
+  {mode func  corner ff check slew}
   {mode func  corner ff check hold}
   {mode func  corner ss check hold}
   {mode shift corner ff check hold}
@@ -246,7 +247,11 @@ set eco(hold_margin)   5.0
 set eco(slew_limit)    320.0
 set eco(slew_margin)   10.0
 set eco(slew_passes)   3
-set eco(route_retries) 3
+# A driver whose own slew is under this share of its slow load's, with this
+# many loads or more, has its net split instead (see eco.tcl)
+set eco(split_slew_share)   0.5
+set eco(split_fanout)       8
+set eco(route_retries)      3
 set eco(neighbour_distance) 0.5
 
 # =============================================================================
