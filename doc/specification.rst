@@ -509,7 +509,11 @@ The trees are built as follows (flow/clock_tree.tcl).
    where the driver of each net with a pin over 310 ps (the Liberty limit of 320 ps less 10) takes the next stronger
    cell of its kind and threshold voltage, since run r12 left 4 pins over 320 ps (up to 340.3 ps, a weak SDFHx1
    output) that the global route's repair saw within its margin on estimated parasitics; sizing keeps the routed
-   net and its extracted parasitics, where a buffer would split it into nets without any. Then hold in func at FF and at
+   net and its extracted parasitics, where a buffer would split it into nets without any. A driver whose own slew is
+   under half of its slow load's, with eight loads or more, does not gain from sizing, since the slew is made in the
+   routed wire (run r15: a BUFx10 with 79 loads in about 13 by 10 um, 33.8 ps at its output and up to 337.7 ps at its
+   loads at FF). Its net is split instead: the half of its loads away from the driver, cut at the median along the
+   wider side, moves to a copy of the driver placed at their centre. The same repair then runs at FF. Then hold in func at FF and at
    SS alone, hold in shift at FF, each in a session of its own, then setup in func at SS by sizing and pin swaps
    only, with a 5 ps hold margin. Only new and resized cells move; their nets and the signal nets of every cell
    within 0.5 um of them lose their wires and are routed again, since in run r06 the old wires of an untouched
