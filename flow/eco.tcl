@@ -384,9 +384,23 @@ proc route_touched_nets {} {
   if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> overflow]} {
     error "global route of the touched nets printed no congestion table"
   }
+
+  # Last attempt: every net is routed again from its guide, as the first
+  # route was
+  set end_iteration $::eco(route_end_iteration)
+  if {[info exists ::env(ECO_ROUTE_ALL)]} {
+    set all 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr all
+    }
+    report_text "every wire released: $all more nets"
+    set end_iteration $::route(end_iteration)
+  }
   # The error's own text is only its code, so the pins are read from the log
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::build_dir/8_eco_drc.rpt -droute_end_iter $::route(end_iteration) \
+  set failed [catch {detailed_route -output_drc $::build_dir/8_eco_drc.rpt -droute_end_iter $end_iteration \
                        -verbose 1} message]
   set log [utl::teeStringEnd]
   if {$failed} {
@@ -402,17 +416,24 @@ proc route_touched_nets {} {
     exit 3
   }
   set violations [drt::detailed_route_num_drvs]
+  set antenna_nets [check_antennas -report_file $::build_dir/8_eco_antennas.rpt]
+  if {$antenna_nets && !$violations} {
+    repair_antennas -iterations $::route(antenna_iterations) -ratio_margin $::route(antenna_margin)
+    detailed_route -output_drc $::build_dir/8_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    set antenna_nets [check_antennas -report_file $::build_dir/8_eco_antennas.rpt]
+  }
   global_connect
   check_supply_pins
-  if {!$violations} { write_db $::build_dir/$::output }
+  if {!$violations && !$antenna_nets} { write_db $::build_dir/$::output }
 
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::finish(rc_rules)
   report_timing_line "after" $::mode {setup hold slew}
   report_text "$overflow global-route overflow"
-  report_text "rerouted [dict size $touched] nets, $violations DRC violations"
-  if {$violations} {
-    error "the ECO leaves $violations DRC violations, see $::build_dir/8_eco_drc.rpt"
+  report_text "rerouted [dict size $touched] nets, $violations DRC violations, $antenna_nets antenna violations"
+  if {$violations || $antenna_nets} {
+    error "the ECO leaves $violations DRC and $antenna_nets antenna violations, see $::build_dir/8_eco_drc.rpt"
   }
   write_spef $::build_dir/8_eco_output.spef
 }
@@ -571,11 +592,20 @@ file delete $retry_cells
 
 # The route can stop with DRT-1231, a pin without access point, on a register
 # that the ECO did not touch (runs r06, r14 and r15). The route session then
-# names the pins' cells, whose nets are released too in the next attempt.
+# names the pins' cells, whose nets are released too in the next attempt. A
+# route with those nets released can still end with violations among wires
+# that it keeps (run r15: 546 from the fifth iteration to the 64th), so the
+# last attempt releases every wire and routes the whole block from its guides.
 set retries 0
 while {[catch {run_part route $last} message]} {
-  if {![file exists $retry_cells] || [incr retries] > $eco(route_retries)} { error "ECO route: $message" }
-  report_text "route retry $retries"
+  if {[info exists ::env(ECO_ROUTE_ALL)]} { error "ECO route: $message" }
+  incr retries
+  if {![file exists $retry_cells] || $retries >= $eco(route_retries)} {
+    set ::env(ECO_ROUTE_ALL) 1
+    report_text "route retry $retries, every wire released ($message)"
+  } else {
+    report_text "route retry $retries"
+  }
 }
 for {set index 0} {$index < $last} {incr index} {
   run_part timing $index

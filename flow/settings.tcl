@@ -224,7 +224,8 @@ set route(end_iteration)         64
 # register beside a new cell: the nets of the cells within
 # eco(neighbour_distance) um of a new or moved cell are now rerouted with the
 # touched ones, and a route that still stops so releases the named cells' nets
-# and runs again, up to eco(route_retries) times. With eco(enabled) 0 the
+# and runs again. The last of eco(route_retries) retries routes every net
+# again from its guide. With eco(enabled) 0 the
 # routed database goes on to the final stage as it is.
 set eco(enabled)       1
 set eco(input)         7_2_route.odb
@@ -251,7 +252,10 @@ set eco(slew_passes)   3
 # many loads or more, has its net split instead (see eco.tcl)
 set eco(split_slew_share)   0.5
 set eco(split_fanout)       8
-set eco(route_retries)      3
+set eco(route_retries)      2
+# An attempt that keeps most wires either converges in a few iterations or
+# not at all (run r15), so it gets fewer than the full route
+set eco(route_end_iteration) 16
 set eco(neighbour_distance) 0.5
 
 # =============================================================================
