@@ -519,7 +519,9 @@ The trees are built as follows (flow/clock_tree.tcl).
    within 0.5 um of them lose their wires and are routed again, since in run r06 the old wires of an untouched
    neighbour left its pin without access (DRT-1231). A route that still stops so names the pins' cells, and the
    route runs again in a new session from the placed database with their nets released too (run r15: a retry in
-   the session of the stopped route left 546 DRC violations). Run r10 so repaired 76 cells and rerouted 1,173 nets with no DRC violation.
+   the session of the stopped route left 546 DRC violations). Such attempts stop after 16 iterations, and the last
+   attempt releases every wire and routes the whole block again from its guides, as the first detailed route did.
+   Antennas are checked, and repaired once, after the ECO route. Run r10 so repaired 76 cells and rerouted 1,173 nets with no DRC violation.
 
 9.3 Timing abstract
 -------------------
