@@ -79,7 +79,11 @@ The retry from the placed database, with their 10 nets released, converged:
 Run r15's retry of the same kind was stopped by hand at 484 violations late in its second iteration; this run
 shows it would have ended. Because a retry in place stayed at 546 violations from its fifth iteration to its 64th
 in run r15, commit 6094c60 (after this run's checkout) caps the attempts that keep most wires at 16 iterations
-and makes the last attempt route every net again from its guide. That path has not run yet.
+and makes the last attempt route every net again from its guide. That path was tried after the run, with commit
+6094c60's route session on this run's placed database (`ECO_ROUTE_ALL=1`, 8 threads, from 06:34): it released
+95,467 more nets, and its violations went 23,864, 2,791 and 1,575 after the first three iterations (the first
+route of run r14: 23,618, 2,750 and 1,497). It had not ended when this record was written, so whether it reaches
+0 and what timing it gives are not known.
 
 Timing after the ECO route, from the ECO report (ps):
 
@@ -179,5 +183,5 @@ flops in 1,611 cycles. The timing abstract's worst difference from flat timing i
 ======
 
 - core_clk insertion at SS (pending, three attempts recorded).
-- The ECO route's last attempt, which routes every net again, has not run.
+- The ECO route's last attempt, which routes every net again, was tried after the run and had not ended (section 4).
 - A clean `make signoff` of the closing commit, to repeat SIGNOFF PASS without the stale row.
