@@ -82,8 +82,9 @@ in run r15, commit 6094c60 (after this run's checkout) caps the attempts that ke
 and makes the last attempt route every net again from its guide. That path was tried after the run, with commit
 6094c60's route session on this run's placed database (`ECO_ROUTE_ALL=1`, 8 threads, from 06:34): it released
 95,467 more nets, and its violations went 23,864, 2,791 and 1,575 after the first three iterations (the first
-route of run r14: 23,618, 2,750 and 1,497). It had not ended when this record was written, so whether it reaches
-0 and what timing it gives are not known.
+route of run r14: 23,618, 2,750 and 1,497), then 25, 1, 1 and 0, ending at 07:35 with no DRC or antenna
+violation. Its own timing at SS with new extraction was setup +2.3 ps, hold +11.4 ps and no pin over 320 ps
+(against +2.5, +11.6 and none after the retry in place); hold at FF was not read.
 
 Timing after the ECO route, from the ECO report (ps):
 
@@ -183,5 +184,5 @@ flops in 1,611 cycles. The timing abstract's worst difference from flat timing i
 ======
 
 - core_clk insertion at SS (pending, three attempts recorded).
-- The ECO route's last attempt, which routes every net again, was tried after the run and had not ended (section 4).
+- The ECO route's last attempt, which routes every net again, ended clean when tried after the run, but its FF hold was not read (section 4).
 - A clean `make signoff` of the closing commit, to repeat SIGNOFF PASS without the stale row.

@@ -107,7 +107,7 @@ What is not met stands in `signoff/pending`: the core_clk insertion at SS (run r
 350, after three recorded attempts; the limiting cause is in the pending row and the specification, section 9.2),
 and Liberty views without interface arcs, which the timing abstract stands in for. The ECO stage's route stops on
 DRT-1231 at two scan-enable pins of untouched registers on this database (runs r14 to r16), and its retry with
-their nets released converges (run r16); a last attempt that routes every net from its guide was tried on run r16's placed database and had not ended when recorded. The
+their nets released converges (run r16); a last attempt that routes every net from its guide ended with 0 DRC violations when tried on run r16's placed database. The
 global route's hold repair leaves the crossings to the ECO stage, since with both corners loaded it misjudges them.
 The lane count and the divided scan chains' lengths depart from the plan for the reasons given there.
 
