@@ -32,6 +32,7 @@ r13   cda2522    ECO (stopped)    +2.3       -           -9.4       0         0 
 r14   cda2522    ECO (stopped)    +2.3       -           -9.4       0         0         -            r14_eco_route_retry.rst
 r15   cda2522    GDS, sign-off    +2.3       0.00        -9.4       0         0         16,053       r15_eco_slew_and_route.rst
 r16   cda2522    GDS, sign-off    +2.5       0.00        +0.7       0         0         16,055       r16_eco_net_split.rst
+r17   cda2522    GDS, sign-off    +2.5       0.00        +0.7       0         0         16,055       r17_release.rst
 ===== ========== ================ ========== =========== ========== ========= ========= ============ =========================
 
 Area is that of the synthesized netlist with its macros for r01, of the placed design for r02 to r04, and the sign-off
@@ -56,4 +57,6 @@ figures are those of r14's routed database taken to the final stage without the 
 command alone (SIGNOFF FAIL on two hold misses at FF that the ECO mends, slew open). Run r16 ran `make signoff` once,
 uninterrupted, from a clean checkout of commit 2f0ae2b; its hold figure is shift at FF. It met every check of the
 sign-off command and ended in SIGNOFF FAIL only on a pending row under which nothing failed; the sign-off command
-run again on its database after the row's removal (commit 3eec6d6) gave SIGNOFF PASS (29 checks passed).
+run again on its database after the row's removal (commit 3eec6d6) gave SIGNOFF PASS (29 checks passed). Run
+r17 ran `make signoff` once, uninterrupted, from a clean checkout of commit 9effd32, repeated run r16's layout
+and figures, and gave SIGNOFF PASS; its hold figure is shift at FF.

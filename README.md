@@ -7,25 +7,27 @@ beamformer with block floating point and sends eCPRI packets to the MAC. It runs
 on-block 2:1 and 4:1 divided clocks for the MAC and beamformer ports, holds 22 SRAM macros, and is implemented in
 ASAP7 with an own Yosys and OpenROAD flow.
 
-![Routed layout](runs/images/routed_r16.png)
+![Routed layout](runs/images/routed_r17.png)
 
-The picture shows the routed block of run r16: two macro rows of packet-buffer banks in facing pairs, the
+The picture shows the routed block of run r17 (release 1.0): two macro rows of packet-buffer banks in facing pairs, the
 descriptor macros at their west end, the staging macros at their east end, the section tables at the northwest
 corner and the PLL keep-out at the southwest corner. M4 wiring is drawn in blue and M5 in orange.
 
 ## Status
 
-The design is not yet signed off. The RTL was frozen at commit 1f1b5f0; one change with its reason has followed
-(commit cda2522, specification section 11.1). Run r16, `make signoff` once from a clean checkout of commit 2f0ae2b
-with an empty build folder and HOME (3 h 49 min), met every check of the sign-off command: setup and hold in both
-modes at SS, TT and FF, slew and capacitance, routing, DRC, LVS, drop, equivalence and the gate-level benches. Its
-verdict was still SIGNOFF FAIL, on one item: the pending list held a row for slew under which nothing failed any
-more, and the command requires such a row to be removed. With the row removed (commit 3eec6d6), the sign-off
-command gave SIGNOFF PASS (29 checks passed) on the same database. That second run of the command is not a clean
-`make signoff`, so the block counts as signed off only once a clean run of the closing commit repeats it. Of the
-project's own checks, all pass but the clock targets: core_clk's insertion at SS is 342.3 to 408.8 ps against 350
-ps, open after three recorded attempts (`signoff/pending`). The record is `runs/r16_eco_net_split.rst`; the table
-gives the specification's targets against the figures measured so far, each with the run that gave it.
+Release 1.0 is commit 9effd32, signed off by the sign-off command. Run r17, `make signoff` once from a clean
+checkout of that commit with an empty build folder and an empty HOME (3 h 22 min), gave SIGNOFF PASS (28 checks
+passed): setup and hold in both modes at SS, TT and FF, slew and capacitance, routing, DRC, LVS, drop, equivalence
+and the gate-level benches. The sign-off command's release run on the same checkout and database, `signoff run
+signoff/fhc.toml --release`, gave SIGNOFF PASS (29 checks passed, its record check included). The RTL was frozen
+at commit 1f1b5f0; one change with its reason has followed (commit cda2522, specification section 11.1).
+
+Two items stay open in `signoff/pending`, as the project's own rows, which the sign-off command does not judge.
+Of the project's own checks, all pass but the clock targets: core_clk's insertion at SS is 342.3 to 408.8 ps
+against 350 ps, open after three recorded attempts. The Liberty views that OpenROAD writes lack the interface
+ports' arcs, and the project's timing abstract stands in for them. The record is `runs/r17_release.rst`; the
+table gives the specification's targets against the figures measured, each with the run that gave it. Run r17's
+layout and figures are those of run r16, byte for byte up to the routed database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,21 +36,21 @@ gives the specification's targets against the figures measured so far, each with
 | Uplink latency | at most 26 core cycles | 20 (workload), 22 (every width 6 to 16) | bench workload, ul_widths |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20; the three survivors proved equivalent | signoff mutants, mutant_equivalence |
 | Line and branch coverage | 90% | 100% and 100% | signoff coverage, r06 to r08 |
-| Setup at SS, routed, func | slack not negative | +2.5 ps (core_clk); TT +217.8, FF +337.3; shift +764.7, +802.0, +822.1 at SS, TT, FF; TNS 0 in every mode and corner | r16 sign-off |
-| Hold in func, routed | slack not negative | +3.0 ps at FF, +9.3 at TT, +11.6 at SS | r16 sign-off |
-| Hold in scan shift, routed | slack not negative | +0.7 ps at FF, +12.3 at TT, +34.1 at SS | r16 sign-off |
-| Routing, DRC, LVS | clean | 0 overflow, 0 DRC after routing and after the ECO; sign-off DRC and LVS passed; no antenna rules in the kit | r16 |
-| Clock pin slew at TT | 60 ps | 28.6 ps at worst (r08: 61.3 ps on 7 pins) | r16 sign-off clocks |
-| Signal slew | 320 ps (Liberty) | 303.9 ps at SS, 253.5 at TT, 267.4 at FF at worst, after the ECO's driver sizing and net split (r15, before it: 10 pins at SS up to 383.2 ps, 25 at FF up to 337.7) | r16 sign-off electrical |
-| Clock insertion | 350 ps core, 420 ps divided | core 342.3 to 408.8 ps at SS (missed), half 343.0 to 396.9, quarter 328.2 to 399.4; at FF core 232.2 to 289.4, all within limits | r16 clock_targets |
-| Clock skew | 80 ps | core 66.5, half 53.9, quarter 71.2 ps at SS; 57.2, 37.3, 48.7 at FF | r16 clock_targets |
-| Inter-tree skew at crossings | 40 ps | worst 30.5 ps at SS (south band, core to quarter), 29.6 at FF (macro rows, core to half); every band and direction within 40 | r16 clock_targets |
-| Forwarded clock alignment | 30 ps | -0.9, +7.2, -0.1 ps at SS, -4.6, +1.0, -3.2 at FF (fh_clk, axi_aclk, ant_clk), every one taken above the clock gates | r16 forwarded_clocks |
-| Synthesized cells | about 50,000 planned, 100,000 ceiling | 74,087 at three lanes (74,065 without buffers and ties) | r16 sign-off size (r01 for the lane count) |
-| SLVT share | at most 25% of cells | 4,869 of 94,046 cells (5.18%), routed | r16 check_final |
+| Setup at SS, routed, func | slack not negative | +2.5 ps (core_clk); TT +217.8, FF +337.3; shift +764.7, +802.0, +822.1 at SS, TT, FF; TNS 0 in every mode and corner | r17 sign-off |
+| Hold in func, routed | slack not negative | +3.0 ps at FF, +9.3 at TT, +11.6 at SS | r17 sign-off |
+| Hold in scan shift, routed | slack not negative | +0.7 ps at FF, +12.3 at TT, +34.1 at SS | r17 sign-off |
+| Routing, DRC, LVS | clean | 0 overflow, 0 DRC after routing and after the ECO; sign-off DRC and LVS passed; no antenna rules in the kit | r17 |
+| Clock pin slew at TT | 60 ps | 28.6 ps at worst (r08: 61.3 ps on 7 pins) | r17 sign-off clocks |
+| Signal slew | 320 ps (Liberty) | 303.9 ps at SS, 253.5 at TT, 267.4 at FF at worst, after the ECO's driver sizing and net split (r15, before it: 10 pins at SS up to 383.2 ps, 25 at FF up to 337.7) | r17 sign-off electrical |
+| Clock insertion | 350 ps core, 420 ps divided | core 342.3 to 408.8 ps at SS (missed), half 343.0 to 396.9, quarter 328.2 to 399.4; at FF core 232.2 to 289.4, all within limits | r17 clock_targets |
+| Clock skew | 80 ps | core 66.5, half 53.9, quarter 71.2 ps at SS; 57.2, 37.3, 48.7 at FF | r17 clock_targets |
+| Inter-tree skew at crossings | 40 ps | worst 30.5 ps at SS (south band, core to quarter), 29.6 at FF (macro rows, core to half); every band and direction within 40 | r17 clock_targets |
+| Forwarded clock alignment | 30 ps | -0.9, +7.2, -0.1 ps at SS, -4.6, +1.0, -3.2 at FF (fh_clk, axi_aclk, ant_clk), every one taken above the clock gates | r17 forwarded_clocks |
+| Synthesized cells | about 50,000 planned, 100,000 ceiling | 74,087 at three lanes (74,065 without buffers and ties) | r17 sign-off size (r01 for the lane count) |
+| SLVT share | at most 25% of cells | 4,869 of 94,046 cells (5.18%), routed | r17 check_final |
 | Utilization at the start | 48%, outline 1.4:1 | 48.0% at freeze, die 284.904 x 203.310 um kept since (47.8% in r06 and r07) | r05, r06, r07 |
-| Static IR drop | 2% per rail | 1.02% VDD, 1.10% VSS at 140.0 mW (sign-off ir, workload activity) | r16 |
-| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run, in the RTL runs and on the final netlist of r16 (deposits 0 to 3, each reset alone and power-up); the final netlist of r12 failed on its gated ant_clk | bench reset runs, r12, r15 and r16 divider_phase |
+| Static IR drop | 2% per rail | 1.02% VDD, 1.10% VSS at 140.0 mW (sign-off ir, workload activity) | r17 |
+| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run, in the RTL runs and on the final netlist of r16 and r17 (deposits 0 to 3, each reset alone and power-up); the final netlist of r12 failed on its gated ant_clk | bench reset runs, r12, r15, r16 and r17 divider_phase |
 
 The lane count departs from the plan's rule of the count nearest 50,000, which would pick two lanes: at two lanes
 the uplink latency exceeds 26 core cycles below W = 12 (run r01). The scan chains keep to their clock trees, so
@@ -86,11 +88,11 @@ which must also reject a database with planted faults, and the proofs of the sur
 | `make model` | the Murphi reorder models and the reference model's self-test (outside CI; needs `rumur`) |
 | `make cases` | writes the reference model's vectors to `tests/cases` |
 
-A whole `make signoff` takes about four hours on 8 threads (run r16: 3 h 49 min, of which 8 minutes to the
-placement, 22 of clock tree and hold rounds, 7 of global route, 51 of detailed routing, 74 of ECO with one route
-retry, 13 of finishing, GDS and views, 35 of sign-off and 19 of the project's checks), and needs about 42 GB of
-memory in the ECO stage's route (40 GB in detailed routing): a second such run does not fit beside it on a 48 GB
-machine.
+A whole `make signoff` takes three and a half to four hours on 8 threads (run r17: 3 h 22 min, of which 7 minutes
+to the placement, 21 of clock tree and hold rounds, 6 of global route, 46 of detailed routing, 65 of ECO with one
+route retry, 11 of finishing, GDS and views, 32 of sign-off and 14 of the project's checks; run r16: 3 h 49 min),
+and needs about 42 GB of memory in the ECO stage's route (40 GB in detailed routing): a second such run does not
+fit beside it on a 48 GB machine.
 
 ## Documents
 
@@ -103,11 +105,11 @@ machine.
 
 ## Open items
 
-What is not met stands in `signoff/pending`: the core_clk insertion at SS (run r16: 342.3 to 408.8 ps against
+What is not met stands in `signoff/pending`: the core_clk insertion at SS (runs r16 and r17: 342.3 to 408.8 ps against
 350, after three recorded attempts; the limiting cause is in the pending row and the specification, section 9.2),
 and Liberty views without interface arcs, which the timing abstract stands in for. The ECO stage's route stops on
-DRT-1231 at two scan-enable pins of untouched registers on this database (runs r14 to r16), and its retry with
-their nets released converges (run r16); a last attempt that routes every net from its guide ended with 0 DRC violations when tried on run r16's placed database. The
+DRT-1231 at two scan-enable pins of untouched registers on this database (runs r14 to r17), and its retry with
+their nets released converges (runs r16 and r17); a last attempt that routes every net from its guide ended with 0 DRC violations when tried on run r16's placed database. The
 global route's hold repair leaves the crossings to the ECO stage, since with both corners loaded it misjudges them.
 The lane count and the divided scan chains' lengths depart from the plan for the reasons given there.
 
