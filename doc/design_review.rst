@@ -11,7 +11,8 @@ Igualada-FHC design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases through it.
 A second reading of the plan against the requirements added cases S1 to S5, and verification of the frozen RTL
-added cases V1 to V3. Each finding below gives its failing case, its severity, the fix and the test or run that
+added cases V1 to V3. The clock structure of release 1.1 (specification, section 9.2) was reviewed before it was
+built, by a reviewer who had only the requirements and the changed section, and gave cases C1 to C10. Each finding below gives its failing case, its severity, the fix and the test or run that
 covers it. Bench runs are named by their `+test=` argument.
 
 .. list-table::
@@ -123,3 +124,53 @@ covers it. Bench runs are named by their `+test=` argument.
      - medium
      - models brought to the specification's timing; their new counterexamples became bench cases
      - make model; bench reorder (far commit on a fresh window, one eAxC filling the buffer, X + 1 committed while X waits in slot 0)
+   * - C1
+     - core_clk's budget of 363 ps estimated leaves about 5 ps against 350 once extracted; read with the late derate, 341 ps becomes 358 ps, and a core partner balanced past the late end moves it later still
+     - high
+     - insertion is measured midway between early and late arrival, as the clock-target check does; the crossing balance never delays a core partner past the core tree's late end; the extraction offset is measured again on the new tree
+     - scripts/clock_targets.tcl at SS and FF on the tree stage's estimate and on the final extracted database; open until a whole run of release 1.1 is extracted
+   * - C2
+     - the north band's far MAC registers on half_clk arrive up to 30 ps after the core tree's late end, and core partners left 15 ps short of it put the pair 45 ps apart
+     - high
+     - the half tree's far branches lose a level (eight top buffers in the root group, each driving one leaf-driver level through repeaters), which took its latest sink from 402 to 384 ps at the tree stage (estimated)
+     - scripts/clock_targets.tcl, north band, at SS and FF; open (tree stage on release 1.0's placement: 45.2 ps at SS, estimated)
+   * - C3
+     - one 20 ps figure for the divided trees' lead at FF serves every band, while the bands differ in how much of their delay is wire; a band balanced at SS can leave 40 ps at FF
+     - medium
+     - none in the tree stage yet; the bands are judged at both corners
+     - scripts/clock_targets.tcl at FF, every band
+   * - C4
+     - crossing hold at FF is repaired only after routing, where routed hold comes 23 to 30 ps below the placement estimate
+     - medium
+     - kept: the ECO stage repairs the crossings at FF and at SS alone on extracted parasitics, and the sign-off command loads one corner at a time, as the flow's rounds do
+     - sign-off timing of every whole run (release 1.0, run r17: hold +3.0 ps at FF in func)
+   * - C5
+     - hold at SS stands in for hold at FF at the SRAM inputs, but the clock path scales by 0.51 from SS to FF where data paths scale by about 0.7, so 35 ps at SS may leave nothing at FF; a level that misses every bound by least can break the skew target
+     - high
+     - the skew bound is hard: no SRAM is clocked more than 60 ps ahead of the core tree's late end; hold that the chosen level leaves is repaired by the delay-cell round at FF, whose count judges the choice
+     - hold stage, first round (SRAM delay cells at FF); scripts/clock_targets.tcl core skew
+   * - C6
+     - the half tree's near AXI branch arrives about 150 ps before its far branches, and a leaf balance of six steps that stops 60 ps short of the late end leaves over 80 ps of skew
+     - medium
+     - each tree's top buffers are balanced first, one delay cell a step at each early branch's input, up to 12 steps, until every branch's late end is within 20 ps of the latest
+     - scripts/clock_targets.tcl, half_clk skew at SS and FF
+   * - C7
+     - in scan shift the divided trees skip the divider, and each divider flop, clocked at the root, feeds a chain flop clocked about 320 ps later
+     - medium
+     - open: the shift round of the hold stage repairs these hops with delay cells (release 1.0: -183.2 ps before repair at FF)
+     - sign-off timing in shift at SS and FF; scripts/scan_shift.sh
+   * - C8
+     - no slew bound is set on the trunk and the long repeated branches, only on leaf nets
+     - medium
+     - open: the sign-off clock check bounds clock pin slew at 60 ps at TT on every clock pin; repeater spacing (110 um on the core trunk, 150 um on the half tree's branches) is not yet derived from a slew bound
+     - sign-off clocks check (clock pin slew)
+   * - C9
+     - crossings into a clock gate's enable are left out of the inter-tree figure, although the gate's latch captures a crossing signal
+     - medium
+     - the check lists them apart with their figures, and section 9.2 gives the reason (the gate's clock pin leads its registers by the gate's own delay); their setup and hold are judged by the sign-off's timing checks
+     - scripts/clock_targets.tcl (listed apart); sign-off timing
+   * - C10
+     - the plan does not state how insertion and skew are measured, that the divider flops are left out of the core skew, or the forwarded clocks' offsets at FF
+     - low
+     - section 9.2 and the clock-target check state the measure (midway between early and late, divider flops left out); forwarded clocks are checked at SS and FF
+     - scripts/clock_targets.tcl, scripts/forwarded_clocks.tcl

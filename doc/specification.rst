@@ -409,18 +409,44 @@ the clock tree stage.
 
 The targets are 80 ps of skew within a clock, 40 ps between core_clk and either divided clock at crossing
 registers, and insertion delay of at most 350 ps for core_clk and 420 ps for the divided clocks, measured from
-`core_clk` at both corners. All three trees start at the southwest corner. The planned insertion at SS is given
-below in ps.
+`core_clk` at both corners.
 
-============================================== ========== =========================
-Segment                                        core_clk   half_clk, quarter_clk
-============================================== ========== =========================
-port, input buffer and scan clock mux          60         60
-divider clock-to-output and root mux                      100
-trunk to the far band (about 400 um, M5 to M7) 170        170
-branches and leaves                            100        60
-Total                                          330        390
-============================================== ========== =========================
+All three trees start in the root group at the clock entry, just north of the PLL keep-out, and every tree is
+built from the flow's own buffers; the tool's tree builder is not used. Each tree has one kind of sink, a clock
+gate clone or an ungated leaf buffer, each driving one local cluster of at most 12 registers within 20 um, so that
+every register is reached through the same number of stages. The SRAM clock buffers are sinks of the core tree
+too, at a level chosen from their paths (step 4).
+
+The core tree's sinks lie over the whole core. A trunk with one repeater runs from the root buffer to the middle of
+the sinks, about 193 um away. There four top buffers, one for each quarter of the sinks, drive the four level-1
+nodes, which drive 16 level-2 nodes, which drive 128 leaf drivers (BUFx24) of about 22 sinks each. Each part is
+found by halving the sinks at the median of their wider spread, so that the nodes of one level drive equal
+counts, and each node sits at the middle of the parts that it drives. A single top buffer that drove the four
+long branches together took 73 ps at SS, against 59 ps for one buffer a branch. The quarter tree has the same
+form, with 16 leaf drivers over the south band. The half tree serves the AXI registers beside the clock entry and
+the MAC registers along the north edge, up to 385 um away. Balanced at the middle of its sinks, it made the AXI
+registers as late as the far MAC registers (west band 46.6 ps of inter-tree skew at SS, estimated). Its eight top
+buffers therefore stand in the root group, one for each eighth of its sinks, and each drives its leaf driver
+through a repeater at least every 150 um. The near parts are then delayed by the leaf balance (step 5).
+
+The planned insertion at SS, estimated from placement at the tree stage for the latest sink of each tree before
+any balance, is given below in ps. Run r18, a rerun of release 1.0, estimated core_clk at 364.6 to 426.7 ps at
+this stage, and the extracted sign-off timing of the same database (run r17) gave 342.3 to 408.8 ps, 18 to 22 ps
+less. The core budget of 365 ps therefore leaves about 5 ps against 350 ps once extracted.
+
+================================================ ========== ========== ===========
+Segment                                          core_clk   half_clk   quarter_clk
+================================================ ========== ========== ===========
+port input buffer and root mux                   42         42         42
+divider clock-to-output and divided root mux                78         78
+root buffer                                      22         22         22
+trunk                                            49                    51
+top buffers                                      59         24         51
+levels down to the leaf drivers                  153        180        60
+gate clone or leaf buffer and its cluster        38         38         40
+Total                                            363        384        344
+Limit                                            350        420        420
+================================================ ========== ========== ===========
 
 Each forwarded clock (fh_clk, axi_aclk and ant_clk) leaves the block through a buffer of its own at its pin. Its
 arrival at the pin must lie within 30 ps of the mean clock arrival at the port registers of its interface, at SS and
@@ -440,9 +466,8 @@ trees and are generated clocks there too; timed as data against the mean scan_cl
 missed output hold by the divider delay that the divided trees skip in that mode (-94.0 ps at SS).
 
 The divided path carries a divider clock-to-output and a root mux that the core path lacks, so the scan clock
-muxes, the divider flops and the trunk buffers are SLVT, and the divided trees, with about a tenth of the core
-tree's sinks, use fewer levels. The 40 ps match is closed at each crossing band by delaying the earlier side's
-clock pins there.
+muxes, the divider flops and the trunk buffers are SLVT. The 40 ps match is closed at each crossing band by
+delaying the earlier side's clock pins there.
 
 The trees are built as follows (flow/clock_tree.tcl).
 
@@ -456,31 +481,48 @@ The trees are built as follows (flow/clock_tree.tcl).
    off, and the crossing balance was made against the slower source (run r08).
 2. Synthesis gives one clock gate to each enable, and some gates serve over 2,000 registers across the die. Each
    gate is cloned by location until every clone drives at most 12 registers within 20 um, and the clones (ICGx4,
-   SLVT) drive their clusters directly. The tree builder then builds only the three root nets, and clusters at most
-   8 gates within 20 um on a leaf buffer. In run r08, with 16 registers within 30 um and 16 gates a leaf, the leaf
-   buffers drove 30 to 43 fF and took 43 to 76 ps at SS, and the gated sinks, 19,547 of the 21,676 core sinks,
-   spread over 123 ps before balance (placement estimate).
-3. The builder puts the gates on a subtree of their own, which reaches the gated registers about 60 ps after the
-   ungated ones. A chain of buffers ahead of the ungated registers' subtree closes that gap, and stops a step short
-   of it: a chain one step past the gated registers (about 20 ps, run r09) set the late end of the whole tree,
-   since every leaf is then balanced up to that end less a window. Leaf nets wider than
-   40 um or slower than 75 ps at SS get a buffer for each local cluster, and a leaf that still leads its clock's
-   late end by more than 60 ps gets one more buffer at its input.
-4. Each SRAM clock pin gets a buffer of its own, since the tree builder would put the SRAMs on a macro tree of
-   their own. The buffer hangs on the branch net that feeds the nearest ungated leaf buffer, so that its delay takes
-   the place of the leaf buffer's. Hung below the leaf, as up to run r08, the SRAMs were clocked about 70 ps after
-   the registers that feed them at FF, and the macros' 50 ps hold then took 6,162 delay cells at 1,489 inputs.
-5. At each crossing band the launch and capture clock pins of every crossing path between two registers are
-   collected; a path that ends on a clock gate's enable, on either side, is left out. The divided side's pins are
-   delayed to within 15 ps of the band's latest pin and the core partners to within 15 ps of a point 10 ps ahead
-   of it, since the divided trees come out about 20 ps earlier against the core tree at FF than at SS. Each step is
-   a buffer for each local group of pins, and the number of steps follows from the measured delay of the first.
-   Up to run r10 a divided clock gate's clock pin was taken as a crossing pin when a core path ended on its
-   enable; delaying it moved every register behind the gate, which then got steps of its own as well, and the west
-   band's AXI read-data registers ended 40 ps past the band's late end (65.0 ps of inter-tree skew at SS,
-   estimated). With the gates left out and the core window narrowed from 25 to 15 ps, the tree stage's estimate on
-   run r10's placement gave at most 25.2 ps at SS and 32.4 ps at FF in every band.
-6. Setup is repaired at SS in the same session. Hold is repaired in five rounds of their own (flow/hold.tcl).
+   SLVT) drive their clusters directly. The ungated registers of each tree are split the same way, and each
+   cluster gets a leaf buffer (BUFx4f, SLVT). Up to release 1.0 the tree builder put the gates on one subtree and
+   the ungated registers and SRAMs on another, which reached its sinks about 60 ps earlier, and a chain of four
+   buffers ahead of that subtree brought it to the gated one (section 11.2).
+3. Each tree is built from its sinks as described above. Its buffers are placed at the computed points and
+   legalized, and its nets carry the clock's signal type.
+4. Each SRAM clock pin gets a buffer of its own (BUFx6f), which is tried on the nearest node of each level of the
+   core tree below the top, all SRAMs at once. For each level the SRAM's clock arrival, the hold slack of its
+   inputs and the setup slack into and out of it are read at SS. Levels that clock the SRAM more than 60 ps
+   ahead of the core tree's late end are never taken, so that the skew target holds. Of the others, the deepest
+   level is kept at which the hold slack is at least 35 ps and both setup slacks at least 20 ps, or else the one
+   that misses those bounds by least. The macros need 50 ps of input hold at every corner. With cell and wire
+   delays about 0.7 times those at SS, hold at FF is about 0.7 times that at SS less 17 ps, so 35 ps at SS leaves
+   a few ps at FF. The clock path scales by less than that (0.51 up to the divider output), so the hold stage's
+   delay-cell round at FF repairs what the choice leaves, and its count judges the choice.
+   In release 1.0 the SRAMs were clocked about 75 ps after the registers that feed them at FF, and the hold stage
+   put 3,291 delay cells at their inputs (run r18).
+5. Leaf nets wider than 40 um or slower than 75 ps at SS get a buffer for each local cluster. The top buffers of
+   each tree are then balanced: a branch whose late end leads the latest branch's by more than 20 ps gets a
+   delay cell (BUFx4f) at its top buffer's input, one step at a time for all such branches, up to 12 steps. This
+   brings the half tree's near AXI branch, about 150 ps early, to its far branches. A leaf driver that still
+   leads its clock's late end by more than 60 ps gets one more buffer at its input, up to six. The SRAMs are left
+   out of these balances, since their arrival is chosen in step 4.
+6. At each crossing band the launch and capture clock pins of every crossing path between two registers are
+   collected; a path that ends on a clock gate's enable, on either side, is left out. The bands are those of the
+   clock-target check: south below the macro rows, west beside them up to the section tables, north above them.
+   The band's target is its latest pin, but no later than 10 ps after the core tree's late end. The divided side's
+   pins are delayed to within 15 ps of the target and the core partners to within 15 ps of a point 10 ps ahead of
+   it, since the divided trees come out about 20 ps earlier against the core tree at FF than at SS. Each step is a
+   buffer for each local group of pins, and the number of steps follows from the measured delay of the first.
+   The north band's far MAC registers come after the core tree's late end, and delaying their core partners to
+   them would raise core_clk's insertion, so the two sides there may stand up to about 30 ps apart. Up to release
+   1.0 the bands were taken against all macros, the section tables among them, so the MAC registers fell into the
+   west band with the AXI registers and one target served both.
+
+The crossings that end on a clock gate's enable are not counted in the inter-tree figure. The gate's latch takes
+the enable on the gate's own clock pin, one stage ahead of the registers that the gate clocks, so the difference
+between the launch register's clock and that pin is the gate's own lead and not a mismatch between the trees.
+The enable path is timed against that pin by the sign-off's setup and hold checks like any other path, with its
+slack given in section 11.2.
+
+7. Setup is repaired at SS in the same session. Hold is repaired in five rounds of their own (flow/hold.tcl).
    The first puts delay cells (HB1xp67, one a pass, up to six passes) straight at every SRAM input below the hold
    margin at FF: the macros need 50 ps of hold at every corner, and the repair would put its delay cells inside
    the mux trees ahead of the staging buffer's data inputs, at several points of the long select paths, where
@@ -498,14 +540,14 @@ The trees are built as follows (flow/clock_tree.tcl).
    edge through a clock gate whose test enable is held, so the registers behind the gates would go untimed in the
    flow while sign-off times them (run r06: sign-off found 791 hold misses in shift at FF that the flow did not
    see). Each round ends with a slew and capacitance repair of the nets its delay cells lengthened.
-7. Global routing repairs slew, setup and hold once more with its own parasitics, SS and FF loaded and the same
+8. Global routing repairs slew, setup and hold once more with its own parasitics, SS and FF loaded and the same
    10 ps hold margin. Routed hold came out 23 to 30 ps below the placement estimate in runs r07 and r08, and the
    slew of long nets behind the hold stage's delay cells (up to 412.5 ps at SS in run r08) was not repaired after
    placement. Its hold repair leaves the crossings between `core_clk` and the divided clocks out, for the reason
-   of step 6: in run r11, which repaired them there after the rounds with one corner loaded, it added 1,318 hold
+   of step 7: in run r11, which repaired them there after the rounds with one corner loaded, it added 1,318 hold
    buffers against run r10's 252. The crossings' routed hold is repaired by the ECO stage at FF and at SS alone,
    with extracted parasitics.
-8. The ECO stage (flow/eco.tcl) repairs the routed database with the sign-off extraction: first slew in func at SS,
+9. The ECO stage (flow/eco.tcl) repairs the routed database with the sign-off extraction: first slew in func at SS,
    where the driver of each net with a pin over 310 ps (the Liberty limit of 320 ps less 10) takes the next stronger
    cell of its kind and threshold voltage, since run r12 left 4 pins over 320 ps (up to 340.3 ps, a weak SDFHx1
    output) that the global route's repair saw within its margin on estimated parasitics; sizing keeps the routed

@@ -210,6 +210,46 @@ foreach gate [$block getInsts] {
 }
 puts "clock gates: $clones clones"
 
+# =============================================================================
+# Ungated leaf clusters
+# =============================================================================
+# The ungated registers of each tree are split into clusters like the gate
+# clones', each on a leaf buffer of its own, so that a tree sees one kind of
+# sink: a gate clone or a leaf buffer, each driving one local cluster.
+
+proc clock_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+foreach mux {core half quarter} {
+  set root [$block findNet ${mux}_clock_tree]
+  set ungated {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    lappend ungated $iterm
+  }
+  set leaves 0
+  foreach cluster [split_by_extent $ungated $clock_tree(gate_fanout) $gate_extent] {
+    set buffer [clock_buffer $clock_tree(leaf_buffer) ${mux}_clock_leaf_$leaves {*}[centre $cluster]]
+    [$buffer findITerm A] connect $root
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm Y] getNet]
+    }
+    incr leaves
+  }
+  puts "$mux tree: $leaves leaf buffers for [llength $ungated] ungated registers"
+}
+
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
@@ -264,20 +304,123 @@ foreach {port mux} {fh_clk half axi_aclk half ant_clk quarter} {
 # =============================================================================
 # Trees
 # =============================================================================
-# Only the three root nets get a tree; the gate clones drive their clusters.
+# Each tree is built from its root buffer in the root group. A trunk of
+# repeaters runs to the middle of the tree's sinks, and below it each level
+# halves its sinks by location a fixed number of times and puts a buffer at
+# the middle of each part, down to the leaf drivers. Every gate clone and
+# ungated leaf buffer is then reached through the same number of stages over
+# similar distances, so that no branch waits for a slower one.
 
-set root_nets [lmap mux {core half quarter} { expr {"${mux}_clock_tree"} }]
-clock_tree_synthesis \
-  -clk_nets $root_nets \
-  -buf_list $clock_tree(buffers) \
-  -root_buf $clock_tree(root_buffer) \
-  -sink_clustering_enable \
-  -sink_clustering_size $clock_tree(cluster_size) \
-  -sink_clustering_max_diameter $clock_tree(cluster_diameter) \
-  -macro_clustering_size $clock_tree(gate_leaf_size) \
-  -macro_clustering_max_diameter $clock_tree(gate_leaf_extent) \
-  -repair_clock_nets
+proc bisect {points depth} {
+  if {$depth == 0 || [llength $points] < 2} { return [list $points] }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  incr depth -1
+  return [concat [bisect [lrange $points 0 [expr {$half - 1}]] $depth] [bisect [lrange $points $half end] $depth]]
+}
 
+# A leaf driver's part that spreads wider than a limit is halved until it no
+# longer does, so that a sink far from the others gets a leaf driver of its own
+# rather than a long wire from one placed among them (run r19: a half_clk
+# reset register beside the root group, in a part of north band registers,
+# came 113 ps after its leaf driver)
+proc split_wide {points extent} {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {[llength $points] < 2 || $spread <= $extent * [[ord::get_db_block] getDbUnitsPerMicron]} { return [list $points] }
+  return [concat {*}[lmap part [bisect $points 1] { split_wide $part $extent }]]
+}
+
+# A node drives the parts below it, or at the last level the sinks. It sits at
+# the middle of its loads' extent, a leaf driver at its sinks' mean. At a
+# level listed as parallel, the node is one buffer for each part, each driving
+# its own branch, since a top node that drove all its long branches together
+# took some 70 ps at SS.
+proc tree_node {mux points level} {
+  set splits $::clock_tree(splits,$mux)
+  if {$level == [llength $splits]} {
+    set loads [lmap point $points { list [list [lindex $point 0]] {*}[lrange $point 1 2] }]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / double([llength $points])}]
+  } else {
+    set parts [bisect $points [lindex $splits $level]]
+    if {$level == [llength $splits] - 1} {
+      set parts [concat {*}[lmap part $parts { split_wide $part $::clock_tree(leaf_part_extent) }]]
+    }
+    set loads [lmap part $parts { tree_node $mux $part [expr {$level + 1}] }]
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
+  }
+  if {$level == 0 && !$::clock_tree(top_at_middle,$mux)} {
+    lassign [[[ord::get_db_block] findInst u_${mux}_clock_root_buffer] getLocation] x y
+  }
+  set groups [expr {$level in $::clock_tree(parallel,$mux) ? [lmap load $loads { list $load }] : [list $loads]}]
+  set inputs {}
+  foreach group $groups {
+    set index [llength [dict get $::tree_nodes $mux $level]]
+    set name ${mux}_clock_node_${level}_$index
+    set buffer [clock_buffer [lindex $::clock_tree(buffers,$mux) $level] $name $x $y]
+    dict set ::tree_nodes $mux $level [concat [dict get $::tree_nodes $mux $level] [list $buffer]]
+    set net [[$buffer findITerm Y] getNet]
+    foreach load $group {
+      set load_net [repeat $net $x $y {*}[lrange $load 1 2] $::clock_tree(edge_step,$mux) ${name}_repeater]
+      foreach iterm [lindex $load 0] {
+        $iterm disconnect
+        $iterm connect $load_net
+      }
+    }
+    lappend inputs [$buffer findITerm A]
+  }
+  return [list $inputs $x $y]
+}
+
+# Repeaters at equal steps along a long clock wire; returns the net at its end
+proc repeat {net from_x from_y to_x to_y step prefix} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  if {$step <= 0} { return $net }
+  set repeaters [expr {max(0, int(ceil($length / ($step * $units))) - 1)}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    set repeater [clock_buffer $::clock_tree(trunk_buffer) ${prefix}_$index \
+      [expr {$from_x + $fraction * ($to_x - $from_x)}] [expr {$from_y + $fraction * ($to_y - $from_y)}]]
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm Y] getNet]
+  }
+  return $net
+}
+
+set tree_nodes [dict create]
+foreach mux {core half quarter} {
+  set root [$block findNet ${mux}_clock_tree]
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]] && ![string match ${mux}_clock_leaf_* [$inst getName]]} {
+      error "${mux}_clock_tree drives [$inst getName], neither a clock gate nor a leaf buffer"
+    }
+    lappend sinks [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  }
+  for {set level 0} {$level <= [llength $clock_tree(splits,$mux)]} {incr level} { dict set tree_nodes $mux $level {} }
+  lassign [tree_node $mux $sinks 0] middle_inputs middle_x middle_y
+
+  # The trunk from the root buffer to the top node
+  lassign [[$block findInst u_${mux}_clock_root_buffer] getLocation] root_x root_y
+  set length [expr {(abs($middle_x - $root_x) + abs($middle_y - $root_y)) / double([$block getDbUnitsPerMicron])}]
+  set source [repeat $root $root_x $root_y $middle_x $middle_y $clock_tree(trunk_step,$mux) ${mux}_clock_trunk]
+  foreach iterm $middle_inputs { $iterm connect $source }
+  puts [format "%s tree: trunk over %.1f um, nodes by level %s" $mux $length [join [lmap {level nodes} [dict get $tree_nodes $mux] { llength $nodes }] /]]
+}
+detailed_placement
 
 # Ungated leaf nets of a tree: nets that reach a register or an SRAM
 proc leaf_nets {root} {
@@ -318,23 +461,26 @@ proc nearest_leaf {leaves x y} {
   return $best
 }
 
-# Each SRAM clock pin, about 25 fF, gets a buffer of its own, so that it
-# slows no register leaf. The buffer hangs on the branch net that feeds the
-# nearest leaf buffer, one level above the registers: its own delay then
-# stands in for the leaf buffer's, and the SRAM is clocked with the registers
-# that feed it rather than a buffer's delay after them.
-set core_leaves {}
-foreach net [leaf_nets [$block findNet core_clock_tree]] {
-  if {[[[$net getFirstOutput] getInst] findITerm A] ne "NULL"} { lappend core_leaves $net }
-}
+# Each SRAM clock pin, about 25 fF, gets a buffer of its own, hung first on
+# the output of the nearest node at the SRAM level of the core tree
+set sram_nodes [dict get $tree_nodes core $clock_tree(sram_level)]
 foreach iterm $macro_pins {
   lassign [$iterm getAvgXY] found x y
   set name [[$iterm getInst] getName]
   set buffer [odb::dbInst_create $block [$db findMaster $clock_tree(macro_buffer)] ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
-  set leaf [nearest_leaf $core_leaves $x $y]
-  [$buffer findITerm A] connect [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  set best ""
+  set best_distance 1e30
+  foreach node $sram_nodes {
+    lassign [$node getLocation] node_x node_y
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $x $y
@@ -377,6 +523,10 @@ proc tree_sinks {clock} {
     foreach iterm $::macro_pins { lappend pins [get_pins [[$iterm getInst] getName]/clk] }
   }
   return $pins
+}
+
+proc register_sinks {clock} {
+  return [lmap pin [tree_sinks $clock] { if {[get_property [get_cells -of_objects $pin] ref_name] in $::kit(macros)} continue; set pin }]
 }
 
 proc mean_arrival {pins} {
@@ -537,54 +687,140 @@ proc split_wide_leaves {pins tag} {
   return [delay_pins $wide $tag]
 }
 
-# The ungated registers and the SRAMs hang on the builder's register tree,
-# whose root is delayed by a chain of balance buffers until either its sinks'
-# mean arrival or their late end meets that of the gated registers. The chain
-# stops a step short rather than a step past: rounded, it ended about 20 ps
-# after the gated registers (run r09), which set the late end of the whole
-# tree, since every leaf is balanced up to the late end less a window.
-proc delay_root {clock tree pins} {
-  set block [ord::get_db_block]
-  set regs [$block findNet ${tree}_regs]
-  if {$regs eq "NULL"} { return 0 }
-  set root [[$regs getFirstOutput] getInst]
-  set gated {}
-  set ungated {}
-  foreach pin $pins {
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      lappend gated $pin
-    } else {
-      lappend ungated $pin
-    }
+set leaf_extent [expr {round($clock_tree(leaf_extent) * [$block getDbUnitsPerMicron])}]
+# The top node of a tree whose branches differ in length, such as the half
+# tree's near AXI branch and far north branches, gets balance cells at its
+# input, one step at a time for all of them, until its branch's late end is
+# within branch_window of the latest branch
+proc top_node_of {pin mux} {
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set inst [[[$iterm getNet] getFirstOutput] getInst]
+    if {[string match ${mux}_clock_node_0_* [$inst getName]]} { return $inst }
+    set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
   }
-  if {![llength $gated] || ![llength $ungated]} { return 0 }
-  set fraction $::clock_tree(late_fraction)
-  set gap [expr {min([mean_arrival $gated] - [mean_arrival $ungated], [latest $gated $fraction] - [latest $ungated $fraction])}]
-  if {$gap < $::clock_tree(root_tolerance)} { return 0 }
-  set before [mean_arrival $ungated]
-  delay_inputs [list $root] ${tree}_root_1
-  estimate_parasitics -placement
-  set step [expr {max(5.0, [mean_arrival $ungated] - $before)}]
-  set more [expr {min($::clock_tree(balance_steps) - 1, int(floor(($gap - $step) / $step)))}]
-  for {set chain 1} {$chain <= $more} {incr chain} { delay_inputs [list $root] ${tree}_root_[expr {$chain + 1}] }
-  if {$more > 0} { estimate_parasitics -placement }
-  return [expr {$more + 1}]
 }
 
-set leaf_extent [expr {round($clock_tree(leaf_extent) * [$block getDbUnitsPerMicron])}]
+proc balance_branches {clock} {
+  set mux [lindex [split $clock _] 0]
+  set branches {}
+  foreach pin [register_sinks $clock] {
+    set node [top_node_of $pin $mux]
+    if {$node ne ""} { dict lappend branches $node $pin }
+  }
+  if {[dict size $branches] < 2} { return {0 0} }
+  set buffers 0
+  for {set step 1} {$step <= $::clock_tree(branch_steps)} {incr step} {
+    set lates [dict map {node pins} $branches { latest $pins $::clock_tree(late_fraction) }]
+    set target [expr {[tcl::mathfunc::max {*}[dict values $lates]] - $::clock_tree(branch_window)}]
+    set early [dict keys [dict filter $lates script {node late} { expr {$late < $target} }]]
+    if {![llength $early]} break
+    incr buffers [delay_inputs $early ${mux}_clock_tree_branch_$step]
+    estimate_parasitics -placement
+  }
+  return [list [expr {$step - 1}] $buffers]
+}
+
 foreach clock {core_clk half_clk quarter_clk} {
   set tree [lindex [split $clock _] 0]_clock_tree
-  set pins [tree_sinks $clock]
+  set pins [register_sinks $clock]
   set split [split_wide_leaves $pins ${tree}_split]
   estimate_parasitics -placement
-  set root_steps [delay_root $clock $tree $pins]
+  lassign [balance_branches $clock] steps buffers
+  report_spread $clock branches $pins $steps $buffers
   set leaf_sinks {}
   foreach pin $pins { dict lappend leaf_sinks [leaf_driver $pin] $pin }
   lassign [balance [dict keys $leaf_sinks] [latest $pins $clock_tree(late_fraction)] $clock_tree(leaf_window) \
     leaf_arrival delay_inputs $tree] steps buffers
-  report_spread $clock all $pins $root_steps/$steps [expr {$split + $root_steps + $buffers}]
+  report_spread $clock registers $pins $steps [expr {$split + $buffers}]
 }
+set core_late [latest [register_sinks core_clk] $clock_tree(late_fraction)]
+
+# =============================================================================
+# SRAM clocks
+# =============================================================================
+# Each SRAM's clock buffer is tried on the nearest node of every level of the
+# core tree, all SRAMs at once, and the SRAM's clock arrival, its input hold
+# slack and its input and output setup slack are read at SS. The deepest level
+# is kept at which hold at SS keeps sram_hold and both setup slacks keep
+# sram_margin. The SRAMs need 50 ps of input hold at every corner, and with
+# the cell and wire delays about 0.7 times those at SS, hold at FF is about
+# 0.7 times that at SS less 17 ps, so sram_hold at SS leaves a few ps at FF.
+# Clocked from the tree's deepest level, the SRAMs came after the registers
+# that feed them, and hold repair put 3,291 delay cells at their inputs (run
+# r18).
+
+proc sram_timing {inst} {
+  set hold 1e30
+  set setup_in 1e30
+  set setup_out 1e30
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match -nocase *clk* [[$iterm getMTerm] getName]]} continue
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm isInputSignal]} {
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+      set setup_in [expr {min($setup_in, [get_property $pin slack_max])}]
+    } elseif {[$iterm isOutputSignal]} {
+      set setup_out [expr {min($setup_out, [get_property $pin slack_max])}]
+    }
+  }
+  return [list [pin_arrival [get_pins [$inst getName]/clk]] $hold $setup_in $setup_out]
+}
+
+proc nearest_node {nodes x y} {
+  set best ""
+  set best_distance 1e30
+  foreach node $nodes {
+    lassign [$node getLocation] node_x node_y
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set sram_report [open $build_dir/6_1_sram_clocks.rpt w]
+puts $sram_report [format "%-44s %5s %9s %9s %9s %9s" SRAM level "clock" hold "setup in" "setup out"]
+set sram_buffers [lmap iterm $macro_pins { [[$iterm getNet] getFirstOutput] getInst }]
+set trials {}
+foreach level [lrange [dict keys [dict get $tree_nodes core]] 1 end] {
+  set nodes [dict get $tree_nodes core $level]
+  foreach buffer $sram_buffers {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[[nearest_node $nodes {*}[$buffer getLocation]] findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
+  foreach buffer $sram_buffers iterm $macro_pins {
+    set timing [sram_timing [$iterm getInst]]
+    dict set trials [$buffer getName] $level [list [[$buffer findITerm A] getNet] {*}$timing]
+    puts $sram_report [format "%-44s %5d %9.1f %9.1f %9.1f %9.1f" [[$iterm getInst] getName] $level {*}$timing]
+  }
+}
+foreach buffer $sram_buffers {
+  set chosen ""
+  set best_score -1e30
+  dict for {level trial} [dict get $trials [$buffer getName]] {
+    lassign $trial net arrival hold_slack setup_in setup_out
+    if {$arrival < $core_late - $clock_tree(sram_skew) || $arrival > $core_late} continue
+    set score [expr {min($hold_slack - $clock_tree(sram_hold), min($setup_in, $setup_out) - $clock_tree(sram_margin))}]
+    if {$score >= 0 || $score > $best_score} {
+      set chosen $level
+      set best_score $score
+    }
+  }
+  if {$chosen eq ""} { set chosen [lindex [dict keys [dict get $trials [$buffer getName]]] end] }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex [dict get $trials [$buffer getName] $chosen] 0]
+  puts $sram_report [format "%-44s chosen level %d" [$buffer getName] $chosen]
+}
+close $sram_report
+estimate_parasitics -placement
 
 # =============================================================================
 # Crossing balance
@@ -596,20 +832,34 @@ foreach clock {core_clk half_clk quarter_clk} {
 # carry the divider and its mux and come about 20 ps earlier against the core
 # tree at FF than at SS, so the divided side is kept late at SS.
 
-# Bands by the divided register's place: north and south of the macro rows,
-# and the west strip between them
-set macro_rows {1e30 -1e30}
+# Bands by the divided register's place, as the clock-target check counts
+# them: south below the macro rows, west beside them up to the section tables,
+# north above them and east beside them on the other side. Taken against all
+# macros, the section tables among them, the north band's MAC registers fell
+# into the west band with the AXI registers, and one target served both.
+set row_boxes {}
+set table_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} continue
-  set box [$inst getBBox]
-  set macro_rows [list [expr {min([lindex $macro_rows 0], [$box yMin])}] [expr {max([lindex $macro_rows 1], [$box yMax])}]]
+  if {![[$inst getMaster] isBlock]} continue
+  if {[string match u_section_table.* [$inst getName]]} {
+    lappend table_boxes [$inst getBBox]
+  } else {
+    lappend row_boxes [$inst getBBox]
+  }
 }
+set rows_bottom   [tcl::mathfunc::min {*}[lmap box $row_boxes { $box yMin }]]
+set rows_top      [tcl::mathfunc::max {*}[lmap box $row_boxes { $box yMax }]]
+set rows_left     [tcl::mathfunc::min {*}[lmap box $row_boxes { $box xMin }]]
+set rows_right    [tcl::mathfunc::max {*}[lmap box $row_boxes { $box xMax }]]
+set tables_bottom [tcl::mathfunc::min {*}[lmap box $table_boxes { $box yMin }]]
 
 proc band_of {cell} {
   lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-  if {$y >= [lindex $::macro_rows 1]} { return north }
-  if {$y <= [lindex $::macro_rows 0]} { return south }
-  return west
+  if {$y < $::rows_bottom}                        { return south }
+  if {$x < $::rows_left && $y < $::tables_bottom} { return west }
+  if {$y > $::rows_top}                           { return north }
+  if {$x > $::rows_right}                         { return east }
+  return macro_rows
 }
 
 # {band {divided {pin name pin ...} core {...}}}, the clock pins of both sides
@@ -649,7 +899,7 @@ proc crossing_pins {} {
 dict for {band sides} [crossing_pins] {
   set divided [dict values [dict get $sides divided]]
   set core [dict values [dict get $sides core]]
-  set late [latest [concat $divided $core] 1.0]
+  set late [expr {min([latest [concat $divided $core] 1.0], $core_late + $clock_tree(crossing_lead))}]
   lassign [balance $divided $late $clock_tree(divided_window) pin_arrival delay_pins ${band}_divided] steps buffers
   report_spread divided $band $divided $steps $buffers
   lassign [balance $core [expr {$late - $clock_tree(crossing_lead)}] $clock_tree(core_window) pin_arrival delay_pins \

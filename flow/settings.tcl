@@ -154,6 +154,33 @@ set clock_tree(cluster_diameter)   30
 set clock_tree(gate_leaf_size)     8
 set clock_tree(gate_leaf_extent)   20
 set clock_tree(macro_buffer)       BUFx6f_ASAP7_75t_SL
+set clock_tree(leaf_buffer)        BUFx4f_ASAP7_75t_SL
+set clock_tree(trunk_buffer)       BUFx16f_ASAP7_75t_SL
+set clock_tree(trunk_step,core)    110.0
+set clock_tree(top_at_middle,core) 1
+set clock_tree(edge_step,core) 0
+set clock_tree(parallel,core)      {0}
+set clock_tree(splits,core)        {2 2 3}
+set clock_tree(buffers,core)       {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_tree(trunk_step,half)    120.0
+set clock_tree(top_at_middle,half) 0
+set clock_tree(edge_step,half) 150.0
+set clock_tree(parallel,half)      {0}
+set clock_tree(splits,half)        {3}
+set clock_tree(buffers,half)       {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_tree(trunk_step,quarter) 120.0
+set clock_tree(top_at_middle,quarter) 1
+set clock_tree(edge_step,quarter) 0
+set clock_tree(parallel,quarter)   {0}
+set clock_tree(splits,quarter)     {2 2}
+set clock_tree(buffers,quarter)    {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_tree(leaf_part_extent)   60.0
+set clock_tree(sram_level)         2
+set clock_tree(sram_hold)          35.0
+set clock_tree(sram_margin)        20.0
+set clock_tree(sram_skew)          60.0
+set clock_tree(branch_steps)       12
+set clock_tree(branch_window)      20.0
 set clock_tree(clock_ports)        {core_clk scan_clk}
 set clock_tree(port_buffer)        BUFx6f_ASAP7_75t_SL
 set clock_tree(divider_buffer)     BUFx2_ASAP7_75t_R

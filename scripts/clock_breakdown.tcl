@@ -53,6 +53,9 @@ proc role {inst} {
     *clock_balance_north_* - *clock_balance_south_* - *clock_balance_west_* { return "crossing balance" }
     *clock_balance_*  { return "leaf balance" }
     *_clock_buffer    { return "SRAM clock buffer" }
+    core_clock_trunk_* { return "trunk repeater" }
+    core_clock_node_* { return "core level [lindex [split $name _] 3]" }
+    core_clock_leaf_* { return "ungated leaf buffer" }
     port_buffer_*     { return "port input buffer" }
     wire[0-9]*        { return "wire repeater" }
   }
