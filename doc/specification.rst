@@ -425,14 +425,16 @@ counts, and each node sits at the middle of the parts that it drives. A single t
 long branches together took 73 ps at SS, against 59 ps for one buffer a branch. The quarter tree has the same
 form, with 16 leaf drivers over the south band. The half tree serves the AXI registers beside the clock entry and
 the MAC registers along the north edge, up to 385 um away. Balanced at the middle of its sinks, it made the AXI
-registers as late as the far MAC registers (west band 46.6 ps of inter-tree skew at SS, estimated). Its eight top
-buffers therefore stand in the root group, one for each eighth of its sinks, and each drives its leaf driver
-through a repeater at least every 150 um. The near parts are then delayed by the leaf balance (step 5).
+registers as late as the far MAC registers (west band 46.6 ps of inter-tree skew at SS, estimated). Its top
+buffers therefore stand in the root group, one for each leaf driver, and each drives its leaf driver through a
+repeater at least every 150 um. The sinks are halved three times into eighths, and an eighth wider than 60 um is
+halved again, which gives 15 leaf drivers. The near branches are then delayed at their top buffers (step 5).
 
-The planned insertion at SS, estimated from placement at the tree stage for the latest sink of each tree before
-any balance, is given below in ps. Run r18, a rerun of release 1.0, estimated core_clk at 364.6 to 426.7 ps at
-this stage, and the extracted sign-off timing of the same database (run r17) gave 342.3 to 408.8 ps, 18 to 22 ps
-less. The core budget of 365 ps therefore leaves about 5 ps against 350 ps once extracted.
+The planned insertion at SS, estimated from placement at the tree stage for the latest sink of each tree before any
+balance, is given below in ps. Run r18, a rerun of release 1.0, estimated core_clk at 364.6 to 426.7 ps at this
+stage, and the same run's routed database, extracted, gave 342.5 to 408.9 ps, 18 to 22 ps less. If that offset holds
+for the new trees, core_clk's 363 ps at the tree stage come to 341 to 345 ps once extracted, 5 to 9 ps inside 350
+ps. Whether it holds is measured on the first whole run (run r19).
 
 ================================================ ========== ========== ===========
 Segment                                          core_clk   half_clk   quarter_clk
@@ -484,9 +486,11 @@ The trees are built as follows (flow/clock_tree.tcl).
    SLVT) drive their clusters directly. The ungated registers of each tree are split the same way, and each
    cluster gets a leaf buffer (BUFx4f, SLVT). Up to release 1.0 the tree builder put the gates on one subtree and
    the ungated registers and SRAMs on another, which reached its sinks about 60 ps earlier, and a chain of four
-   buffers ahead of that subtree brought it to the gated one (section 11.2).
-3. Each tree is built from its sinks as described above. Its buffers are placed at the computed points and
-   legalized, and its nets carry the clock's signal type.
+   buffers ahead of that subtree brought it to the gated one (runs r09 and r18).
+3. Each tree is built from its sinks as described above. In every tree a leaf driver's part that spreads wider
+   than 60 um is halved again, since a sink far from the others in its part came 113 ps after its leaf driver
+   (run r19). The buffers are placed at the computed points and legalized, and the nets carry the clock's signal
+   type.
 4. Each SRAM clock pin gets a buffer of its own (BUFx6f), which is tried on the nearest node of each level of the
    core tree below the top, all SRAMs at once. For each level the SRAM's clock arrival, the hold slack of its
    inputs and the setup slack into and out of it are read at SS. Levels that clock the SRAM more than 60 ps
@@ -519,8 +523,10 @@ The trees are built as follows (flow/clock_tree.tcl).
 The crossings that end on a clock gate's enable are not counted in the inter-tree figure. The gate's latch takes
 the enable on the gate's own clock pin, one stage ahead of the registers that the gate clocks, so the difference
 between the launch register's clock and that pin is the gate's own lead and not a mismatch between the trees.
-The enable path is timed against that pin by the sign-off's setup and hold checks like any other path, with its
-slack given in section 11.2.
+The enable path is timed against that pin by the sign-off's setup and hold checks like any other path. In release
+1.0 (run r18, routed and extracted) the enables of 80 core_clk gates launched from half_clk and of 69 launched
+from quarter_clk had at least 148.7 ps of setup slack at SS and 82.1 ps of hold slack at FF, and those of the 4
+half_clk gates launched from core_clk 508.2 and 55.8 ps.
 
 7. Setup is repaired at SS in the same session. Hold is repaired in five rounds of their own (flow/hold.tcl).
    The first puts delay cells (HB1xp67, one a pass, up to six passes) straight at every SRAM input below the hold

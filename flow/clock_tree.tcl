@@ -255,15 +255,13 @@ estimate_parasitics -placement
 repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 detailed_placement
 
-# The tree builder moves a root it may move, so the legalized root group is held
+# The legalized root group is held through the later legalizations
 foreach inst $root_cells { $inst setPlacementStatus FIRM }
 
 # =============================================================================
-# Sinks kept off the tree builder
+# SRAM and forwarded clock pins
 # =============================================================================
-# The builder puts the SRAMs on a macro tree of their own, which clocks them
-# well before their registers, so their clock pins join the register tree
-# afterwards.
+# The SRAM clock pins join the core tree once it is built (SRAM clocks below).
 
 set macro_pins {}
 foreach inst [$block getInsts] {
@@ -496,12 +494,9 @@ write_db $build_dir/6_1_trees.odb
 # =============================================================================
 # Leaf balance
 # =============================================================================
-# The tree builder puts the clock gates on a tree of their own and the ungated
-# registers and SRAMs on another, and balances the two without the gates'
-# delay, so ungated sinks lead gated ones by about 60 ps. For each clock, the
-# register tree's spread leaf nets are split into local clusters, its root is
-# delayed to meet the gated sinks, and leaf buffers that still lead the
-# clock's late end by more than a window are delayed at their inputs.
+# For each clock, spread leaf nets are split into local clusters, the top
+# branches are balanced, and leaf drivers that still lead the clock's late end
+# by more than a window are delayed at their inputs.
 
 set ::clock_tree_built 1
 read_constraints $place(sdc)

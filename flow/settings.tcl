@@ -142,64 +142,67 @@ set place(worst_paths)        5
 # =============================================================================
 
 # SLVT buffers throughout, to keep the divided trees inside their insertion limit
-set clock_tree(buffers)            {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_tree(root_buffer)        BUFx16f_ASAP7_75t_SL
-set clock_tree(forward_buffer)     BUFx8_ASAP7_75t_SL
-set clock_tree(gate_master)        ICGx4_ASAP7_75t_SL
-set clock_tree(gate_fanout)        12
-set clock_tree(gate_extent)        20.0
-set clock_tree(cluster_size)       16
-set clock_tree(cluster_diameter)   30
-# The builder clusters the gates (its macro sinks) apart from the registers
-set clock_tree(gate_leaf_size)     8
-set clock_tree(gate_leaf_extent)   20
-set clock_tree(macro_buffer)       BUFx6f_ASAP7_75t_SL
-set clock_tree(leaf_buffer)        BUFx4f_ASAP7_75t_SL
-set clock_tree(trunk_buffer)       BUFx16f_ASAP7_75t_SL
-set clock_tree(trunk_step,core)    110.0
-set clock_tree(top_at_middle,core) 1
-set clock_tree(edge_step,core) 0
-set clock_tree(parallel,core)      {0}
-set clock_tree(splits,core)        {2 2 3}
-set clock_tree(buffers,core)       {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set clock_tree(trunk_step,half)    120.0
-set clock_tree(top_at_middle,half) 0
-set clock_tree(edge_step,half) 150.0
-set clock_tree(parallel,half)      {0}
-set clock_tree(splits,half)        {3}
-set clock_tree(buffers,half)       {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set clock_tree(trunk_step,quarter) 120.0
+set clock_tree(root_buffer)           BUFx16f_ASAP7_75t_SL
+set clock_tree(forward_buffer)        BUFx8_ASAP7_75t_SL
+set clock_tree(gate_master)           ICGx4_ASAP7_75t_SL
+set clock_tree(gate_fanout)           12
+set clock_tree(gate_extent)           20.0
+set clock_tree(macro_buffer)          BUFx6f_ASAP7_75t_SL
+set clock_tree(leaf_buffer)           BUFx4f_ASAP7_75t_SL
+set clock_tree(trunk_buffer)          BUFx16f_ASAP7_75t_SL
+set clock_tree(leaf_part_extent)      60.0
+
+# Tree shapes: halvings below each level, one buffer master a level (top node
+# first, leaf drivers last), levels whose node is one buffer a branch, the top
+# node at the sinks' middle or in the root group, and repeater steps in um
+# (0: none) on the trunk and on every branch
+set clock_tree(splits,core)           {2 2 3}
+set clock_tree(buffers,core)          {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_tree(parallel,core)         {0}
+set clock_tree(top_at_middle,core)    1
+set clock_tree(trunk_step,core)       110.0
+set clock_tree(edge_step,core)        0
+
+set clock_tree(splits,half)           {3}
+set clock_tree(buffers,half)          {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_tree(parallel,half)         {0}
+set clock_tree(top_at_middle,half)    0
+set clock_tree(trunk_step,half)       120.0
+set clock_tree(edge_step,half)        150.0
+
+set clock_tree(splits,quarter)        {2 2}
+set clock_tree(buffers,quarter)       {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_tree(parallel,quarter)      {0}
 set clock_tree(top_at_middle,quarter) 1
-set clock_tree(edge_step,quarter) 0
-set clock_tree(parallel,quarter)   {0}
-set clock_tree(splits,quarter)     {2 2}
-set clock_tree(buffers,quarter)    {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_tree(leaf_part_extent)   60.0
-set clock_tree(sram_level)         2
-set clock_tree(sram_hold)          35.0
-set clock_tree(sram_margin)        20.0
-set clock_tree(sram_skew)          60.0
-set clock_tree(branch_steps)       12
-set clock_tree(branch_window)      20.0
-set clock_tree(clock_ports)        {core_clk scan_clk}
-set clock_tree(port_buffer)        BUFx6f_ASAP7_75t_SL
-set clock_tree(divider_buffer)     BUFx2_ASAP7_75t_R
-set clock_tree(leaf_extent)        40.0
-set clock_tree(leaf_slew)          75.0
-set clock_tree(balance_cell)       BUFx4f_ASAP7_75t_SL
-set clock_tree(balance_steps)      6
-set clock_tree(root_tolerance)     10.0
-set clock_tree(late_fraction)      0.995
-set clock_tree(leaf_window)        60.0
-set clock_tree(divided_window)     15.0
-set clock_tree(core_window)        15.0
-set clock_tree(crossing_lead)      10.0
-set clock_tree(setup_margin)       0.0
+set clock_tree(trunk_step,quarter)    120.0
+set clock_tree(edge_step,quarter)     0
+
+# SRAM clock level bounds
+set clock_tree(sram_level)            2
+set clock_tree(sram_hold)             35.0
+set clock_tree(sram_margin)           20.0
+set clock_tree(sram_skew)             60.0
+
+set clock_tree(clock_ports)           {core_clk scan_clk}
+set clock_tree(port_buffer)           BUFx6f_ASAP7_75t_SL
+set clock_tree(divider_buffer)        BUFx2_ASAP7_75t_R
+set clock_tree(leaf_extent)           40.0
+set clock_tree(leaf_slew)             75.0
+set clock_tree(balance_cell)          BUFx4f_ASAP7_75t_SL
+set clock_tree(balance_steps)         6
+set clock_tree(branch_steps)          12
+set clock_tree(branch_window)         20.0
+set clock_tree(late_fraction)         0.995
+set clock_tree(leaf_window)           60.0
+set clock_tree(divided_window)        15.0
+set clock_tree(core_window)           15.0
+set clock_tree(crossing_lead)         10.0
+set clock_tree(setup_margin)          0.0
 # The flow leaves scan_en free so that the shift paths into SI get hold repair,
 # and so that in shift mode the registers behind clock gates are timed (see
 # hold.tcl)
-set clock_tree(free_ports)         {scan_en}
-set clock_tree(logic_dont_use)     {*_SL}
+set clock_tree(free_ports)            {scan_en}
+set clock_tree(logic_dont_use)        {*_SL}
 
 # =============================================================================
 # Hold

@@ -24,10 +24,19 @@ at commit 1f1b5f0; one change with its reason has followed (commit cda2522, spec
 
 Two items stay open in `signoff/pending`, as the project's own rows, which the sign-off command does not judge.
 Of the project's own checks, all pass but the clock targets: core_clk's insertion at SS is 342.3 to 408.8 ps
-against 350 ps, open after three recorded attempts. The Liberty views that OpenROAD writes lack the interface
-ports' arcs, and the project's timing abstract stands in for them. The record is `runs/r17_release.rst`; the
-table gives the specification's targets against the figures measured, each with the run that gave it. Run r17's
-layout and figures are those of run r16, byte for byte up to the routed database.
+against 350 ps, open after three recorded attempts. The hand-off Liberty is the project's timing abstract, which
+has arcs for every interface port and forwarded clock but none for the clock, reset, mode and scan ports, and no
+shift, TT or power data. The record is `runs/r17_release.rst`; the table gives the specification's targets against
+the figures measured, each with the run that gave it. Run r17's layout and figures are those of run r16, byte for
+byte up to the routed database.
+
+Main has moved on from release 1.0 toward release 1.1, which is not released. Its clock trees are built from the
+flow's own buffers, every gate clone and ungated leaf at the same depth, with the SRAM clocks placed from their
+paths (specification, section 9.2; fourth attempt at the core_clk insertion). On release 1.0's placement, the tree
+stage estimates core_clk at 311.1 to 366.2 ps at SS, against 364.6 to 426.7 ps for release 1.0's tree at the same
+stage, and the hold stage adds 5,301 hold cells, against 8,570 (626 at the SRAM inputs, against 3,291). A whole run
+of the new trees has not yet ended with a sign-off (`runs/r19_clock_trees.rst`); the table below stays release
+1.0's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -88,11 +97,13 @@ which must also reject a database with planted faults, and the proofs of the sur
 | `make model` | the Murphi reorder models and the reference model's self-test (outside CI; needs `rumur`) |
 | `make cases` | writes the reference model's vectors to `tests/cases` |
 
-A whole `make signoff` takes three and a half to four hours on 8 threads (run r17: 3 h 22 min, of which 7 minutes
+A whole `make signoff` takes three and a half to seven hours on 8 threads (run r17: 3 h 22 min, of which 7 minutes
 to the placement, 21 of clock tree and hold rounds, 6 of global route, 46 of detailed routing, 65 of ECO with one
-route retry, 11 of finishing, GDS and views, 32 of sign-off and 14 of the project's checks; run r16: 3 h 49 min),
-and needs about 42 GB of memory in the ECO stage's route (40 GB in detailed routing): a second such run does not
-fit beside it on a 48 GB machine.
+route retry, 11 of finishing, GDS and views, 32 of sign-off and 14 of the project's checks; run r16: 3 h 49 min).
+Stage times vary with the machine and its load: run r18, with other jobs beside it, took 4,287 s in detailed routing
+against r17's 2,758 s, and at twice r17's stage times a whole run takes about seven hours. It needs about 42 GB of
+memory in the ECO stage's route (40 GB in detailed routing): a second such run does not fit beside it on a 48 GB
+machine.
 
 ## Documents
 
@@ -106,8 +117,9 @@ fit beside it on a 48 GB machine.
 ## Open items
 
 What is not met stands in `signoff/pending`: the core_clk insertion at SS (runs r16 and r17: 342.3 to 408.8 ps against
-350, after three recorded attempts; the limiting cause is in the pending row and the specification, section 9.2),
-and Liberty views without interface arcs, which the timing abstract stands in for. The ECO stage's route stops on
+350, after three recorded attempts, with a fourth in progress on main; `runs/r18_release_tree_breakdown.rst` breaks
+release 1.0's trees down stage by stage), and the timing abstract's missing arcs for the clock, reset, mode and
+scan ports, with no shift, TT or power data. The ECO stage's route stops on
 DRT-1231 at two scan-enable pins of untouched registers on this database (runs r14 to r17), and its retry with
 their nets released converges (runs r16 and r17); a last attempt that routes every net from its guide ended with 0 DRC violations when tried on run r16's placed database. The
 global route's hold repair leaves the crossings to the ECO stage, since with both corners loaded it misjudges them.
