@@ -128,17 +128,17 @@ covers it. Bench runs are named by their `+test=` argument.
      - core_clk's budget of 363 ps estimated leaves about 5 ps against 350 once extracted; read with the late derate, 341 ps becomes 358 ps, and a core partner balanced past the late end moves it later still
      - high
      - insertion is measured midway between early and late arrival, as the clock-target check does; the crossing balance never delays a core partner past the core tree's late end; the extraction offset is measured again on the new tree
-     - scripts/clock_targets.tcl at SS and FF on the tree stage's estimate and on the final extracted database; open until a whole run of release 1.1 is extracted
+     - scripts/clock_targets.tcl at SS and FF; confirmed by run r19: the routed database, extracted, gives core_clk 299.5 to 368.5 ps at SS, 2.3 ps above the tree stage's estimate at the late end, where release 1.0's tree came 18 ps below it; open
    * - C2
      - the north band's far MAC registers on half_clk arrive up to 30 ps after the core tree's late end, and core partners left 15 ps short of it put the pair 45 ps apart
      - high
      - the half tree's far branches lose a level (eight top buffers in the root group, each driving one leaf-driver level through repeaters), which took its latest sink from 402 to 384 ps at the tree stage (estimated)
-     - scripts/clock_targets.tcl, north band, at SS and FF; open (tree stage on release 1.0's placement: 45.2 ps at SS, estimated)
+     - scripts/clock_targets.tcl, north band, at SS and FF; run r19, routed and extracted: 31.2 ps at SS and 41.6 ps at FF from half_clk into core_clk; open
    * - C3
      - one 20 ps figure for the divided trees' lead at FF serves every band, while the bands differ in how much of their delay is wire; a band balanced at SS can leave 40 ps at FF
      - medium
      - none in the tree stage yet; the bands are judged at both corners
-     - scripts/clock_targets.tcl at FF, every band
+     - scripts/clock_targets.tcl at FF, every band; confirmed by run r19: north 41.6 ps and south 43.6 ps at FF from the divided trees into core_clk; open
    * - C4
      - crossing hold at FF is repaired only after routing, where routed hold comes 23 to 30 ps below the placement estimate
      - medium
@@ -148,12 +148,12 @@ covers it. Bench runs are named by their `+test=` argument.
      - hold at SS stands in for hold at FF at the SRAM inputs, but the clock path scales by 0.51 from SS to FF where data paths scale by about 0.7, so 35 ps at SS may leave nothing at FF; a level that misses every bound by least can break the skew target
      - high
      - the skew bound is hard: no SRAM is clocked more than 60 ps ahead of the core tree's late end; hold that the chosen level leaves is repaired by the delay-cell round at FF, whose count judges the choice
-     - hold stage, first round (SRAM delay cells at FF); scripts/clock_targets.tcl core skew
+     - hold stage, first round: 626 SRAM delay cells at FF in run r19, against 3,291 in release 1.0 (run r18); core skew 69.0 ps at SS, routed and extracted (run r19)
    * - C6
      - the half tree's near AXI branch arrives about 150 ps before its far branches, and a leaf balance of six steps that stops 60 ps short of the late end leaves over 80 ps of skew
      - medium
      - each tree's top buffers are balanced first, one delay cell a step at each early branch's input, up to 12 steps, until every branch's late end is within 20 ps of the latest
-     - scripts/clock_targets.tcl, half_clk skew at SS and FF
+     - scripts/clock_targets.tcl, half_clk skew at SS and FF: 56.8 and 31.6 ps in run r19, routed and extracted; the balance cells do not shrink under extraction while the far branches' wires do, so the near branch ends last (393.1 ps) and the macro rows band misses 40 ps at SS (61.6 ps); open
    * - C7
      - in scan shift the divided trees skip the divider, and each divider flop, clocked at the root, feeds a chain flop clocked about 320 ps later
      - medium

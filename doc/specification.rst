@@ -434,7 +434,9 @@ The planned insertion at SS, estimated from placement at the tree stage for the 
 balance, is given below in ps. Run r18, a rerun of release 1.0, estimated core_clk at 364.6 to 426.7 ps at this
 stage, and the same run's routed database, extracted, gave 342.5 to 408.9 ps, 18 to 22 ps less. If that offset holds
 for the new trees, core_clk's 363 ps at the tree stage come to 341 to 345 ps once extracted, 5 to 9 ps inside 350
-ps. Whether it holds is measured on the first whole run (run r19).
+ps. On the first whole run of the new trees (run r19) it did not hold: the routed database, extracted, gave core_clk
+299.5 to 368.5 ps at SS, 11.6 ps below the estimate at the early end and 2.3 ps above it at the late end, so the
+late end misses 350 ps by 18.5 ps.
 
 ================================================ ========== ========== ===========
 Segment                                          core_clk   half_clk   quarter_clk

@@ -33,6 +33,8 @@ r14   cda2522    ECO (stopped)    +2.3       -           -9.4       0         0 
 r15   cda2522    GDS, sign-off    +2.3       0.00        -9.4       0         0         16,053       r15_eco_slew_and_route.rst
 r16   cda2522    GDS, sign-off    +2.5       0.00        +0.7       0         0         16,055       r16_eco_net_split.rst
 r17   cda2522    GDS, sign-off    +2.5       0.00        +0.7       0         0         16,055       r17_release.rst
+r18   cda2522    route            -          -           -          0         0         -            r18_release_tree_breakdown.rst
+r19   cda2522    final            -27.6      -0.11       -3.7       0         0         -            r19_clock_trees.rst
 ===== ========== ================ ========== =========== ========== ========= ========= ============ =========================
 
 Area is that of the synthesized netlist with its macros for r01, of the placed design for r02 to r04, and the sign-off
@@ -59,4 +61,8 @@ uninterrupted, from a clean checkout of commit 2f0ae2b; its hold figure is shift
 sign-off command and ended in SIGNOFF FAIL only on a pending row under which nothing failed; the sign-off command
 run again on its database after the row's removal (commit 3eec6d6) gave SIGNOFF PASS (29 checks passed). Run
 r17 ran `make signoff` once, uninterrupted, from a clean checkout of commit 9effd32, repeated run r16's layout
-and figures, and gave SIGNOFF PASS; its hold figure is shift at FF.
+and figures, and gave SIGNOFF PASS; its hold figure is shift at FF. Run r18 ran `make final` from commit 35f4c17 (release 1.0's flow files) and was stopped in its ECO route to free
+memory for run r19; its clock figures are those of its routed database with the ECO stage's extraction. Run r19
+went on from run r18's placed database with commit b727665, the clock trees of the flow's own buffers;
+its figures are the final stage's own timing with extracted parasitics (hold: shift at FF), with no sign-off
+run, and its TNS is that of func at SS.

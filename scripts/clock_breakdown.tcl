@@ -50,12 +50,16 @@ proc role {inst} {
     *clock_root*      { return "root buffer" }
     *clock_balance_*_root_* { return "root delay chain" }
     *clock_balance_*_split_* { return "leaf split" }
-    *clock_balance_north_* - *clock_balance_south_* - *clock_balance_west_* { return "crossing balance" }
+    *clock_balance_*_branch_* { return "branch balance" }
+    *clock_balance_north_* - *clock_balance_south_* - *clock_balance_west_* - *clock_balance_macro_rows_* {
+      return "crossing balance"
+    }
     *clock_balance_*  { return "leaf balance" }
     *_clock_buffer    { return "SRAM clock buffer" }
-    core_clock_trunk_* { return "trunk repeater" }
-    core_clock_node_* { return "core level [lindex [split $name _] 3]" }
-    core_clock_leaf_* { return "ungated leaf buffer" }
+    *_clock_trunk_*   { return "trunk repeater" }
+    *_clock_node_*_repeater_* { return "branch repeater" }
+    *_clock_node_*    { return "level [lindex [split $name _] 3]" }
+    *_clock_leaf_*    { return "ungated leaf buffer" }
     port_buffer_*     { return "port input buffer" }
     wire[0-9]*        { return "wire repeater" }
   }

@@ -32,11 +32,12 @@ byte up to the routed database.
 
 Main has moved on from release 1.0 toward release 1.1, which is not released. Its clock trees are built from the
 flow's own buffers, every gate clone and ungated leaf at the same depth, with the SRAM clocks placed from their
-paths (specification, section 9.2; fourth attempt at the core_clk insertion). On release 1.0's placement, the tree
-stage estimates core_clk at 311.1 to 366.2 ps at SS, against 364.6 to 426.7 ps for release 1.0's tree at the same
-stage, and the hold stage adds 5,301 hold cells, against 8,570 (626 at the SRAM inputs, against 3,291). A whole run
-of the new trees has not yet ended with a sign-off (`runs/r19_clock_trees.rst`); the table below stays release
-1.0's.
+paths (specification, section 9.2), the fourth attempt at the core_clk insertion. Its first whole run, r19, from
+release 1.0's placement, routed with 0 DRC violations and took the hold cells from 8,768 to 5,690 (626 at the SRAM
+inputs, against 3,291). Routed and extracted, core_clk spans 299.5 to 368.5 ps at SS, against 342.5 to 408.9 ps for
+release 1.0, and still misses 350 ps, and the inter-tree skew misses 40 ps in the macro rows at SS (61.6 ps) and
+from the divided trees into core_clk in the north and south bands at FF (41.6 and 43.6 ps). The record is
+`runs/r19_clock_trees.rst`; the table below stays release 1.0's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
