@@ -489,6 +489,34 @@ foreach {iterm mux x y} $forwarded {
   $iterm connect [nearest_leaf [leaf_nets [$block findNet ${mux}_clock_tree]] $x $y]
 }
 
+# =============================================================================
+# Wide wires on the upper levels
+# =============================================================================
+# The long nets of each tree (root, trunk, repeaters and every level above
+# the leaf drivers) get twice the width and spacing on every layer. Their
+# wires are some 100 um from stage to stage, and at the kit's 19 ohm/um on M5
+# the wire took 23 to 32 ps of each such stage of the core tree at SS (run
+# r19, routed and extracted); a wider wire halves its resistance. The
+# placement estimate does not see the rule, so the balances below count the
+# narrow wire, and the ECO stage's clock trim evens the crossings out on the
+# extracted database.
+
+if {$clock_tree(wide_wires)} {
+  create_ndr -name clock_wide -width "*$clock_tree(wide_width)" -spacing "*$clock_tree(wide_spacing)"
+  set wide_rule [$block findNonDefaultRule clock_wide]
+  set wide 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![regexp {^(core|half|quarter)_clock_(tree$|trunk_|node_)} $name -> mux]} continue
+    set upper [expr {[regexp {_clock_tree$|_clock_trunk_\d+_net$|_repeater_\d+_net$} $name] ||
+      ([regexp {_clock_node_(\d+)_\d+_net$} $name -> level] && $level < [llength $clock_tree(splits,$mux)])}]
+    if {!$upper} continue
+    $net setNonDefaultRule $wide_rule
+    incr wide
+  }
+  puts "wide wires: $wide clock nets"
+}
+
 write_db $build_dir/6_1_trees.odb
 
 # =============================================================================

@@ -45,7 +45,19 @@ proc use_step {index} {
 }
 
 proc step_input {index} {
+  if {!$index && [file exists $::build_dir/8_eco_trim.odb]} { return 8_eco_trim.odb }
   return [expr {$index ? "8_eco_step[expr {$index - 1}].odb" : $::input}]
+}
+
+# A cell whose master changed only in threshold voltage, in place, as the
+# clock trim swaps them: footprint and pins are the same, so its wires stay
+proc same_footprint {before now} {
+  lassign $before master_before x_before y_before
+  lassign $now master_now x_now y_now
+  if {$x_before != $x_now || $y_before != $y_now} { return 0 }
+  regsub {_ASAP7_75t_[A-Z]+$} $master_before "" base_before
+  regsub {_ASAP7_75t_[A-Z]+$} $master_now "" base_now
+  return [expr {$base_before eq $base_now}]
 }
 
 proc load_mode {checkpoint mode parasitics} {
@@ -95,7 +107,8 @@ proc release_neighbours {block before_cells touched distance} {
     set name [$inst getName]
     set box [$inst getBBox]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
+    if {![dict exists $before_cells $name] || ([dict get $before_cells $name] ne $now &&
+        ![same_footprint [dict get $before_cells $name] $now])} {
       lappend changed $box
       continue
     }
@@ -439,6 +452,268 @@ proc route_touched_nets {} {
 }
 
 # =============================================================================
+# Clock trim
+# =============================================================================
+# The trees are balanced at the tree stage on estimated parasitics at SS. On
+# the routed database the crossing pairs between core_clk and the divided
+# clocks spread wider: single clock pins came up to 29 ps off their estimate,
+# the divided trees' long wires came out faster than estimated, and the
+# divided trees come earlier against core_clk at FF than at SS (run r19:
+# 61.6 ps in the macro rows at SS, 41.6 and 43.6 ps into core_clk at FF in the
+# north and south bands). The trim reads every crossing pair at FF in one
+# session and at SS in the next, and brings the worst pair in, one swap at a
+# time: a clock cell above the earlier pin (a balance cell, a leaf buffer or
+# a gate clone) takes the next slower threshold voltage of the same cell,
+# whose footprint and pins are the same, so every wire stays. A swap stands
+# only if no pair that it moves gets worse than the target or than it was,
+# no pin passes its clock's late end at SS (a divided clock's pin may reach
+# core_clk's late end), and no register that it delays
+# launches a path with less than eco(trim_setup_margin) of setup slack. At FF
+# a swap's change is taken as eco(trim_ff_share) of its change at SS.
+
+proc clock_pin_name {cell} {
+  set pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK || lib_pin_name == clk"]
+  if {[llength $pins] != 1} { error "clock trim: [get_full_name $cell] has [llength $pins] clock pins" }
+  return [get_full_name $pins]
+}
+
+# Pairs {launch clock pin, capture clock pin} of the setup paths between
+# core_clk and each divided clock, registers on both sides
+proc crossing_pairs {} {
+  set pairs [dict create]
+  foreach divided {half_clk quarter_clk} {
+    foreach {from to} [list core_clk $divided $divided core_clk] {
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+        -group_path_count 100000000 -endpoint_path_count 10000 -unique_paths_to_endpoint -slack_max 1e30]
+      if {![llength $paths]} { error "clock trim: no path from $from to $to" }
+      foreach path $paths {
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        if {[get_property $start is_port] || [get_property $end is_port]} continue
+        set capture [get_property $path endpoint_clock_pin]
+        if {[string match ICG* [get_property [get_cells -of_objects $capture] ref_name]]} continue
+        dict set pairs [list [clock_pin_name [get_cells -of_objects $start]] [get_full_name $capture]] 1
+      }
+    }
+  }
+  return [dict keys $pairs]
+}
+
+# A pin by its full name, brackets taken as they are
+proc pin_named {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} { error "clock trim: no pin $name" }
+  return $pin
+}
+
+proc midway {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    error "clock trim: no clock arrives at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc trim_read {file_name} {
+  set file [open $file_name w]
+  foreach pair [crossing_pairs] {
+    foreach name $pair { puts $file [list $name [midway [pin_named $name]]] }
+  }
+  close $file
+}
+
+# Clock pins of registers and SRAMs below a cell, through gates and buffers
+proc sinks_below {inst} {
+  if {[dict exists $::below $inst]} { return [dict get $::below $inst] }
+  set pins {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+        lappend pins {*}[sinks_below $load]
+      } else {
+        lappend pins [get_full_name [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]]
+      }
+    }
+  }
+  dict set ::below $inst $pins
+  return $pins
+}
+
+# Cells above a clock pin that a swap may slow: buffers and gates up to the
+# first that clocks more than eco(trim_sinks) pins
+proc trim_candidates {pin_name} {
+  set iterm [sta::sta_to_db_pin [pin_named $pin_name]]
+  set cells {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master]} break
+    if {[llength [sinks_below $inst]] > $::eco(trim_sinks)} break
+    lappend cells $inst
+    set iterm [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+  }
+  return $cells
+}
+
+proc slower_flavour {master} {
+  if {![regexp {^(.+_ASAP7_75t_)([A-Z]+)$} $master -> base flavour]} { return "" }
+  set ladder $::eco(trim_flavours)
+  set index [lsearch -exact $ladder $flavour]
+  if {$index < 0 || $index == [llength $ladder] - 1} { return "" }
+  return $base[lindex $ladder [expr {$index + 1}]]
+}
+
+# Worst setup slack of the paths that the given registers launch
+proc launch_slack {pins} {
+  set worst 1e30
+  foreach name $pins {
+    set cell [get_cells -of_objects [pin_named $name]]
+    if {[get_property $cell ref_name] in $::kit(macros)} continue
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+proc pair_skew {pair} {
+  lassign $pair launch capture
+  set ss [expr {[dict get $::trim_ss $capture] - [dict get $::trim_ss $launch]}]
+  set ff [expr {[dict get $::trim_ff $capture] - [dict get $::trim_ff $launch]}]
+  return [list $ss $ff [expr {max(abs($ss), abs($ff))}]]
+}
+
+proc trim_clocks {ff_file} {
+  set ::below [dict create]
+  set ::trim_ff [dict create]
+  set file [open $ff_file]
+  foreach line [split [string trim [read $file]] \n] {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} { error "clock trim: unparsed line: $line" }
+    dict set ::trim_ff {*}$line
+  }
+  close $file
+  set pairs [crossing_pairs]
+  set ::trim_ss [dict create]
+  set of_pin [dict create]
+  foreach pair $pairs {
+    foreach name $pair {
+      if {![dict exists $::trim_ff $name]} { error "clock trim: $name has no arrival at FF" }
+      dict set ::trim_ss $name [midway [pin_named $name]]
+      dict lappend of_pin $name $pair
+    }
+  }
+  # Each clock's late end at SS, which no trimmed pin may pass
+  set late_end [dict create]
+  foreach clock {core_clk half_clk quarter_clk} {
+    set pins [all_registers -rise_clock [get_clocks $clock] -clock_pins -edge_triggered]
+    if {$clock eq "core_clk"} {
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend pins [pin_named "[$inst getName]/clk"] }
+      }
+    }
+    set late -1e30
+    foreach pin $pins {
+      set late [expr {max($late, [midway $pin])}]
+      dict set late_end [get_full_name $pin] clock $clock
+    }
+    dict set late_end $clock $late
+  }
+  set worst_before 0.0
+  foreach pair $pairs { set worst_before [expr {max($worst_before, [lindex [pair_skew $pair] 2])}] }
+
+  set stuck [dict create]
+  set swaps 0
+  for {set iteration 0} {$iteration < $::eco(trim_iterations)} {incr iteration} {
+    set worst ""
+    set worst_value -1
+    foreach pair $pairs {
+      if {[dict exists $stuck $pair]} continue
+      set value [lindex [pair_skew $pair] 2]
+      if {$value > $worst_value} { set worst $pair; set worst_value $value }
+    }
+    if {$worst eq "" || $worst_value <= $::eco(trim_target)} break
+    lassign [pair_skew $worst] ss ff
+    lassign $worst launch capture
+    set early [expr {$ss + $ff > 0 ? $launch : $capture}]
+    set done 0
+    foreach inst [trim_candidates $early] {
+      set from [[$inst getMaster] getName]
+      set to [slower_flavour $from]
+      if {$to eq ""} continue
+      set moved [sinks_below $inst]
+      set slack_before [launch_slack $moved]
+      set before [dict create]
+      set old [dict create]
+      foreach name $moved {
+        dict set before $name [midway [pin_named $name]]
+        if {[dict exists $of_pin $name]} {
+          foreach pair [dict get $of_pin $name] { dict set old $pair [lindex [pair_skew $pair] 2] }
+        }
+      }
+      if {![replace_cell [$inst getName] $to]} { error "clock trim: [$inst getName] not swapped to $to" }
+      set saved_ss $::trim_ss
+      set saved_ff $::trim_ff
+      set ok 1
+      foreach name $moved {
+        set now [midway [pin_named $name]]
+        if {[dict exists $late_end $name]} {
+          set clock [dict get $late_end $name clock]
+          set bound [dict get $late_end $clock]
+          if {$clock ne "core_clk"} { set bound [expr {max($bound, [dict get $late_end core_clk])}] }
+          if {$now > $bound} { set ok 0; break }
+        }
+        if {[dict exists $::trim_ss $name]} {
+          set delta [expr {$now - [dict get $before $name]}]
+          dict set ::trim_ss $name $now
+          dict set ::trim_ff $name [expr {[dict get $::trim_ff $name] + $::eco(trim_ff_share) * $delta}]
+        }
+      }
+      if {$ok} {
+        dict for {pair value} $old {
+          if {[lindex [pair_skew $pair] 2] > max($::eco(trim_target), $value) + 0.05} { set ok 0; break }
+        }
+      }
+      if {$ok && [lindex [pair_skew $worst] 2] >= $worst_value} { set ok 0 }
+      if {$ok} {
+        set slack_after [launch_slack $moved]
+        if {$slack_after < min($::eco(trim_setup_margin), $slack_before)} { set ok 0 }
+      }
+      if {!$ok} {
+        set ::trim_ss $saved_ss
+        set ::trim_ff $saved_ff
+        if {![replace_cell [$inst getName] $from]} { error "clock trim: [$inst getName] not restored to $from" }
+        continue
+      }
+      incr swaps
+      lassign [pair_skew $worst] new_ss new_ff
+      report_text [format "trim     %s %s -> %s, %d pins: %s to %s, SS %.1f -> %.1f, FF %.1f -> %.1f ps" \
+        [$inst getName] $from $to [llength $moved] $launch $capture $ss $new_ss $ff $new_ff]
+      set done 1
+      break
+    }
+    if {!$done} { dict set stuck $worst 1 }
+  }
+  set worst_after 0.0
+  foreach pair $pairs { set worst_after [expr {max($worst_after, [lindex [pair_skew $pair] 2])}] }
+  report_text [format "trim     %d crossing pairs, %d swaps, %d pairs left that no swap mends; worst of SS and FF %.1f -> %.1f ps" \
+    [llength $pairs] $swaps [dict size $stuck] $worst_before $worst_after]
+  foreach pair [dict keys $stuck] {
+    lassign [pair_skew $pair] ss ff
+    report_text [format "trim     left: %s to %s, SS %.1f, FF %.1f ps" {*}$pair $ss $ff]
+  }
+  return $swaps
+}
+
+# =============================================================================
 # Parts in sessions of their own
 # =============================================================================
 # extract: parasitics and cell list of the input. Extraction rewrites the
@@ -470,6 +745,16 @@ if {[info exists ::env(ECO_PART)]} {
       }
       write_db $build_dir/8_eco_step$::env(ECO_INDEX).odb
     }
+    trim_read {
+      set ::corner ff
+      load_mode $build_dir/$input func $spef
+      trim_read $build_dir/8_eco_trim_ff.txt
+    }
+    trim {
+      set ::corner ss
+      load_mode $build_dir/$input func $spef
+      if {[trim_clocks $build_dir/8_eco_trim_ff.txt]} { write_db $build_dir/8_eco_trim.odb }
+    }
     route {
       load_mode $build_dir/8_eco_placed.odb $mode $spef
       route_touched_nets
@@ -482,7 +767,7 @@ if {[info exists ::env(ECO_PART)]} {
   exit
 }
 
-file delete $report $split_nets
+file delete $report $split_nets $build_dir/8_eco_trim.odb $build_dir/8_eco_trim_ff.txt
 if {!$eco(enabled)} {
   report_text "ECO off in the settings, database passed on unchanged"
   file copy -force $build_dir/$input $build_dir/$output
@@ -490,6 +775,10 @@ if {!$eco(enabled)} {
 }
 report_text [format "%-9s %-6s %-6s %-6s %10s %10s %13s" step mode corner check "WNS (ps)" "under 0" "under margin"]
 run_part extract
+if {$eco(clock_trim)} {
+  run_part trim_read
+  run_part trim
+}
 
 # =============================================================================
 # Repair
@@ -514,13 +803,22 @@ close $file
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before_cells $name]} {
     dict set changed_cells $name 1
+    continue
   }
+  set before [dict get $before_cells $name]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[lindex $before 0] ne [lindex $now 0] && ![same_footprint $before $now]} { dict set changed_cells $name 1 }
 }
 if {![dict size $changed_cells]} {
-  report_text "no cell new or resized, database passed on unchanged"
-  file copy -force $build_dir/$input $build_dir/$output
+  if {[file exists $build_dir/8_eco_trim.odb]} {
+    report_text "no cell new or resized, the clock trim's swaps need no route"
+    write_db $build_dir/$output
+  } else {
+    report_text "no cell new or resized, database passed on unchanged"
+    file copy -force $build_dir/$input $build_dir/$output
+  }
   exit
 }
 
@@ -554,7 +852,8 @@ set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} continue
+  if {[dict exists $before_cells $name] && ([dict get $before_cells $name] eq $now ||
+      [same_footprint [dict get $before_cells $name] $now])} continue
   incr moved
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

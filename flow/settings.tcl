@@ -177,6 +177,11 @@ set clock_tree(top_at_middle,quarter) 1
 set clock_tree(trunk_step,quarter)    120.0
 set clock_tree(edge_step,quarter)     0
 
+# Twice the width and spacing for the trees' nets above the leaf drivers
+set clock_tree(wide_wires)            1
+set clock_tree(wide_width)            2
+set clock_tree(wide_spacing)          2
+
 # SRAM clock level bounds
 set clock_tree(sram_level)            2
 set clock_tree(sram_hold)             35.0
@@ -197,7 +202,11 @@ set clock_tree(leaf_window)           60.0
 set clock_tree(divided_window)        15.0
 set clock_tree(core_window)           15.0
 set clock_tree(crossing_lead)         10.0
-set clock_tree(setup_margin)          0.0
+# Setup margin of the repair on the built trees, and of the global route's
+# repair below: in run r19 a path that the global route left at 0 ps (a
+# 91-load select from u_control_regs.high_word_reg) lost 29.7 ps to the
+# detailed route
+set clock_tree(setup_margin)          10.0
 # The flow leaves scan_en free so that the shift paths into SI get hold repair,
 # and so that in shift mode the registers behind clock gates are timed (see
 # hold.tcl)
@@ -236,7 +245,7 @@ set route(antenna_margin)        15
 set route(antenna_iterations)    5
 set route(repair_timing)         1
 set route(corners)               {ss ff}
-set route(setup_margin)          0.0
+set route(setup_margin)          15.0
 set route(hold_margin)           10.0
 # Hold at the crossings between core_clk and the divided clocks: 0 leaves it
 # to the ECO stage, since two corners misjudge it (global_route.tcl)
@@ -268,7 +277,7 @@ set eco(steps)         {
   {mode shift corner ff check hold}
   {mode func  corner ss check setup}
 }
-set eco(setup_margin)  0.0
+set eco(setup_margin)  5.0
 set eco(hold_margin)   5.0
 # Slew first, at SS on extracted parasitics: the driver of a net with a pin
 # over the Liberty limit (320 ps at SS) less the margin takes the next stronger
@@ -287,6 +296,18 @@ set eco(route_retries)      2
 # not at all (run r15), so it gets fewer than the full route
 set eco(route_end_iteration) 16
 set eco(neighbour_distance) 0.5
+# Clock trim ahead of the repairs (see eco.tcl): crossing pairs between
+# core_clk and the divided clocks are brought within the target at SS and FF
+# by threshold-voltage swaps of clock cells above the earlier pin, slowest
+# last in the ladder. A swap's change at FF is taken as a share of its change
+# at SS, and the cells that clock more pins than eco(trim_sinks) are left.
+set eco(clock_trim)         1
+set eco(trim_target)        30.0
+set eco(trim_ff_share)      0.35
+set eco(trim_iterations)    400
+set eco(trim_setup_margin)  15.0
+set eco(trim_flavours)      {SL L R}
+set eco(trim_sinks)         200
 
 # =============================================================================
 # Finishing
