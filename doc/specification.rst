@@ -492,7 +492,12 @@ The trees are built as follows (flow/clock_tree.tcl).
 3. Each tree is built from its sinks as described above. In every tree a leaf driver's part that spreads wider
    than 60 um is halved again, since a sink far from the others in its part came 113 ps after its leaf driver
    (run r19). The buffers are placed at the computed points and legalized, and the nets carry the clock's signal
-   type.
+   type. Every net above the leaf drivers (the root buffer's net, the trunk, the branch repeaters and the nodes'
+   outputs down to the leaf drivers' inputs) gets a non-default rule of twice the width and twice the spacing on
+   every layer. These nets run some 100 um from stage to stage, and on the routed database of run r19 the wire took
+   23 to 32 ps of each such stage of the core tree at SS (the kit gives M5 19 ohm/um); twice the width halves
+   the resistance. The placement estimate does not see the rule, so the balances of steps 5 and 6 count the
+   narrow wire, and the clock trim of step 9 evens the crossings out on the extracted database.
 4. Each SRAM clock pin gets a buffer of its own (BUFx6f), which is tried on the nearest node of each level of the
    core tree below the top, all SRAMs at once. For each level the SRAM's clock arrival, the hold slack of its
    inputs and the setup slack into and out of it are read at SS. Levels that clock the SRAM more than 60 ps
@@ -530,7 +535,7 @@ The enable path is timed against that pin by the sign-off's setup and hold check
 from quarter_clk had at least 148.7 ps of setup slack at SS and 82.1 ps of hold slack at FF, and those of the 4
 half_clk gates launched from core_clk 508.2 and 55.8 ps.
 
-7. Setup is repaired at SS in the same session. Hold is repaired in five rounds of their own (flow/hold.tcl).
+7. Setup is repaired at SS in the same session, with a 10 ps margin. Hold is repaired in five rounds of their own (flow/hold.tcl).
    The first puts delay cells (HB1xp67, one a pass, up to six passes) straight at every SRAM input below the hold
    margin at FF: the macros need 50 ps of hold at every corner, and the repair would put its delay cells inside
    the mux trees ahead of the staging buffer's data inputs, at several points of the long select paths, where
@@ -548,14 +553,30 @@ half_clk gates launched from core_clk 508.2 and 55.8 ps.
    edge through a clock gate whose test enable is held, so the registers behind the gates would go untimed in the
    flow while sign-off times them (run r06: sign-off found 791 hold misses in shift at FF that the flow did not
    see). Each round ends with a slew and capacitance repair of the nets its delay cells lengthened.
-8. Global routing repairs slew, setup and hold once more with its own parasitics, SS and FF loaded and the same
-   10 ps hold margin. Routed hold came out 23 to 30 ps below the placement estimate in runs r07 and r08, and the
+8. Global routing repairs slew, setup and hold once more with its own parasitics, SS and FF loaded, the same
+   10 ps hold margin and a 15 ps setup margin: in run r19 a path that the global route left at 0 ps (a select of
+   91 loads from `u_control_regs.high_word_reg`) lost 29.7 ps to the detailed route. Routed hold came out 23 to 30 ps below the placement estimate in runs r07 and r08, and the
    slew of long nets behind the hold stage's delay cells (up to 412.5 ps at SS in run r08) was not repaired after
    placement. Its hold repair leaves the crossings between `core_clk` and the divided clocks out, for the reason
    of step 7: in run r11, which repaired them there after the rounds with one corner loaded, it added 1,318 hold
    buffers against run r10's 252. The crossings' routed hold is repaired by the ECO stage at FF and at SS alone,
    with extracted parasitics.
-9. The ECO stage (flow/eco.tcl) repairs the routed database with the sign-off extraction: first slew in func at SS,
+9. The ECO stage (flow/eco.tcl) first trims the clocks of the crossings on the routed database with the sign-off
+   extraction. The balances above are made on estimated parasitics at SS, and on run r19's routed database single
+   clock pins came up to 29 ps off their estimate, the divided trees' long wires came out faster than estimated, and
+   the divided trees came out earlier against core_clk at FF than at SS, which left 61.6 ps in the macro rows at SS
+   and 41.6 and 43.6 ps into core_clk at FF in the north and south bands. The trim reads every crossing pair's
+   clock pins at FF in one session and at SS in the next, and takes the worst pair in, one swap at a time: a clock
+   cell above the earlier pin (a balance cell, a leaf buffer, a gate clone, or a node that clocks at most 200
+   pins) takes the next slower threshold voltage of the same cell (SLVT, then LVT, then RVT). The footprint and
+   pins stay the same, so every wire stays and the swapped cell's nets are not routed again. A swap stands only if
+   the worst pair improves, no pair that it moves ends worse than 30 ps or than it was, no pin passes its clock's
+   late end at SS (a divided clock's pin may reach core_clk's late end), and no register whose clock it delays
+   launches a path with less than 15 ps of setup slack (or less than it had). At FF a swap's change is taken as
+   0.35 of its change at SS, the median over 592 pins that the trim moved on run r19's database, read again at both
+   corners. On that database the trim made 259 swaps and brought the worst pair from 61.6 to 38.3 ps at SS and
+   from 43.6 to 32.1 ps at FF (clock-target check, both corners), with four pairs left over 30 ps.
+   The ECO stage then repairs slew in func at SS,
    where the driver of each net with a pin over 310 ps (the Liberty limit of 320 ps less 10) takes the next stronger
    cell of its kind and threshold voltage, since run r12 left 4 pins over 320 ps (up to 340.3 ps, a weak SDFHx1
    output) that the global route's repair saw within its margin on estimated parasitics; sizing keeps the routed
@@ -565,7 +586,7 @@ half_clk gates launched from core_clk 508.2 and 55.8 ps.
    loads at FF). Its net is split instead: the half of its loads away from the driver, cut at the median along the
    wider side, moves to a copy of the driver placed at their centre. The same repair then runs at FF. Then hold in func at FF and at
    SS alone, hold in shift at FF, each in a session of its own, then setup in func at SS by sizing and pin swaps
-   only, with a 5 ps hold margin. Only new and resized cells move; their nets and the signal nets of every cell
+   only, with 5 ps margins for hold and setup. Only new and resized cells move; their nets and the signal nets of every cell
    within 0.5 um of them lose their wires and are routed again, since in run r06 the old wires of an untouched
    neighbour left its pin without access (DRT-1231). A route that still stops so names the pins' cells, and the
    route runs again in a new session from the placed database with their nets released too (run r15: a retry in

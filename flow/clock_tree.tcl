@@ -493,16 +493,22 @@ foreach {iterm mux x y} $forwarded {
 # Wide wires on the upper levels
 # =============================================================================
 # The long nets of each tree (root, trunk, repeaters and every level above
-# the leaf drivers) get twice the width and spacing on every layer. Their
-# wires are some 100 um from stage to stage, and at the kit's 19 ohm/um on M5
-# the wire took 23 to 32 ps of each such stage of the core tree at SS (run
-# r19, routed and extracted); a wider wire halves its resistance. The
-# placement estimate does not see the rule, so the balances below count the
-# narrow wire, and the ECO stage's clock trim evens the crossings out on the
-# extracted database.
+# the leaf drivers) get twice the width and spacing on M5 to M7, where their
+# long runs lie. Their wires are some 100 um from stage to stage, and at the
+# kit's 19 ohm/um on M5 the wire took 23 to 32 ps of each such stage of the
+# core tree at SS (run r19, routed and extracted); a wider wire halves its
+# resistance. The placement estimate counts the rule: with it on every layer,
+# the tree stage of run r20 gave core_clk 268.0 to 318.7 ps at SS (estimated)
+# against 311.1 to 366.2 without it (run r19). On every layer, though, run
+# r20's detailed route stalled at about 270 violations after ten iterations,
+# where the same placement without the rule reached 0 in six (run r19). These
+# nets reach their pins through M2 to M4 among the cells' own pins, and the
+# rule is kept off those layers; the stalled violations themselves were not
+# read, since the route was stopped before it wrote them.
 
 if {$clock_tree(wide_wires)} {
-  create_ndr -name clock_wide -width "*$clock_tree(wide_width)" -spacing "*$clock_tree(wide_spacing)"
+  create_ndr -name clock_wide -width [list $clock_tree(wide_layers) "*$clock_tree(wide_width)"] \
+    -spacing [list $clock_tree(wide_layers) "*$clock_tree(wide_spacing)"]
   set wide_rule [$block findNonDefaultRule clock_wide]
   set wide 0
   foreach net [$block getNets] {

@@ -177,8 +177,10 @@ set clock_tree(top_at_middle,quarter) 1
 set clock_tree(trunk_step,quarter)    120.0
 set clock_tree(edge_step,quarter)     0
 
-# Twice the width and spacing for the trees' nets above the leaf drivers
+# Twice the width and spacing for the trees' nets above the leaf drivers, on
+# the layers of their long runs
 set clock_tree(wide_wires)            1
+set clock_tree(wide_layers)           M5:M7
 set clock_tree(wide_width)            2
 set clock_tree(wide_spacing)          2
 
