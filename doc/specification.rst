@@ -492,12 +492,16 @@ The trees are built as follows (flow/clock_tree.tcl).
 3. Each tree is built from its sinks as described above. In every tree a leaf driver's part that spreads wider
    than 60 um is halved again, since a sink far from the others in its part came 113 ps after its leaf driver
    (run r19). The buffers are placed at the computed points and legalized, and the nets carry the clock's signal
-   type. Every net above the leaf drivers (the root buffer's net, the trunk, the branch repeaters and the nodes'
-   outputs down to the leaf drivers' inputs) gets a non-default rule of twice the width and twice the spacing on
-   every layer. These nets run some 100 um from stage to stage, and on the routed database of run r19 the wire took
-   23 to 32 ps of each such stage of the core tree at SS (the kit gives M5 19 ohm/um); twice the width halves
-   the resistance. The placement estimate does not see the rule, so the balances of steps 5 and 6 count the
-   narrow wire, and the clock trim of step 9 evens the crossings out on the extracted database.
+   type. The flow can give every net above the leaf drivers (the root buffer's net, the trunk, the branch
+   repeaters and the nodes' outputs down to the leaf drivers' inputs) a non-default rule of twice the width and
+   twice the spacing (`clock_tree(wide_wires)`). These nets run some 100 um from stage to stage, and on the routed
+   database of run r19 the wire took 23 to 32 ps of each such stage of the core tree at SS (the kit gives M5
+   19 ohm/um); twice the width halves the resistance. With the rule on every layer, run r20's tree stage gave
+   core_clk 268.0 to 318.7 ps at SS (estimated) against 311.1 to 366.2 ps without it, but its detailed route
+   stalled at 267 violations after 14 iterations, where the same placement without the rule reached 0 after six
+   (run r19). With the rule on M5 to M7 alone, where the long runs lie, the estimate no longer counted it (run
+   r21's tree stage gave run r19's figures) and the detailed route stood at 75 violations after ten iterations.
+   The rule is therefore off, and core_clk's insertion at SS stays open.
 4. Each SRAM clock pin gets a buffer of its own (BUFx6f), which is tried on the nearest node of each level of the
    core tree below the top, all SRAMs at once. For each level the SRAM's clock arrival, the hold slack of its
    inputs and the setup slack into and out of it are read at SS. Levels that clock the SRAM more than 60 ps

@@ -178,8 +178,11 @@ set clock_tree(trunk_step,quarter)    120.0
 set clock_tree(edge_step,quarter)     0
 
 # Twice the width and spacing for the trees' nets above the leaf drivers, on
-# the layers of their long runs
-set clock_tree(wide_wires)            1
+# the layers of their long runs. Off: on every layer the detailed route
+# stalled at 267 violations (run r20), and on M5 to M7 it stood at 75 after
+# ten iterations (run r21), where the same placement without the rule routed
+# clean in six (run r19)
+set clock_tree(wide_wires)            0
 set clock_tree(wide_layers)           M5:M7
 set clock_tree(wide_width)            2
 set clock_tree(wide_spacing)          2
