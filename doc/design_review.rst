@@ -133,12 +133,12 @@ covers it. Bench runs are named by their `+test=` argument.
      - the north band's far MAC registers on half_clk arrive up to 30 ps after the core tree's late end, and core partners left 15 ps short of it put the pair 45 ps apart
      - high
      - the half tree's far branches lose a level (eight top buffers in the root group, each driving one leaf-driver level through repeaters), which took its latest sink from 402 to 384 ps at the tree stage (estimated)
-     - scripts/clock_targets.tcl, north band, at SS and FF; run r19, routed and extracted: 31.2 ps at SS and 41.6 ps at FF from half_clk into core_clk; open
+     - scripts/clock_targets.tcl, north band, at SS and FF; run r19, routed and extracted: 31.2 ps at SS and 41.6 ps at FF from half_clk into core_clk; the same database after the ECO stage's clock trim (record r20): 29.9 ps at both corners; open until a whole run with the trim
    * - C3
      - one 20 ps figure for the divided trees' lead at FF serves every band, while the bands differ in how much of their delay is wire; a band balanced at SS can leave 40 ps at FF
      - medium
-     - none in the tree stage yet; the bands are judged at both corners
-     - scripts/clock_targets.tcl at FF, every band; confirmed by run r19: north 41.6 ps and south 43.6 ps at FF from the divided trees into core_clk; open
+     - the ECO stage trims the crossings' clocks on the routed database with the sign-off extraction, from every pair read at FF and at SS, by threshold-voltage swaps of the clock cells above the earlier pin (specification, section 9.2, step 9)
+     - scripts/clock_targets.tcl at FF, every band; confirmed by run r19: north 41.6 ps and south 43.6 ps at FF from the divided trees into core_clk; the same database trimmed (record r20): 29.9 and 32.1 ps, every band within 40 ps at SS and FF; open until a whole run with the trim
    * - C4
      - crossing hold at FF is repaired only after routing, where routed hold comes 23 to 30 ps below the placement estimate
      - medium
@@ -153,7 +153,7 @@ covers it. Bench runs are named by their `+test=` argument.
      - the half tree's near AXI branch arrives about 150 ps before its far branches, and a leaf balance of six steps that stops 60 ps short of the late end leaves over 80 ps of skew
      - medium
      - each tree's top buffers are balanced first, one delay cell a step at each early branch's input, up to 12 steps, until every branch's late end is within 20 ps of the latest
-     - scripts/clock_targets.tcl, half_clk skew at SS and FF: 56.8 and 31.6 ps in run r19, routed and extracted; the balance cells do not shrink under extraction while the far branches' wires do, so the near branch ends last (393.1 ps) and the macro rows band misses 40 ps at SS (61.6 ps); open
+     - scripts/clock_targets.tcl, half_clk skew at SS and FF: 56.8 and 31.6 ps in run r19, routed and extracted; the balance cells do not shrink under extraction while the far branches' wires do, so the near branch ends last (393.1 ps) and the macro rows band misses 40 ps at SS (61.6 ps); the ECO stage's clock trim delays the core partners on the same database to 38.3 ps (record r20); open until a whole run with the trim
    * - C7
      - in scan shift the divided trees skip the divider, and each divider flop, clocked at the root, feeds a chain flop clocked about 320 ps later
      - medium

@@ -500,7 +500,8 @@ The trees are built as follows (flow/clock_tree.tcl).
    core_clk 268.0 to 318.7 ps at SS (estimated) against 311.1 to 366.2 ps without it, but its detailed route
    stalled at 267 violations after 14 iterations, where the same placement without the rule reached 0 after six
    (run r19). With the rule on M5 to M7 alone, where the long runs lie, the estimate no longer counted it (run
-   r21's tree stage gave run r19's figures) and the detailed route stood at 75 violations after ten iterations.
+   r21's tree stage gave run r19's figures) and the detailed route ended with 51 violations, all "Rect Only" on M5,
+   where the kit allows rectangles only.
    The rule is therefore off, and core_clk's insertion at SS stays open.
 4. Each SRAM clock pin gets a buffer of its own (BUFx6f), which is tried on the nearest node of each level of the
    core tree below the top, all SRAMs at once. For each level the SRAM's clock arrival, the hold slack of its

@@ -502,9 +502,10 @@ foreach {iterm mux x y} $forwarded {
 # against 311.1 to 366.2 without it (run r19). On every layer, though, run
 # r20's detailed route stalled at about 270 violations after ten iterations,
 # where the same placement without the rule reached 0 in six (run r19). These
-# nets reach their pins through M2 to M4 among the cells' own pins, and the
-# rule is kept off those layers; the stalled violations themselves were not
-# read, since the route was stopped before it wrote them.
+# nets reach their pins through M2 to M4 among the cells' own pins, so the
+# rule was kept off those layers; on M5 to M7 the route of run r21 still
+# ended with 51 violations, all "Rect Only" on M5 (the kit allows rectangles
+# only there). The rule is off in the settings.
 
 if {$clock_tree(wide_wires)} {
   create_ndr -name clock_wide -width [list $clock_tree(wide_layers) "*$clock_tree(wide_width)"] \

@@ -180,8 +180,8 @@ set clock_tree(edge_step,quarter)     0
 # Twice the width and spacing for the trees' nets above the leaf drivers, on
 # the layers of their long runs. Off: on every layer the detailed route
 # stalled at 267 violations (run r20), and on M5 to M7 it stood at 75 after
-# ten iterations (run r21), where the same placement without the rule routed
-# clean in six (run r19)
+# ten iterations and ended with 51, all "Rect Only" on M5 (run r21), where the
+# same placement without the rule routed clean in six (run r19)
 set clock_tree(wide_wires)            0
 set clock_tree(wide_layers)           M5:M7
 set clock_tree(wide_width)            2

@@ -35,6 +35,8 @@ r16   cda2522    GDS, sign-off    +2.5       0.00        +0.7       0         0 
 r17   cda2522    GDS, sign-off    +2.5       0.00        +0.7       0         0         16,055       r17_release.rst
 r18   cda2522    route            -          -           -          0         0         -            r18_release_tree_breakdown.rst
 r19   cda2522    final            -27.6      -0.11       -3.7       0         0         -            r19_clock_trees.rst
+r20   cda2522    route (stopped)  -          -           -          0         267       -            r20_clock_trim_and_wide_wires.rst
+r21   cda2522    route (failed)   -          -           -          0         51        -            r20_clock_trim_and_wide_wires.rst
 ===== ========== ================ ========== =========== ========== ========= ========= ============ =========================
 
 Area is that of the synthesized netlist with its macros for r01, of the placed design for r02 to r04, and the sign-off
@@ -65,4 +67,7 @@ and figures, and gave SIGNOFF PASS; its hold figure is shift at FF. Run r18 ran 
 memory for run r19; its clock figures are those of its routed database with the ECO stage's extraction. Run r19
 went on from run r18's placed database with commit b727665, the clock trees of the flow's own buffers;
 its figures are the final stage's own timing with extracted parasitics (hold: shift at FF), with no sign-off
-run, and its TNS is that of func at SS.
+run, and its TNS is that of func at SS. Runs r20 and r21 went on from
+run r18's placed database with commits d4c346d and a6b6893, wide wires on the trees' upper nets on every layer and on
+M5 to M7; neither detailed route converged, so their DRC figure is the router's count at the last iteration read (r21: at its end),
+and they have no slack figures.

@@ -35,9 +35,17 @@ flow's own buffers, every gate clone and ungated leaf at the same depth, with th
 paths (specification, section 9.2), the fourth attempt at the core_clk insertion. Its first whole run, r19, from
 release 1.0's placement, routed with 0 DRC violations and took the hold cells from 8,768 to 5,690 (626 at the SRAM
 inputs, against 3,291). Routed and extracted, core_clk spans 299.5 to 368.5 ps at SS, against 342.5 to 408.9 ps for
-release 1.0, and still misses 350 ps, and the inter-tree skew misses 40 ps in the macro rows at SS (61.6 ps) and
-from the divided trees into core_clk in the north and south bands at FF (41.6 and 43.6 ps). The record is
-`runs/r19_clock_trees.rst`; the table below stays release 1.0's.
+release 1.0, and still misses 350 ps, and the inter-tree skew missed 40 ps in the macro rows at SS (61.6 ps) and
+from the divided trees into core_clk in the north and south bands at FF (41.6 and 43.6 ps). Since then the ECO
+stage first trims the crossings' clocks on the routed database with the sign-off extraction, read at both corners,
+by threshold-voltage swaps of clock cells that keep every wire. On run r19's routed database the trim alone
+brought every band within 40 ps at both corners (worst 38.3 ps at SS and 32.1 ps at FF, read by the project's
+clock check). Setup is repaired with margins of 10, 15 and 5 ps at the tree stage, the global route and the ECO
+stage, since r19 lost 29.7 ps on one path from global to detailed route. Wide wires on the trees' upper nets,
+which took the tree stage's core_clk estimate to 268.0 to 318.7 ps, left the detailed route short of convergence
+(runs r20 and r21) and are off. Run r22, a whole run of main from release 1.0's placement, had not ended when
+this was written. The records are `runs/r19_clock_trees.rst` and `runs/r20_clock_trim_and_wide_wires.rst`; the
+table below stays release 1.0's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
