@@ -130,7 +130,11 @@ commit 9705595 had turned the rule off.
 Wide upper clock nets are off (commit 9705595, `clock_tree(wide_wires)` 0), and the flow keeps them as a setting.
 The trim, the setup margins and the rest of commit d4c346d stay. Run r22 is `make final THREADS=8` of commit
 9705595 from run r18's placed database, started at 06:49; it had not ended when this record was written, and its
-figures go to a record of their own.
+figures go to a record of their own. By 07:57 its detailed route had ended clean after iteration 6 (22,960, 2,442,
+1,566, 31, 2, 2 and 0 violations, 1,820 s). Its routed database, extracted, gave core_clk 306.2 to 372.1 ps at SS
+and the bands of run r19 (macro rows 55.9 ps at SS, north 47.4 ps and south 45.5 ps at FF into core_clk, every
+other band within 40 ps), and its ECO stage's trim made 325 swaps and left its worst pair at 34.2 ps by its own
+reckoning, with 14 pairs over its 30 ps aim; the clock check had not read the trimmed database.
 
 Open:
 
