@@ -355,6 +355,26 @@ proc repair {} {
 
 # Route of the nets that the placement touched, with those of the cells that
 # earlier attempts named; timing and parasitics of the result
+# Whether the guides of a net cover each of its pins
+proc guides_cover_pins {net} {
+  set boxes [lmap guide [$net getGuides] { $guide getBox }]
+  if {![llength $boxes]} { return 0 }
+  set pins [lmap iterm [$net getITerms] { $iterm getBBox }]
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getBBox] }
+  foreach pin $pins {
+    set covered 0
+    foreach box $boxes {
+      if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax] &&
+          [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} { return 0 }
+  }
+  return 1
+}
+
 proc route_touched_nets {} {
   set block [ord::get_db_block]
   set file [open $::route_nets]
@@ -390,18 +410,33 @@ proc route_touched_nets {} {
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  foreach net [dict values $touched] { grt::add_net_to_route $net }
-  utl::teeStringBegin
-  global_route -allow_congestion -verbose
-  set messages [utl::teeStringEnd]
-  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> overflow]} {
-    error "global route of the touched nets printed no congestion table"
+  # A net whose guides from the global-route stage still cover every pin
+  # keeps them; only the others are routed globally again. Routed globally in
+  # the ECO, with the rest of the block already wired, long nets came out on
+  # M2 (run r22: a net of 14 loads 130 um from its driver went from 142 um on
+  # M4 to 117 um on M2, 460 ps of slew and -77.5 ps of setup at SS).
+  set global 0
+  dict for {name net} $touched {
+    if {![guides_cover_pins $net]} {
+      grt::add_net_to_route $net
+      incr global
+    }
+  }
+  report_text "[expr {[dict size $touched] - $global}] nets keep their guides, $global routed globally again"
+  set overflow 0
+  if {$global} {
+    utl::teeStringBegin
+    global_route -allow_congestion -verbose
+    set messages [utl::teeStringEnd]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> overflow]} {
+      error "global route of the touched nets printed no congestion table"
+    }
   }
 
-  # Last attempt: every net is routed again from its guide, as the first
-  # route was
+  # With eco(route_all), and in the last attempt, every net is routed again
+  # from its guide, as the first route was
   set end_iteration $::eco(route_end_iteration)
-  if {[info exists ::env(ECO_ROUTE_ALL)]} {
+  if {[info exists ::env(ECO_ROUTE_ALL)] || $::eco(route_all)} {
     set all 0
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue

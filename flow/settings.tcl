@@ -300,6 +300,12 @@ set eco(route_retries)      2
 # An attempt that keeps most wires either converges in a few iterations or
 # not at all (run r15), so it gets fewer than the full route
 set eco(route_end_iteration) 16
+# Every attempt releases every signal wire and routes the block from its
+# guides: attempts that kept the untouched nets' wires stopped on DRT-1231 at
+# a pin of an untouched register in every run from r14 to r22, in the
+# router's second iteration, where a new pin access alone gives that pin an
+# access point (run r22's placed ECO database)
+set eco(route_all)          1
 set eco(neighbour_distance) 0.5
 # Clock trim ahead of the repairs (see eco.tcl): crossing pairs between
 # core_clk and the divided clocks are brought within the target at SS and FF
