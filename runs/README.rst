@@ -37,6 +37,7 @@ r18   cda2522    route            -          -           -          0         0 
 r19   cda2522    final            -27.6      -0.11       -3.7       0         0         -            r19_clock_trees.rst
 r20   cda2522    route (stopped)  -          -           -          0         267       -            r20_clock_trim_and_wide_wires.rst
 r21   cda2522    route (failed)   -          -           -          0         51        -            r20_clock_trim_and_wide_wires.rst
+r22   cda2522    final            -77.5      -0.90       +2.8       0         0         -            r22_eco_route_from_guides.rst
 ===== ========== ================ ========== =========== ========== ========= ========= ============ =========================
 
 Area is that of the synthesized netlist with its macros for r01, of the placed design for r02 to r04, and the sign-off
@@ -70,4 +71,6 @@ its figures are the final stage's own timing with extracted parasitics (hold: sh
 run, and its TNS is that of func at SS. Runs r20 and r21 went on from
 run r18's placed database with commits d4c346d and a6b6893, wide wires on the trees' upper nets on every layer and on
 M5 to M7; neither detailed route converged, so their DRC figure is the router's count at the last iteration read (r21: at its end),
-and they have no slack figures.
+and they have no slack figures. Run r22 went on from run r18's placed database with commit 9705595; its ECO stage,
+cut off with the working session, was started again from its routed database, and its figures are the final
+stage's own timing with extracted parasitics (hold: shift at FF, TNS: func at SS), with no sign-off run.
