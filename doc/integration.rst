@@ -16,13 +16,40 @@ hard block, `fhc`, in ASAP7, with 22 SRAM macros inside. It takes one clock from
 and the beamformer, so every interface is clocked from the block. The functions, frame formats and registers are
 given in the Igualada-FHC interface specification, and the implementation in the Igualada-FHC specification.
 
-This datasheet describes release 1.0 of the block, commit 9effd32. Its run r17, `make signoff` from a clean checkout
-of that commit, gave SIGNOFF PASS at every mode and corner, and the sign-off command's release run on the same
-database gave SIGNOFF PASS too. The core_clk insertion at SS and the timing abstract's missing arcs for the clock,
-reset, mode and scan ports remain open as the project's own items (section 10). The figures in this datasheet come
-from run r17 unless another run is named; run r17 repeats the layout and figures of run r16. Main carries work
-toward release 1.1, a redesign of the clock trees with a clock trim after routing, which is not released; its
-runs are recorded as runs r19 to r21. The physical data are listed below.
+This datasheet describes release 1.1 of the block, commit dce06e9 (tag v1.1), whose flow is that of commit
+bb9a8a9. Its run r24, `make signoff` from a clean checkout of commit bb9a8a9, gave SIGNOFF PASS at every mode and
+corner; the sign-off command's release run on that database is given in the run's record. The core_clk insertion
+at SS and the timing abstract's missing arcs for the clock, reset, mode and scan ports remain open as the project's
+own items (section 10). The figures in this datasheet come from run r24 unless another run is named; the die, the
+pins and the placement are release 1.0's (run r17), so the pin tables of section 2, written from run r17's final
+database, hold for both releases. Release 1.1 differs from release 1.0 in its clock trees and hold cells; the two
+are compared below.
+
+==================================== ====================================== ======================================
+Figure                               Release 1.0 (commit 9effd32, run r17)   Release 1.1 (commit bb9a8a9, run r24)
+==================================== ====================================== ======================================
+core_clk insertion, SS / FF          342.3 to 408.8 / 232.2 to 289.4 ps      306.9 to 372.8 / 219.9 to 282.4 ps
+half_clk insertion, SS / FF          343.0 to 396.9 / 234.1 to 271.4 ps      346.5 to 387.5 / 228.2 to 260.7 ps
+quarter_clk insertion, SS / FF       328.2 to 399.4 / 210.0 to 258.7 ps      297.3 to 361.2 / 204.0 to 232.6 ps
+Skew, SS (core, half, quarter)       66.5, 53.9, 71.2 ps                     65.8, 41.1, 63.9 ps
+Skew, FF                             57.2, 37.3, 48.7 ps                     62.4, 32.6, 28.6 ps
+Inter-tree, north, SS / FF           11.2 / 11.5 and 18.6 / 11.0 ps          27.9 / 25.1 and 30.5 / 31.0 ps
+Inter-tree, west                     12.0 / 5.9 and 10.9 / 11.0 ps           28.4 / 28.5 and 29.1 / 31.3 ps
+Inter-tree, south                    30.5 / 18.4 and 21.7 / 28.9 ps          23.9 / 30.6 and 21.3 / 35.8 ps
+Inter-tree, macro rows               12.2 / 29.6 and 15.8 / 13.1 ps          31.0 / 9.2 and 27.7 / 18.3 ps
+Hold cells at SRAM inputs            3,291                                   626
+Hold cells, later rounds             3,056, 1,248, 975, 198 not split        2,282, 1,126, 0, 1,265, 417, 202, 139
+Hold cells, total                    8,768                                   6,057
+Cells, synthesized / placed          74,087 / 94,046                         74,087 / 90,213
+Standard-cell area                   16,055.3 um2                            15,763.9 um2
+Power, workload at TT                140.0 mW                                139.5 mW
+Setup SS func; hold FF func, shift   +2.5; +3.0, +0.7 ps                     +12.2; +2.7, +2.7 ps
+Static drop VDD / VSS                1.02% / 1.10%                           1.68% / 1.51%
+==================================== ====================================== ======================================
+
+Inter-tree skew is the worst per band in each direction (core to divided, then divided to core), against 40 ps.
+Release 1.1's hold rounds are the SRAM-input round, the macro, both-corner, FF and shift rounds, the global
+route and the ECO stage's two hold steps.
 
 ========================== ===================================================================
 Item                       Value
@@ -36,8 +63,8 @@ Supply                     VDD 0.70 V at TT (drop analysis), 0.63 V at SS, 0.77 
 Signal pins                1,606 on four edges
 SRAM macros                20 x fakeram_256x64 and 2 x fakeram7_256x34, 20 of them in two rows
                            across the middle, the section tables at the northwest corner
-Cells, routed              94,046 standard cells, of which 3,013 clock gates (ICGx4)
-Power, workload at TT      140.0 mW (sign-off power check)
+Cells, routed              90,213 standard cells (run r24; release 1.0: 94,046)
+Power, workload at TT      139.5 mW (sign-off power check, run r24)
 ========================== ===================================================================
 
 2 Pins
@@ -199,8 +226,8 @@ scan_clk    west    5,000        every register in scan shift, through the root 
 
 The chip's clock tree ends at the `core_clk` pin. No port of the block is timed against `core_clk` itself, so the
 chip need not balance `core_clk` against the neighbours. Those take the forwarded clocks instead. The insertion
-delay from the pin to the registers was 342.3 to 408.8 ps at SS and 232.2 to 289.4 ps at FF in run r17, over the
-limit of 350 ps at SS (section 10).
+delay from the pin to the registers was 306.9 to 372.8 ps at SS and 219.9 to 282.4 ps at FF in run r24 (release
+1.0, run r17: 342.3 to 408.8 and 232.2 to 289.4 ps), over the limit of 350 ps at SS (section 10).
 
 The root muxes are plain AND-OR muxes, not glitch-free switches. `scan_mode` is therefore changed only while
 `core_rst_n` is asserted or both clocks are stopped, since the switch can cut a clock pulse short.
@@ -228,22 +255,22 @@ ant_clk     quarter_clk 3,555.56     south, M5          beamformer downlink and 
 
 Each forwarded clock is taken from the leaf of its divided tree nearest its pin. Its rising edge at the pin must lie
 within 30 ps of the mean clock arrival at the port registers of its interface, at SS and at FF, because the port
-budgets of section 4 count from that mean. The offsets measured on the routed block of run r17, with extracted
+budgets of section 4 count from that mean. The offsets measured on the routed block of run r24, with extracted
 parasitics, are listed below in ps. A positive
 offset means that the pin's edge is later than the mean.
 
 =========== ================ ============== ============== ==========
 Port        Port registers   Offset at SS   Offset at FF   Limit
 =========== ================ ============== ============== ==========
-fh_clk      588              -0.9           -4.6           30
-axi_aclk    108              +7.2           +1.0           30
-ant_clk     866              -0.1           -3.2           30
+fh_clk      588              +5.1           +2.9           30
+axi_aclk    108              +8.7           +2.0           30
+ant_clk     866              -13.1          -6.7           30
 =========== ================ ============== ============== ==========
 
 Each forwarded clock is taken above every clock gate, with balance cells where its pin would be early (commit
 61cde30; in run r12 `ant_clk` hung below the downlink port's load gate and toggled only while that gate was open).
-The duty cycle at the pins in run r17 was 51.58% (fh_clk), 51.68% (axi_aclk) and 50.72% (ant_clk) at SS and
-50.73%, 50.73% and 50.12% at FF; the requirements set no limit on it.
+The duty cycle at the pins in run r24 was 51.42% (fh_clk), 51.45% (axi_aclk) and 50.53% (ant_clk) at SS and
+50.55%, 50.08% and 50.24% at FF; the requirements set no limit on it.
 
 Seen from the forwarded clock at the pin, the windows of section 4 move by the offset. An input is then due at the
 pin at most the budget less the offset after the forwarded edge, and an output is valid the budget plus the offset
@@ -280,8 +307,8 @@ follows a change. In functional mode `scan_in` and `scan_out` keep only a bound 
 shift every data port, the interfaces' included, is timed against `scan_clk` with 40% of its period (2,000 ps) each
 way and minimum delays of 0.
 
-Every input meets its minimum delay of 0 in run r17, with hold met at SS, TT and FF in both modes (worst +0.7 ps,
-shift at FF). Run r08 missed hold on the receive inputs by up to 12.8 ps at FF.
+Every input meets its minimum delay of 0 in run r24, with hold met at SS, TT and FF in both modes (worst +2.7 ps,
+func and shift at FF; release 1.0: +0.7 ps). Run r08 missed hold on the receive inputs by up to 12.8 ps at FF.
 
 5 Resets
 ========
@@ -460,21 +487,25 @@ points.
 7.3 Static drop
 ---------------
 
-The sign-off drop analysis of run r12 is static, at TT and 0.70 V, with ideal supplies at the feed points and the
-power of the bench's sustained workload, 140.0 mW (run r08: 138.2 mW, of which 102.6 mW in the 22 SRAMs). Its
+The sign-off drop analysis of run r24 is static, at TT and 0.70 V, with ideal supplies at the feed points and the
+power of the bench's sustained workload, 139.5 mW (run r08: 138.2 mW, of which 102.6 mW in the 22 SRAMs). Its
 results are listed below.
 
 ======== ============ =========== ============================================= ==========================
 Rail     Drop (mV)    Drop        Worst place                                   Left of 2% (14 mV)
 ======== ============ =========== ============================================= ==========================
-VDD      7.17         1.02%       descriptor SRAM, x 21.6, y 124.8 um            6.83 mV (0.98%)
-VSS      7.69         1.10%       section-table SRAM, x 10.5, y 178.5 um         6.31 mV (0.90%)
+VDD      11.75        1.68%       core tree buffer core_clock_node_0_1,          2.25 mV (0.32%)
+                                  x 134.6, y 103.4 um
+VSS      10.57        1.51%       core tree buffer core_clock_node_0_3,          3.43 mV (0.49%)
+                                  x 134.6, y 103.1 um
 ======== ============ =========== ============================================= ==========================
 
 The drops of the levels add. The specification gives the block the whole 2% of each rail, as the only level below
-the chip's bumps, and the block uses 1.02% of VDD and 1.10% of VSS of it. Any drop that the chip adds above the feed
-points, in its bumps, package or redistribution, must fit in the rest, 6.83 mV on VDD and 6.31 mV on VSS, for the
-sum to stay within 2%. The block's split of its share between mesh, straps and rails (3, 5 and 6 mV) is derived in
+the chip's bumps, and the block uses 1.68% of VDD and 1.51% of VSS of it (release 1.0, run r17: 1.02% and 1.10%,
+worst at the descriptor and section-table SRAMs). Any drop that the chip adds above the feed points, in its bumps,
+package or redistribution, must fit in the rest, 2.25 mV on VDD and 3.43 mV on VSS, for the sum to stay within 2%.
+Release 1.1's worst drop sits under the core tree's upper buffers at the die's centre; why it rose by 0.66 points
+on VDD was not analysed. The block's split of its share between mesh, straps and rails (3, 5 and 6 mV) is derived in
 the specification, section 8, and is not measured part by part.
 
 8 Timing abstract and hand-off views
@@ -598,12 +629,12 @@ Parasitics at SS and FF                      one set of RC extraction rules for 
 The items below stand open in the block's list of pending sign-off items, each with its key, its worst figure and
 the run that gave it. Run r12 also failed the sign-off's equivalence, RTL and gate-level checks and the project's
 two reset checks on the gated `ant_clk` (section 3); with the fix, all five pass since run r15. Setup, hold, slew,
-clock slew and the inter-tree skew, open in run r08, were all met in runs r16 and r17.
+clock slew and the inter-tree skew, open in run r08, were all met in runs r16, r17 and r24.
 
 ================== ====================================================================================== ========
 Key                Figure                                                                                 Run
 ================== ====================================================================================== ========
-clock_tree_targets core_clk insertion 342.3 to 408.8 ps at SS against 350 (every other target met)        r17
-timing_views       the timing abstract, the hand-off Liberty, has no arcs for the clock, reset, mode and   r17
+clock_tree_targets core_clk insertion 306.9 to 372.8 ps at SS against 350 (every other target met)        r24
+timing_views       the timing abstract, the hand-off Liberty, has no arcs for the clock, reset, mode and   r24
                    scan ports, no shift view, no TT view and no power data (section 8.2)
 ================== ====================================================================================== ========

@@ -38,6 +38,8 @@ r19   cda2522    final            -27.6      -0.11       -3.7       0         0 
 r20   cda2522    route (stopped)  -          -           -          0         267       -            r20_clock_trim_and_wide_wires.rst
 r21   cda2522    route (failed)   -          -           -          0         51        -            r20_clock_trim_and_wide_wires.rst
 r22   cda2522    final            -77.5      -0.90       +2.8       0         0         -            r22_eco_route_from_guides.rst
+r23   cda2522    GDS, sign-off    +12.2      0.00        +2.7       0         0         15,764       r24_release_1_1.rst
+r24   cda2522    GDS, sign-off    +12.2      0.00        +2.7       0         0         15,764       r24_release_1_1.rst
 ===== ========== ================ ========== =========== ========== ========= ========= ============ =========================
 
 Area is that of the synthesized netlist with its macros for r01, of the placed design for r02 to r04, and the sign-off
@@ -74,3 +76,7 @@ M5 to M7; neither detailed route converged, so their DRC figure is the router's 
 and they have no slack figures. Run r22 went on from run r18's placed database with commit 9705595; its ECO stage,
 cut off with the working session, was started again from its routed database, and its figures are the final
 stage's own timing with extracted parasitics (hold: shift at FF, TNS: func at SS), with no sign-off run.
+Run r23 ran `make signoff` from a clean checkout of commit 55231ab; its checkout was moved to commit bb9a8a9
+during its ECO stage, before the route attempt that made its database, and it repeated run r24's figures. Run
+r24 ran `make signoff` once, uninterrupted, from a clean checkout of commit bb9a8a9 and gave SIGNOFF PASS; its
+hold figure is func and shift at FF. It is release 1.1.

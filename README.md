@@ -7,45 +7,57 @@ beamformer with block floating point and sends eCPRI packets to the MAC. It runs
 on-block 2:1 and 4:1 divided clocks for the MAC and beamformer ports, holds 22 SRAM macros, and is implemented in
 ASAP7 with an own Yosys and OpenROAD flow.
 
-![Routed layout](runs/images/routed_r17.png)
+![Routed layout](runs/images/routed_r24.png)
 
-The picture shows the routed block of run r17 (release 1.0): two macro rows of packet-buffer banks in facing pairs, the
-descriptor macros at their west end, the staging macros at their east end, the section tables at the northwest
+The picture shows the routed block of run r24 (release 1.1): two macro rows of packet-buffer banks in facing pairs,
+the descriptor macros at their west end, the staging macros at their east end, the section tables at the northwest
 corner and the PLL keep-out at the southwest corner. M4 wiring is drawn in blue and M5 in orange.
 
 ## Status
 
-Release 1.0 is commit 9effd32, signed off by the sign-off command. Run r17, `make signoff` once from a clean
-checkout of that commit with an empty build folder and an empty HOME (3 h 22 min), gave SIGNOFF PASS (28 checks
-passed): setup and hold in both modes at SS, TT and FF, slew and capacitance, routing, DRC, LVS, drop, equivalence
-and the gate-level benches. The sign-off command's release run on the same checkout and database, `signoff run
-signoff/fhc.toml --release`, gave SIGNOFF PASS (29 checks passed, its record check included). The RTL was frozen
-at commit 1f1b5f0; one change with its reason has followed (commit cda2522, specification section 11.1).
+Release 1.1 is commit dce06e9 (tag v1.1), whose flow is that of commit bb9a8a9. Run r24, `make signoff` once from
+a clean checkout of commit bb9a8a9 with an empty build folder and an empty HOME (3 h 5 min), gave SIGNOFF PASS (27
+checks passed): setup and hold in both modes at SS, TT and FF, slew and capacitance, routing, DRC, LVS, drop,
+equivalence and the gate-level benches. The sign-off command's release run, `signoff run signoff/fhc.toml
+--release`, on a checkout of commit dce06e9 (bb9a8a9 with run r24's figures in `runs/signoff.csv`) and run r24's
+database, is given in `runs/r24_release_1_1.rst`. Release 1.0 (commit 9effd32, tag v1.0, run r17) stays buildable
+from its tag. The RTL was frozen at commit 1f1b5f0; one change with its reason has followed (commit cda2522,
+specification section 11.1).
+
+Release 1.1 builds the clock trees from the flow's own buffers, every gate clone and ungated leaf at the same
+depth, places the SRAM clocks from their paths, trims the crossings' clocks on the routed database by
+threshold-voltage swaps, and routes the ECO stage's changes from the global-route stage's guides (specification,
+section 9.2; records `runs/r19_clock_trees.rst`, `runs/r20_clock_trim_and_wide_wires.rst`,
+`runs/r22_eco_route_from_guides.rst` and `runs/r24_release_1_1.rst`).
 
 Two items stay open in `signoff/pending`, as the project's own rows, which the sign-off command does not judge.
-Of the project's own checks, all pass but the clock targets: core_clk's insertion at SS is 342.3 to 408.8 ps
-against 350 ps, open after three recorded attempts. The hand-off Liberty is the project's timing abstract, which
-has arcs for every interface port and forwarded clock but none for the clock, reset, mode and scan ports, and no
-shift, TT or power data. The record is `runs/r17_release.rst`; the table gives the specification's targets against
-the figures measured, each with the run that gave it. Run r17's layout and figures are those of run r16, byte for
-byte up to the routed database.
+Of the project's own checks, all pass but the clock targets: core_clk's insertion at SS is 306.9 to 372.8 ps
+against 350 ps, open after four recorded attempts, limited by the gate clones at the leaves. The hand-off Liberty
+is the project's timing abstract, which has arcs for every interface port and forwarded clock but none for the
+clock, reset, mode and scan ports, and no shift, TT or power data. The table gives the specification's targets
+against the figures measured, each with the run that gave it.
 
-Main has moved on from release 1.0 toward release 1.1, which is not released. Its clock trees are built from the
-flow's own buffers, every gate clone and ungated leaf at the same depth, with the SRAM clocks placed from their
-paths (specification, section 9.2), the fourth attempt at the core_clk insertion. Its first whole run, r19, from
-release 1.0's placement, routed with 0 DRC violations and took the hold cells from 8,768 to 5,690 (626 at the SRAM
-inputs, against 3,291). Routed and extracted, core_clk spans 299.5 to 368.5 ps at SS, against 342.5 to 408.9 ps for
-release 1.0, and still misses 350 ps, and the inter-tree skew missed 40 ps in the macro rows at SS (61.6 ps) and
-from the divided trees into core_clk in the north and south bands at FF (41.6 and 43.6 ps). Since then the ECO
-stage first trims the crossings' clocks on the routed database with the sign-off extraction, read at both corners,
-by threshold-voltage swaps of clock cells that keep every wire. On run r19's routed database the trim alone
-brought every band within 40 ps at both corners (worst 38.3 ps at SS and 32.1 ps at FF, read by the project's
-clock check). Setup is repaired with margins of 10, 15 and 5 ps at the tree stage, the global route and the ECO
-stage, since r19 lost 29.7 ps on one path from global to detailed route. Wide wires on the trees' upper nets,
-which took the tree stage's core_clk estimate to 268.0 to 318.7 ps, left the detailed route short of convergence
-(runs r20 and r21) and are off. Run r22, a whole run of main from release 1.0's placement, had not ended when
-this was written. The records are `runs/r19_clock_trees.rst` and `runs/r20_clock_trim_and_wide_wires.rst`; the
-table below stays release 1.0's.
+### Release 1.0 and release 1.1
+
+| Figure | Release 1.0 (commit 9effd32, run r17) | Release 1.1 (commit bb9a8a9, run r24) |
+|---|---|---|
+| core_clk insertion, SS / FF | 342.3 to 408.8 / 232.2 to 289.4 ps | 306.9 to 372.8 / 219.9 to 282.4 ps |
+| half_clk insertion, SS / FF | 343.0 to 396.9 / 234.1 to 271.4 ps | 346.5 to 387.5 / 228.2 to 260.7 ps |
+| quarter_clk insertion, SS / FF | 328.2 to 399.4 / 210.0 to 258.7 ps | 297.3 to 361.2 / 204.0 to 232.6 ps |
+| Skew at SS / FF (core, half, quarter) | 66.5, 53.9, 71.2 / 57.2, 37.3, 48.7 ps | 65.8, 41.1, 63.9 / 62.4, 32.6, 28.6 ps |
+| Inter-tree, north, SS / FF (core to half; half to core) | 11.2 / 11.5; 18.6 / 11.0 ps | 27.9 / 25.1; 30.5 / 31.0 ps |
+| Inter-tree, west | 12.0 / 5.9; 10.9 / 11.0 ps | 28.4 / 28.5; 29.1 / 31.3 ps |
+| Inter-tree, south (core to quarter; quarter to core) | 30.5 / 18.4; 21.7 / 28.9 ps | 23.9 / 30.6; 21.3 / 35.8 ps |
+| Inter-tree, macro rows | 12.2 / 29.6; 15.8 / 13.1 ps | 31.0 / 9.2; 27.7 / 18.3 ps |
+| Hold cells by round | 3,291 at SRAM inputs; 3,056, 1,248, 975; 198 other | 626 at SRAM inputs; 2,282, 1,126, 0, 1,265; 417 at global route; 202 and 139 in the ECO |
+| Hold cells, total | 8,768 | 6,057 |
+| Cells, synthesized / placed | 74,087 / 94,046 | 74,087 / 90,213 |
+| Standard-cell area | 16,055.3 um2 | 15,763.9 um2 |
+| Power, workload at TT | 140.0 mW | 139.5 mW |
+| Setup SS func; hold FF func / shift | +2.5; +3.0 / +0.7 ps | +12.2; +2.7 / +2.7 ps |
+| Static drop VDD / VSS | 1.02% / 1.10% | 1.68% / 1.51% |
+
+Release 1.0's hold cells by round come from a clean rerun of its flow; 198 of them are not split by round.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,21 +66,21 @@ table below stays release 1.0's.
 | Uplink latency | at most 26 core cycles | 20 (workload), 22 (every width 6 to 16) | bench workload, ul_widths |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20; the three survivors proved equivalent | signoff mutants, mutant_equivalence |
 | Line and branch coverage | 90% | 100% and 100% | signoff coverage, r06 to r08 |
-| Setup at SS, routed, func | slack not negative | +2.5 ps (core_clk); TT +217.8, FF +337.3; shift +764.7, +802.0, +822.1 at SS, TT, FF; TNS 0 in every mode and corner | r17 sign-off |
-| Hold in func, routed | slack not negative | +3.0 ps at FF, +9.3 at TT, +11.6 at SS | r17 sign-off |
-| Hold in scan shift, routed | slack not negative | +0.7 ps at FF, +12.3 at TT, +34.1 at SS | r17 sign-off |
-| Routing, DRC, LVS | clean | 0 overflow, 0 DRC after routing and after the ECO; sign-off DRC and LVS passed; no antenna rules in the kit | r17 |
-| Clock pin slew at TT | 60 ps | 28.6 ps at worst (r08: 61.3 ps on 7 pins) | r17 sign-off clocks |
-| Signal slew | 320 ps (Liberty) | 303.9 ps at SS, 253.5 at TT, 267.4 at FF at worst, after the ECO's driver sizing and net split (r15, before it: 10 pins at SS up to 383.2 ps, 25 at FF up to 337.7) | r17 sign-off electrical |
-| Clock insertion | 350 ps core, 420 ps divided | core 342.3 to 408.8 ps at SS (missed), half 343.0 to 396.9, quarter 328.2 to 399.4; at FF core 232.2 to 289.4, all within limits | r17 clock_targets |
-| Clock skew | 80 ps | core 66.5, half 53.9, quarter 71.2 ps at SS; 57.2, 37.3, 48.7 at FF | r17 clock_targets |
-| Inter-tree skew at crossings | 40 ps | worst 30.5 ps at SS (south band, core to quarter), 29.6 at FF (macro rows, core to half); every band and direction within 40 | r17 clock_targets |
-| Forwarded clock alignment | 30 ps | -0.9, +7.2, -0.1 ps at SS, -4.6, +1.0, -3.2 at FF (fh_clk, axi_aclk, ant_clk), every one taken above the clock gates | r17 forwarded_clocks |
+| Setup at SS, routed, func | slack not negative | +12.2 ps (core_clk); TT +202.5, FF +306.6; shift +1,563.9, +1,790.4, +1,894.9 at SS, TT, FF; TNS 0 in every mode and corner | r24 sign-off |
+| Hold in func, routed | slack not negative | +2.7 ps at FF, +14.0 at TT, +16.4 at SS | r24 sign-off |
+| Hold in scan shift, routed | slack not negative | +2.7 ps at FF, +17.8 at TT, +32.0 at SS | r24 sign-off |
+| Routing, DRC, LVS | clean | 0 overflow, 0 DRC after routing and after the ECO; sign-off DRC and LVS passed; no antenna rules in the kit | r24 |
+| Clock pin slew at TT | 60 ps | 28.7 ps at worst (r08: 61.3 ps on 7 pins) | r24 sign-off clocks |
+| Signal slew | 320 ps (Liberty) | 309.7 ps at SS, 295.0 at TT, 308.6 at FF at worst, after the ECO's driver sizing (r15, before the ECO's slew step: 10 pins at SS up to 383.2 ps) | r24 sign-off electrical |
+| Clock insertion | 350 ps core, 420 ps divided | core 306.9 to 372.8 ps at SS (missed; release 1.0: 342.3 to 408.8), half 346.5 to 387.5, quarter 297.3 to 361.2; at FF core 219.9 to 282.4, all within limits | r24 clock_targets |
+| Clock skew | 80 ps | core 65.8, half 41.1, quarter 63.9 ps at SS; 62.4, 32.6, 28.6 at FF | r24 clock_targets |
+| Inter-tree skew at crossings | 40 ps | worst 31.0 ps at SS (macro rows, core to half), 35.8 at FF (south band, quarter to core); every band and direction within 40 | r24 clock_targets |
+| Forwarded clock alignment | 30 ps | +5.1, +8.7, -13.1 ps at SS, +2.9, +2.0, -6.7 at FF (fh_clk, axi_aclk, ant_clk), every one taken above the clock gates | r24 forwarded_clocks |
 | Synthesized cells | about 50,000 planned, 100,000 ceiling | 74,087 at three lanes (74,065 without buffers and ties) | r17 sign-off size (r01 for the lane count) |
-| SLVT share | at most 25% of cells | 4,869 of 94,046 cells (5.18%), routed | r17 check_final |
+| SLVT share | at most 25% of cells | 3,774 of 90,213 cells (4.18%), routed | r24 check_final |
 | Utilization at the start | 48%, outline 1.4:1 | 48.0% at freeze, die 284.904 x 203.310 um kept since (47.8% in r06 and r07) | r05, r06, r07 |
-| Static IR drop | 2% per rail | 1.02% VDD, 1.10% VSS at 140.0 mW (sign-off ir, workload activity) | r17 |
-| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run, in the RTL runs and on the final netlist of r16 and r17 (deposits 0 to 3, each reset alone and power-up); the final netlist of r12 failed on its gated ant_clk | bench reset runs, r12, r15, r16 and r17 divider_phase |
+| Static IR drop | 2% per rail | 1.68% VDD, 1.51% VSS at 139.5 mW (sign-off ir, workload activity) | r24 |
+| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run, in the RTL runs and on the final netlist of r16, r17 and r24 (deposits 0 to 3, each reset alone and power-up); the final netlist of r12 failed on its gated ant_clk | bench reset runs, r12, r15, r16, r17 and r24 divider_phase |
 
 The lane count departs from the plan's rule of the count nearest 50,000, which would pick two lanes: at two lanes
 the uplink latency exceeds 26 core cycles below W = 12 (run r01). The scan chains keep to their clock trees, so
@@ -106,13 +118,13 @@ which must also reject a database with planted faults, and the proofs of the sur
 | `make model` | the Murphi reorder models and the reference model's self-test (outside CI; needs `rumur`) |
 | `make cases` | writes the reference model's vectors to `tests/cases` |
 
-A whole `make signoff` takes three and a half to seven hours on 8 threads (run r17: 3 h 22 min, of which 7 minutes
-to the placement, 21 of clock tree and hold rounds, 6 of global route, 46 of detailed routing, 65 of ECO with one
-route retry, 11 of finishing, GDS and views, 32 of sign-off and 14 of the project's checks; run r16: 3 h 49 min).
-Stage times vary with the machine and its load: run r18, with other jobs beside it, took 4,287 s in detailed routing
-against r17's 2,758 s, and at twice r17's stage times a whole run takes about seven hours. It needs about 42 GB of
-memory in the ECO stage's route (40 GB in detailed routing): a second such run does not fit beside it on a 48 GB
-machine.
+A whole `make signoff` takes three to seven hours on 8 threads (run r24: 3 h 5 min, with another whole run beside
+it; run r17: 3 h 22 min, of which 7 minutes to the placement, 21 of clock tree and hold rounds, 6 of global route,
+46 of detailed routing, 65 of ECO with one route retry, 11 of finishing, GDS and views, 32 of sign-off and 14 of
+the project's checks). Stage times vary with the machine and its load: run r18, with other jobs beside it, took
+4,287 s in detailed routing against r17's 2,758 s, and at twice r17's stage times a whole run takes about seven
+hours. Detailed routing and the ECO stage's route each take about 20 GB (runs r22 to r24); two whole runs fitted
+side by side on a 48 GB machine with their routes kept apart (runs r23 and r24).
 
 ## Documents
 
@@ -125,13 +137,14 @@ machine.
 
 ## Open items
 
-What is not met stands in `signoff/pending`: the core_clk insertion at SS (runs r16 and r17: 342.3 to 408.8 ps against
-350, after three recorded attempts, with a fourth in progress on main; `runs/r18_release_tree_breakdown.rst` breaks
-release 1.0's trees down stage by stage), and the timing abstract's missing arcs for the clock, reset, mode and
-scan ports, with no shift, TT or power data. The ECO stage's route stops on
-DRT-1231 at two scan-enable pins of untouched registers on this database (runs r14 to r17), and its retry with
-their nets released converges (runs r16 and r17); a last attempt that routes every net from its guide ended with 0 DRC violations when tried on run r16's placed database. The
-global route's hold repair leaves the crossings to the ECO stage, since with both corners loaded it misjudges them.
+What is not met stands in `signoff/pending`: the core_clk insertion at SS (run r24: 306.9 to 372.8 ps against 350,
+after four recorded attempts; `runs/r18_release_tree_breakdown.rst` breaks release 1.0's trees down stage by
+stage), and the timing abstract's missing arcs for the clock, reset, mode and scan ports, with no shift, TT or power
+data. Up to run r22 the ECO stage's route kept the untouched nets' wires and stopped on DRT-1231 at a pin of an
+untouched register in every run, in the router's second iteration, while a pin access alone gives that pin an
+access point; why was not found. Since commit bb9a8a9 the route releases every wire and routes from the guides, and
+run r24 did not meet the error. The global route's hold repair leaves the crossings to the ECO stage, since with
+both corners loaded it misjudges them.
 The lane count and the divided scan chains' lengths depart from the plan for the reasons given there.
 
 Three drawn mutants survive the bench in run r08, and the same three survive the mutant check repeated after the
