@@ -597,7 +597,11 @@ half_clk gates launched from core_clk 508.2 and 55.8 ps.
    route runs again in a new session from the placed database with their nets released too (run r15: a retry in
    the session of the stopped route left 546 DRC violations). Such attempts stop after 16 iterations, and the last
    attempt releases every wire and routes the whole block again from its guides, as the first detailed route did.
-   Antennas are checked, and repaired once, after the ECO route. Run r10 so repaired 76 cells and rerouted 1,173 nets with no DRC violation.
+   Since commit bb9a8a9 every attempt does so (`eco(route_all)`): attempts that kept the untouched wires stopped on
+   DRT-1231 in the router's second iteration in every run from r14 to r22. A touched net keeps its guides from the
+   global-route stage wherever they cover each of its pins, and only the others are routed globally again: routed
+   globally in the ECO with the block already wired, long nets came out on M2 (run r22: 117 um of one 14-load net,
+   460 ps of slew and -77.5 ps of setup at SS; run r24 with the guides kept: +12.2 ps). Antennas are checked, and repaired once, after the ECO route. Run r10 so repaired 76 cells and rerouted 1,173 nets with no DRC violation.
 
 9.3 Timing abstract
 -------------------
