@@ -18,7 +18,7 @@ given in the Igualada-FHC interface specification, and the implementation in the
 
 This datasheet describes release 1.1 of the block, commit dce06e9 (tag v1.1), whose flow is that of commit
 bb9a8a9. Its run r24, `make signoff` from a clean checkout of commit bb9a8a9, gave SIGNOFF PASS at every mode and
-corner; the sign-off command's release run on that database is given in the run's record. The core_clk insertion
+corner, and the sign-off command's release run on that database gave SIGNOFF PASS. The core_clk insertion
 at SS and the timing abstract's missing arcs for the clock, reset, mode and scan ports remain open as the project's
 own items (section 10). The figures in this datasheet come from run r24 unless another run is named; the die, the
 pins and the placement are release 1.0's (run r17), so the pin tables of section 2, written from run r17's final

@@ -125,8 +125,22 @@ clone), and the ECO trim only slows pins. `make clock_breakdown` was not run on 
 
 With SIGNOFF PASS from the clean run, the sign-off command was run with its release bars on a checkout of commit
 dce06e9 (commit bb9a8a9 with run r24's `runs/signoff.csv`; `git diff bb9a8a9 dce06e9` touches that file alone) and
-run r24's database: `signoff run signoff/fhc.toml --release -j 12 --out` a folder of its own, with an empty HOME.
-Its verdict is given in section 7.
+run r24's database: `signoff run signoff/fhc.toml --release -j 12 --out` a folder of its own, with an empty HOME,
+14:13 to 14:40 on 2026-12-24. Its verdict, with the release flag set in its report:
+
+::
+
+    PASS  slack        42 of 42 items passed, 374 s
+    PASS  drc          3 of 3 items passed, 1052 s
+    PASS  clocks       13 of 13 items passed, 1457 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fhc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check compares this run's figures with `runs/signoff.csv` as run r24 wrote it. The lock is not
+applicable in a checkout outside the project's working folder; `signoff lock` in the project's working copy at the
+same commit gave LOCK PASS (0 of 15 locked files missing or changed, no pending row off the locked list). This
+release run makes commit dce06e9 release 1.1 of the block (tag v1.1). The release bars judge the sign-off
+command's own items; the two pending rows are the project's own keys, which the command does not judge.
 
 6 Release 1.0 and release 1.1
 =============================

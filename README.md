@@ -20,7 +20,7 @@ a clean checkout of commit bb9a8a9 with an empty build folder and an empty HOME 
 checks passed): setup and hold in both modes at SS, TT and FF, slew and capacitance, routing, DRC, LVS, drop,
 equivalence and the gate-level benches. The sign-off command's release run, `signoff run signoff/fhc.toml
 --release`, on a checkout of commit dce06e9 (bb9a8a9 with run r24's figures in `runs/signoff.csv`) and run r24's
-database, is given in `runs/r24_release_1_1.rst`. Release 1.0 (commit 9effd32, tag v1.0, run r17) stays buildable
+database, gave SIGNOFF PASS (28 checks passed, its record check included); the record is `runs/r24_release_1_1.rst`. Release 1.0 (commit 9effd32, tag v1.0, run r17) stays buildable
 from its tag. The RTL was frozen at commit 1f1b5f0; one change with its reason has followed (commit cda2522,
 specification section 11.1).
 
