@@ -74,7 +74,7 @@ run, and its TNS is that of func at SS. Runs r20 and r21 went on from
 run r18's placed database with commits d4c346d and a6b6893, wide wires on the trees' upper nets on every layer and on
 M5 to M7; neither detailed route converged, so their DRC figure is the router's count at the last iteration read (r21: at its end),
 and they have no slack figures. Run r22 went on from run r18's placed database with commit 9705595; its ECO stage,
-cut off with the working session, was started again from its routed database, and its figures are the final
+cut off when the machine's jobs were stopped, was started again from its routed database, and its figures are the final
 stage's own timing with extracted parasitics (hold: shift at FF, TNS: func at SS), with no sign-off run.
 Run r23 ran `make signoff` from a clean checkout of commit 55231ab; its checkout was moved to commit bb9a8a9
 during its ECO stage, before the route attempt that made its database, and it repeated run r24's figures. Run

@@ -11,8 +11,8 @@ r22 Clock trim on a whole run; the ECO route put a long net on M2 and lost setup
 
 Run r22 is `make final THREADS=8` of commit 9705595 (the trees of run r19, the ECO clock trim, setup margins of
 10, 15 and 5 ps at the tree stage, global route and ECO, wide clock wires off) from run r18's placed database,
-which is release 1.0's placement. It started at 06:49 on 2026-12-24. Its first ECO stage died with the working
-session at 07:55; `make final` went on from the routed database at 08:18 and ended at 09:55.
+which is release 1.0's placement. It started at 06:49 on 2026-12-24. Its first ECO stage was cut off at 07:55, when the
+machine's jobs were stopped; `make final` went on from the routed database at 08:18 and ended at 09:55.
 
 ========================= ======= ==========
 Stage                      r22     r19

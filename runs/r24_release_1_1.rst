@@ -17,7 +17,7 @@ the block from its guides (`eco(route_all)`).
 
 Run r23 is `make signoff THREADS=8` from a clean checkout of commit 55231ab, started at 08:20. Its stages up to
 the ECO route repeated run r22 line for line (the same trim, repairs and stop on DRT-1231). Its first ECO route
-retry, with the old route, was stopped by hand, and the checkout was moved to commit bb9a8a9 first, so that its
+retry, with the old route, was stopped, and the checkout was moved to commit bb9a8a9 first, so that its
 second retry ran the new route. It ended at 13:21 with the same sign-off figures as run r24, to the last digit.
 Run r23 is the first test of the fix; run r24 is the run of record.
 
@@ -174,8 +174,8 @@ Hold, FF func / FF shift             +3.0 / +0.7 ps                        +2.7 
 Wire                                 776,168 um                            765,339 um
 ==================================== ===================================== =====================================
 
-Release 1.0's hold cells by round are those of the issue that opened this work, read from a clean rerun of its
-flow (its hold stage's reports); the remainder to 8,768 is given as one figure. Forwarded clocks are fh_clk,
+Release 1.0's hold cells by round were read from a clean rerun of its flow (commit 35f4c17, its hold stage's
+reports); the remainder to 8,768 is given as one figure. Forwarded clocks are fh_clk,
 axi_aclk and ant_clk. Release 1.1 is better on core_clk's insertion (36.0 ps at the late end at SS) and on the hold
 cells (2,711 fewer, 2,665 fewer at the SRAM inputs), and every signed-off figure still passes. It is worse on the
 inter-tree skew in three bands (within 40 ps), on the static drop (within 2%), on FF func hold (by 0.3 ps) and on
