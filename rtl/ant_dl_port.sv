@@ -113,8 +113,10 @@ module ant_dl_port #(
   logic            launch_free;
 
   // port_took and reset_seen are captured from quarter registers in the cycle
-  // after a quarter edge; the launch registers load two cycles later.
-  assign launch_free = !launch_valid || port_took;
+  // after a quarter edge; the launch registers load two cycles later. A load
+  // on the edge at which the reset is first seen never reaches the
+  // beamformer, so the launched PRB stays for the release.
+  assign launch_free = !launch_valid || (port_took && !reset_seen);
   assign launch_move = (phase == 2'd2) && launch_free && slot_full[read_slot];
 
   always_ff @(posedge clk_core) begin
@@ -184,6 +186,8 @@ module ant_dl_port #(
   logic port_holds;
   logic port_holds_last;
   logic launch_last;
+  logic took_recent;
+  logic drop_second;
 
   assign launch_last = launch_meta[0];
 
@@ -197,24 +201,34 @@ module ant_dl_port #(
     end
   end
 
-  // A load by the port while it held a PRB means that PRB was accepted
+  // A load by the port while it held a PRB means that PRB was accepted. A PRB
+  // accepted on the quarter edge at which the reset is first seen, or on the
+  // edge before, may not have reached the beamformer, whose valid falls with
+  // the synchronizer at an unbounded time, so it is counted as dropped as
+  // well, in a second pulse.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       port_holds           <= 1'b0;
       port_holds_last      <= 1'b0;
+      took_recent          <= 1'b0;
+      drop_second          <= 1'b0;
       event_dl_prb_dropped <= 1'b0;
       packet_delivered     <= 1'b0;
     end else begin
-      event_dl_prb_dropped <= 1'b0;
+      event_dl_prb_dropped <= drop_second;
       packet_delivered     <= 1'b0;
+      drop_second          <= 1'b0;
       if (phase == 2'd1) begin
+        took_recent <= 1'b0;
         if (reset_seen) begin
-          event_dl_prb_dropped <= port_holds;
+          event_dl_prb_dropped <= port_holds | took_recent;
+          drop_second          <= port_holds & took_recent;
           port_holds           <= 1'b0;
         end else if (port_took) begin
           packet_delivered <= port_holds && port_holds_last;
           port_holds       <= launch_valid;
           port_holds_last  <= launch_valid && launch_last;
+          took_recent      <= port_holds;
         end
       end
     end

@@ -25,7 +25,8 @@ module fh_rx_port (
   output logic [31:0]  rx_keep,
   output logic         rx_last,
   output logic         rx_error,
-  output logic         rx_cut
+  output logic         rx_cut,
+  output logic         rx_head_cut
 );
 
   localparam int DEPTH = 4;
@@ -185,6 +186,36 @@ module fh_rx_port (
   assign rx_last  = fifo_last[read_pointer];
   assign rx_error = fifo_error[read_pointer];
   assign rx_cut   = fifo_cut[read_pointer];
+
+  // ===========================================================================
+  // Cut lookahead
+  // ===========================================================================
+
+  // The frame at the head is cut when a cut, queued or pending, comes before
+  // any last beat. A cut entry's last flag is stale, so it is masked.
+  logic [DEPTH-1:0] ahead_valid;
+  logic [DEPTH-1:0] ahead_last;
+  logic [DEPTH-1:0] ahead_cut;
+  logic             head_cut_queued;
+  logic             head_last_seen;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      ahead_valid[i] = 3'(i) < fifo_count;
+      ahead_last[i]  = ahead_valid[i] & fifo_last[2'(read_pointer + 2'(i))] & ~fifo_cut[2'(read_pointer + 2'(i))];
+      ahead_cut[i]   = ahead_valid[i] & fifo_cut[2'(read_pointer + 2'(i))];
+    end
+
+    head_cut_queued = 1'b0;
+    head_last_seen  = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_cut_queued = head_cut_queued | (ahead_cut[i] & ~head_last_seen);
+      head_last_seen  = head_last_seen | ahead_last[i];
+    end
+  end
+
+  assign rx_head_cut = head_cut_queued
+                     | (cut_pending & ~head_last_seen & ~(capture_valid & capture_last));
 
   // ===========================================================================
   // Ready launch

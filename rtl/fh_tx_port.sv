@@ -121,13 +121,31 @@ module fh_tx_port (
   logic half_reset_seen;
   logic half_cut;
   logic cut_frame;
+  logic cut_terminator;
+  logic [1:0] closed_recent;
+  logic [1:0] terminator_recent;
 
   assign launch              = ~phase[0];
   assign terminator_taken    = launch & taken & offer_terminator;
   assign word_taken          = launch & taken & ~offer_terminator & offer_valid;
   assign terminator_accepted = launch & accepted & terminator_at_port;
   assign half_cut            = launch & half_reset_core & ~half_reset_seen;
-  assign cut_frame           = half_cut & frame_open;
+  assign cut_frame           = half_cut & (frame_open | (closed_recent != 2'd0));
+  assign cut_terminator      = half_cut & (terminator_recent != 2'd0);
+
+  // A last or terminator beat accepted on the half edge at which the reset
+  // is first seen, or on the edge before, may not have reached the MAC,
+  // whose valid falls with the synchronizer at an unbounded time. Such a
+  // beat counts as not taken, so the cut sends the terminator.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      closed_recent     <= '0;
+      terminator_recent <= '0;
+    end else if (launch) begin
+      closed_recent     <= {closed_recent[0], accepted_last & ~terminator_at_port};
+      terminator_recent <= {terminator_recent[0], accepted & terminator_at_port};
+    end
+  end
 
   // half_reset is taken through a core register, so the cut logic and the
   // staging behind it are not in series with the reset's half_clk path. The
@@ -161,7 +179,7 @@ module fh_tx_port (
 
   always_comb begin
     pending_next = terminator_pending;
-    if (cut_frame) begin
+    if (cut_frame | cut_terminator) begin
       pending_next = 1'b1;
     end else if (terminator_accepted) begin
       pending_next = 1'b0;

@@ -172,6 +172,7 @@ module fhc #(
   logic         rx_last;
   logic         rx_error;
   logic         rx_cut;
+  logic         rx_head_cut;
 
   fh_rx_port u_fh_rx_port (
     .clk_half    (half_clock),
@@ -192,7 +193,8 @@ module fhc #(
     .rx_keep     (rx_keep),
     .rx_last     (rx_last),
     .rx_error    (rx_error),
-    .rx_cut      (rx_cut)
+    .rx_cut      (rx_cut),
+    .rx_head_cut (rx_head_cut)
   );
 
   logic         lookup_valid;
@@ -229,6 +231,7 @@ module fhc #(
     .rx_last          (rx_last),
     .rx_error         (rx_error),
     .rx_cut           (rx_cut),
+    .rx_head_cut      (rx_head_cut),
     .lookup_valid     (lookup_valid),
     .lookup_index     (lookup_index),
     .lookup_data      (lookup_data),

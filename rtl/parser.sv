@@ -15,6 +15,7 @@ module parser (
   input  logic         rx_last,
   input  logic         rx_error,
   input  logic         rx_cut,
+  input  logic         rx_head_cut,
 
   // section table lookup
   output logic         lookup_valid,
@@ -58,6 +59,7 @@ module parser (
     STATE_MEASURE,
     STATE_CHECK,
     STATE_REQUEST,
+    STATE_WITHDRAW,
     STATE_BODY
   } state_t;
 
@@ -138,6 +140,8 @@ module parser (
   logic [31:0] frame_last_keep;
   logic        frame_granted;
   logic        frame_bad;
+  logic        frame_disabled;
+  logic        head_cut;
   logic [9:0]  frame_line_base;
   logic [7:0]  frame_descriptor_base;
   logic [11:0] beat_index;
@@ -177,7 +181,24 @@ module parser (
   assign beat_in_length = beat_index <= frame_last_index;
   assign length_match   = (beat_index == frame_last_index) & (beat_keep == frame_last_keep);
   assign frame_good     = frame_granted & ~frame_bad & ~beat_error & ~beat_cut & length_match
-                        & walk_done & (section_count != 6'd0);
+                        & walk_done & (section_count != 6'd0) & dl_enable & ~frame_disabled;
+
+  // A frame that sees dl_enable low at any time from its header check to its
+  // last beat is dropped, so it can never commit into a window that the
+  // reorder unit forgot while the downlink was disabled.
+  always_ff @(posedge clk) begin
+    if (reset | (state == STATE_HEADER)) begin
+      frame_disabled <= 1'b0;
+    end else if (~dl_enable) begin
+      frame_disabled <= 1'b1;
+    end
+  end
+
+  // The port queues a cut behind the frame's beats, which a frame waiting
+  // for space never pops, so the cut is taken from the port's lookahead.
+  always_ff @(posedge clk) begin
+    head_cut <= rx_head_cut;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -212,7 +233,18 @@ module parser (
             state         <= STATE_BODY;
             space_request <= 1'b0;
             frame_granted <= 1'b1;
+          end else if (head_cut) begin
+            state         <= STATE_WITHDRAW;
+            space_request <= 1'b0;
           end
+        end
+
+        // A grant can still come in the cycle after the request falls. The
+        // frame then holds its space until the cut aborts it.
+        STATE_WITHDRAW: begin
+          state         <= STATE_BODY;
+          frame_granted <= space_grant;
+          frame_bad     <= 1'b1;
         end
 
         default: begin

@@ -469,13 +469,19 @@ module reorder (
   // With the downlink disabled, an eAxC with nothing stored forgets its
   // expected ID, so its first packet after enable starts the window again.
   // The condition is registered and holds off while an operation on the
-  // window is under way. A commit that reads the window in the cycle of a
-  // forget writes back the state it read, as if it had come first.
+  // window is under way or a commit of its eAxC waits for one, so a packet
+  // that committed before the disable is classified against its window. A
+  // commit that reads the window in the cycle of a forget writes back the
+  // state it read, as if it had come first.
   logic [31:0] window_forget;
+  logic        commit_waiting;
+
+  assign commit_waiting = packet_commit | commit_pending;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 32; e++) begin
-      window_forget[e] <= ~dl_enable & (window_stored[e] == 4'd0) & ~(operation_busy & operation_select[e]);
+      window_forget[e] <= ~dl_enable & (window_stored[e] == 4'd0) & ~(operation_busy & operation_select[e])
+                        & ~(commit_waiting & (packet_eaxc == 5'(e)));
     end
   end
 
