@@ -319,8 +319,11 @@ func and shift at FF; release 1.0: +0.7 ps). Run r08 missed hold on the receive 
 Each reset input is active low, asserted asynchronously and released through a two-flop synchronizer in its own
 domain. `half_rst_n` and `quarter_rst_n` clear only their own synchronizers, and `core_rst_n` clears all three, so a
 core reset holds both divided domains. The ready and valid outputs of each interface are ANDed with its domain's
-synchronizer output. They fall at the assertion, without a clock edge, and stay at 0 until the domain leaves reset,
-so no transfer completes on the edge after an assertion. `axi_irq` is a register output and falls on the second
+synchronizer output. They fall at the assertion, without a clock edge, and stay at 0 until the domain leaves reset.
+An assertion close to a clock edge can still meet a transfer on that edge, which the neighbour sees or not. The
+block counts a transfer that it records on the edge at which it first samples the reset, or on the edge before, as
+not taken: a last beat or terminator on `fh_tx_` is followed by a terminator after the release, and a PRB on
+`ant_dl_` is counted in DL_PRB_DROPPED. `axi_irq` is a register output and falls on the second
 `axi_aclk` edge after a half or core reset is asserted. The other outputs are meaningful only with a valid.
 
 What each reset does alone at the ports is given below. The interface specification, section 7, gives the same
@@ -334,9 +337,10 @@ Reset           Handshakes held at 0          Effect at the ports
                                               keep running. After the release the section tables are cleared
                                               in 256 core cycles, and the first beat on `fh_tx_` is the
                                               terminator beat of section 5.2.
-`half_rst_n`    `fh_rx_`, `fh_tx_`, `axi_`    A frame being received is dropped. If an uplink frame was open
-                                              at the MAC, the terminator beat is sent after the release,
-                                              ahead of any other beat, and the rest of that packet is dropped.
+`half_rst_n`    `fh_rx_`, `fh_tx_`, `axi_`    A frame being received is dropped. Once a beat of an uplink
+                                              frame has been offered to the MAC, and until its last beat is
+                                              accepted, the terminator beat is sent after the release, ahead
+                                              of any other beat, and the rest of that packet is dropped.
                                               An AXI4-Lite transaction in progress is abandoned. Configuration
                                               and the section tables are kept.
 `quarter_rst_n` `ant_dl_`, `ant_ul_`          A downlink PRB held in the port is dropped, and the rest of its
@@ -352,7 +356,8 @@ After every release of `core_rst_n`, power-up included, the transmit port first 
 holds a frame open from before the reset, so the beat ends any such frame with an error. When no frame is open, the
 MAC sees a one-byte frame marked bad and must discard it. The beat waits, like any other, for `fh_tx_ready`, and for
 the fronthaul domain's own reset when `half_rst_n` is released later than `core_rst_n`. A half reset alone sends the
-same beat only when an uplink frame was open at the MAC.
+same beat once a beat of an uplink frame has been offered to the MAC and its last beat has not been accepted
+(section 5.1).
 
 5.3 Release order and first access
 ----------------------------------

@@ -91,9 +91,10 @@ ant_dl_ready        in    1     PRB accepted when valid and ready are both 1 at 
 =================== ===== ===== =====================================================================
 
 The uplink bus `ant_ul_` has `data`, `layer`, `symbol`, `prb`, `last`, `valid` and `ready` with the same meaning and
-the directions reversed, and no beam. The PRBs of one uplink packet arrive on consecutive `ant_clk` cycles, one packet
-at a time, with idle cycles only between packets. A packet is the PRBs of one eAxC and one symbol up to and
-including the one with `ant_ul_last`.
+the directions reversed, and no beam. Each side holds a PRB and its valid until the PRB is accepted. The beamformer
+sends one packet at a time and keeps `ant_ul_valid` at 1 from a packet's first PRB to its last, with idle cycles only
+between packets. `ant_ul_ready` may fall inside a packet (section 6.3), and at two lanes between PRBs too. A packet
+is the PRBs of one eAxC and one symbol up to and including the one with `ant_ul_last`.
 
 2.4 Register access
 -------------------
@@ -191,7 +192,8 @@ scaler is the unsigned 12-bit integer of the table entry. A 2-bit mantissa of -2
 The block keeps, for each of the 32 eAxCs, the sequence ID that it expects next, and a window of four slots for
 that ID and the three after it. The first good packet of an eAxC since core reset, or since the downlink was
 enabled, sets its expected ID. Packets are classified when they commit at their last beat, so a bad frame never
-moves a window.
+moves a window. A frame that waited at its header commits when the block reaches its last beat, which can be later
+than the receive port accepted it.
 
 A good packet of an eAxC with expected ID X and sequence ID s, with d = (s - X) mod 256, is handled as follows.
 
@@ -211,9 +213,10 @@ The packet in slot 0 is readable. Its readout starts when the block takes it int
 up to four packets of any eAxCs and hands their sections to the unpack funnel in order. X then advances by one and
 the slots move down by one. A packet is being read out from then until the last line of its last section has been
 read from the packet buffer, which is before its last PRBs reach the beamformer port. A far packet whose way is held
-by a stored packet in slot 0 waits, with `fh_rx_ready` low, until that packet's readout starts, so a single lost
-packet never costs a later one. Such a wait lasts only while the readout queue is full. An ID declared lost is behind X, so a packet that arrives with it later
-is late. After 128 or more consecutive losses on one eAxC every new packet of it looks late until its IDs come
+by a stored packet in slot 0 waits until that packet's readout starts, so a single lost packet never costs a later
+one. Meanwhile the block stops the next frame at its header, and the receive port takes up to four more beats
+before `fh_rx_ready` falls. Such a wait lasts only while the readout queue is full. An ID declared lost is behind
+X, so a packet that arrives with it later is late. After 128 or more consecutive losses on one eAxC every new packet of it looks late until its IDs come
 round again, which the block does not detect.
 A packet is delivered to the beamformer only in sequence order within its eAxC. Between eAxCs, readable packets are
 read out in round-robin order, whole packets at a time, so PRBs of two packets never interleave on `ant_dl_`.
@@ -222,19 +225,27 @@ read out in round-robin order, whole packets at a time, so PRBs of two packets n
 ---------------------------------
 
 A frame is checked for space when its headers have been received: it needs ceil(ecpriPayload / 32) + 1 buffer
-lines, one of 32 packet entries and 32 section descriptors. While any of these is short, `fh_rx_ready` stays low
-and readout goes on. If a frame is waiting for space, nothing is readable and nothing is being read out, the block
-declares lost every missing sequence ID before the oldest stored packet, in the eAxC that owns it, counts each in
-dl_lost, and so makes that packet readable. A gap is never declared lost while no frame waits for space, because
-the missing packet may still arrive. A packet that arrives after its ID was declared lost is late. Lines, descriptors and packet
-entries are freed in arrival order, once a packet and every older packet have been read out or dropped.
+lines, one of 32 packet entries and 32 section descriptors. While any of these is short, the block stops the frame
+at its header, the receive port takes up to four more beats before `fh_rx_ready` falls, and readout goes on. If a
+frame is waiting for space, nothing is readable and nothing is being read out, the block declares lost every
+missing sequence ID before the oldest stored packet, in the eAxC that owns it, counts each in dl_lost, and so makes
+that packet readable. A gap is never declared lost while no frame waits for space, because the missing packet may
+still arrive. A frame that `half_rst_n` cuts while it waits for space stops waiting at once. A packet that arrives
+after its ID was declared lost is late. Lines, descriptors and packet entries are freed in arrival order, once a
+packet and every older packet have been read out or dropped.
+
+Because lines are freed in arrival order, a packet stored behind a gap also holds the lines of every later packet,
+read out or not, so the missing packet is reordered only if it arrives before they fill the buffer. At 273-PRB
+packets of 9 bits (241 lines) at most two other packets may arrive between the missing packet and its successor.
 
 A frame is dropped whole, as bad, when a header field is wrong, a section is bad, `fh_rx_error` is 1 on its last
 beat, or its length disagrees with ecpriPayload. It is then counted in dl_bad and its lines are returned at once.
 A frame is also bad when it needs more than 1,024 lines, when its ecpriPayload is below 12 or when it holds no
 section. While `dl_enable` is 0 every frame is dropped and counted in dl_bad, the lost-gap rule runs without
 waiting for a frame, so stored packets drain, and an eAxC with nothing stored forgets its expected ID, so its next
-packet starts a new window.
+packet starts a new window. A frame counts as received while disabled when `dl_enable` is 0 at any time from its
+header check to its last beat. A packet that committed before `dl_enable` fell is classified against its window
+first, and its eAxC forgets its expected ID only after that.
 
 5 Registers
 ===========
@@ -243,8 +254,9 @@ packet starts a new window.
 ----------------
 
 Registers are listed below. Unlisted addresses read 0 and answer SLVERR; writes to them are ignored and answer
-SLVERR. RO registers ignore writes and answer OKAY. Counters are 32 bits, wrap, and clear on any write. An event
-in the cycle of a clear leaves the counter at 1, and an event in the cycle of a W1C write leaves its IRQ_STATUS
+SLVERR. Bits that a register does not list read 0, and writes to them are ignored. RO registers ignore writes and
+answer OKAY. WC registers are counters of 32 bits that wrap and are cleared by any write, whatever its data and
+strobes, and not by a read. An event in the cycle of a clear leaves the counter at 1, and an event in the cycle of a W1C write leaves its IRQ_STATUS
 bit set. The block takes one AXI transaction at a time. A write whose address and data have both arrived goes
 before a pending read, and a read waits while a write address is held without its data.
 
@@ -253,24 +265,27 @@ Address         Name              Type Reset    Fields
 =============== ================= ==== ======== =======================================================
 0x0000          ID                RO   46484301 block identifier
 0x0004          CONTROL           RW   0        0 dl_enable, 1 ul_enable
-0x0008          STATUS            RO   0        0 downlink busy, 1 uplink busy, 2 staging holds data
+0x0008          STATUS            RO   0        0 downlink busy: a frame with granted space is received or
+                                                  the packet ring holds a packet (stored, read out or not yet
+                                                  freed); 1 uplink busy: an uplink packet is compressed,
+                                                  packed, staged or sent; 2 staging holds data
 0x000C          IRQ_STATUS        W1C  0        event bits, as the counters from 0x0040 (bit n for 0x0040 + 4n)
 0x0010          IRQ_ENABLE        RW   0        one enable for each IRQ_STATUS bit
 0x0020          MAC_DST_LO        RW   0        uplink destination address bytes 2 to 5 (31:24 is byte 2)
 0x0024          MAC_DST_HI        RW   0        bytes 0 to 1 in bits 15 to 0 (15:8 is byte 0)
 0x0028          MAC_SRC_LO        RW   0        uplink source address bytes 2 to 5
 0x002C          MAC_SRC_HI        RW   0        bytes 0 to 1
-0x0040          DL_PACKETS        RC   0        downlink packets read out whole
-0x0044          DL_LATE           RC   0        late packets dropped
-0x0048          DL_DUPLICATE      RC   0        duplicate packets dropped
-0x004C          DL_FAR            RC   0        packets that arrived beyond the window
-0x0050          DL_LOST           RC   0        sequence IDs declared lost
-0x0054          DL_BAD            RC   0        frames dropped as bad or disabled
-0x0058          DL_RX_CUT         RC   0        frames cut by a half_clk reset
-0x005C          DL_PRB_DROPPED    RC   0        PRBs dropped by a quarter_clk reset
-0x0060          UL_PACKETS        RC   0        uplink packets sent whole
-0x0064          UL_LAYOUT_ERROR   RC   0        uplink packets ended with an error for their PRB count or numbers
-0x0068          UL_CUT            RC   0        uplink packets ended with an error by a reset
+0x0040          DL_PACKETS        WC   0        downlink packets read out whole
+0x0044          DL_LATE           WC   0        late packets dropped
+0x0048          DL_DUPLICATE      WC   0        duplicate packets dropped
+0x004C          DL_FAR            WC   0        packets that arrived beyond the window
+0x0050          DL_LOST           WC   0        sequence IDs declared lost
+0x0054          DL_BAD            WC   0        frames dropped as bad or disabled
+0x0058          DL_RX_CUT         WC   0        frames cut by a half_clk reset
+0x005C          DL_PRB_DROPPED    WC   0        PRBs dropped by a quarter_clk reset
+0x0060          UL_PACKETS        WC   0        uplink packets sent whole
+0x0064          UL_LAYOUT_ERROR   WC   0        uplink packets ended with an error for their PRB count or numbers
+0x0068          UL_CUT            WC   0        uplink packets ended with an error by a reset
 0x0200 + 8e     UL_LAYOUT0[e]     RW   0        eAxC e: 11:0 sectionId, 25:16 startPrbu
 0x0204 + 8e     UL_LAYOUT1[e]     RW   0        eAxC e: 8:0 numPrbu, 15:12 width (0 means 16), 31:24 next seqId (RO)
 0x1000 + 8i     SECTION_LO[i]     RW   0        section table word, low half (i = carrier x 256 + index)
@@ -307,10 +322,12 @@ reached the table completes even if a half reset abandons its AXI transaction.
 5.3 Uplink layout
 -----------------
 
-The uplink header is built before the PRBs arrive, from the layout of the packet's eAxC. A width of 1 to 5 or a
-numPrbu of 0 disables the eAxC: its PRBs are accepted and discarded, and each packet counts in UL_LAYOUT_ERROR.
-Next seqId is the sequence ID of the eAxC's next uplink packet; it starts at 0 after core reset and advances by
-one for every packet that is started.
+The uplink header is built before the PRBs arrive, from the layout of the packet's eAxC. A packet takes the layout
+that its eAxC holds when its first PRB is accepted, and a write during a packet applies from the next packet.
+numPrbu is 0, 1 to 255 or 273. Other values are not allowed, because the section header carries eight bits. A
+width of 1 to 5 or a numPrbu of 0 disables the eAxC: its PRBs are accepted and discarded, and each packet counts in
+UL_LAYOUT_ERROR, sends no frame and does not advance next seqId. Next seqId is the sequence ID of the eAxC's next
+uplink packet; it starts at 0 after core reset and advances by one for every packet that is started.
 
 6 Uplink frame format and compression
 =====================================
@@ -360,7 +377,9 @@ A packet whose PRB count or numbers disagree with its layout is ended with a bea
 `fh_tx_error`, and counted in UL_LAYOUT_ERROR. A PRB number must equal startPrbu plus its position in the packet.
 When `ant_ul_last` comes early, the beat with the last bits so far ends the frame. When numPrbu PRBs have arrived
 without `ant_ul_last`, the last beat is held until the next PRB arrives, which is discarded with every PRB up to
-`ant_ul_last`, and the held beat then ends the frame with `fh_tx_error`.
+`ant_ul_last`, and the held beat then ends the frame with `fh_tx_error`. A packet whose layout error has been seen
+counts in UL_LAYOUT_ERROR even when a reset then cuts it, and counts in UL_CUT only when the reset ends a frame that
+was still being sent.
 
 While the MAC holds `fh_tx_ready` low, finished words go into the uplink staging memory, in order. While the staging
 memory holds data, `ant_ul_ready` is 0, so it drains. While `ul_enable` is 0, `ant_ul_ready` is 0.
@@ -384,13 +403,22 @@ core_rst_n       Resets the whole block and holds both divided domains in reset.
                  `fh_tx_last`, `fh_tx_error`, `fh_tx_keep` = 0x00000001 and data 0, which ends any frame that the
                  MAC still holds open; the MAC discards it when no frame is open.
 half_rst_n       Resets the MAC ports and the AXI4-Lite front end. A frame being received is dropped and counted in
-                 DL_RX_CUT. If an uplink frame was open at the MAC, the block sends, after release and before any
-                 other beat, one beat as above, drops the rest of that packet and counts it in UL_CUT. An AXI
-                 transaction in progress is abandoned. Configuration and the section table are kept.
+                 DL_RX_CUT. An uplink frame counts as open at the MAC once a beat of it has been offered, until
+                 its last beat is accepted. For an open frame the block sends, after release and before any other
+                 beat, one beat as above, drops the rest of that packet and counts it in UL_CUT. A packet none of
+                 whose beats had been offered is sent whole after release. An AXI transaction in progress is
+                 abandoned. Configuration and the section table are kept.
 quarter_rst_n    Resets the beamformer ports. A downlink PRB held in the port is dropped and counted in
                  DL_PRB_DROPPED; the rest of its packet follows after release. An uplink packet in progress is
                  ended with `fh_tx_error` and counted in UL_CUT.
 ================ ===============================================================================================
+
+The assertion reaches the port registers at a time that no timing check bounds, so a transfer on the edge
+around it may be seen by the block and not by the neighbour. The block therefore counts a transfer that it
+records on the edge at which it first samples the reset asserted, or on the edge before, as not taken. A last beat
+on `fh_tx_` so recorded leaves its frame open, and a terminator so recorded is sent again after release, which the
+MAC discards when no frame is open. A PRB on `ant_dl_` so recorded is counted in DL_PRB_DROPPED as well, though the
+beamformer may have taken it.
 
 7.2 First access after release
 ------------------------------

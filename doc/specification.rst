@@ -136,7 +136,9 @@ The core synchronizer's output releases the core reset only on a core edge on wh
 divided clocks therefore rise together on the fourth core edge after every release, and no reload of the divider is
 needed. The half and quarter synchronizers are cleared by their own reset or by `core_rst_n`, and their domains'
 resets are also held while the core is in reset. Ready and valid outputs are ANDed with the synchronizer output of
-their domain, which falls at once when a reset is asserted, so no transfer completes on the edge after assertion.
+their domain, which falls at once when a reset is asserted. The fall reaches the neighbour and the port registers
+at times that no timing check bounds, so the block counts a transfer that it records on the edge at which it first
+samples the reset, or on the edge before, as not taken (interface specification, section 7.1).
 The effect of each reset alone is given in the interface specification, section 7.
 
 The divided clocks must rise on the same core edge after every reset release. `make divider_phase` shows this in
