@@ -182,9 +182,9 @@ run_case() {
 # select copy 2 alone, and that increment then overrides the clear, which the
 # case writes into the clear. It shows only in a core reset of one edge.
 cases=(
-  "tx_terminator        pass rtl/fh_tx_port.sv    193 |& ~terminator_at_port)|& 1'b1)|port"
-  "tx_terminator_free   fail rtl/fh_tx_port.sv    193 |& ~terminator_at_port)|& 1'b1)|port|-DFREE_CLOCKS"
-  "tx_planted           fail rtl/fh_tx_port.sv    193 |~terminator_at_port|terminator_at_port|port"
+  "tx_terminator        pass rtl/fh_tx_port.sv    211 |& ~terminator_at_port)|& 1'b1)|port"
+  "tx_terminator_free   fail rtl/fh_tx_port.sv    211 |& ~terminator_at_port)|& 1'b1)|port|-DFREE_CLOCKS"
+  "tx_planted           fail rtl/fh_tx_port.sv    211 |~terminator_at_port|terminator_at_port|port"
   "staging_select       pass rtl/ul_staging.sv    225 |slice_read[k] <= 3'd0;|slice_read[k] <= (k == 2 && spill_pop) ? slice_read[k] + 3'd1 : 3'd0;|induct|-DINVARIANTS"
   "staging_select_free  fail rtl/ul_staging.sv    225 |slice_read[k] <= 3'd0;|slice_read[k] <= (k == 2 && spill_pop) ? slice_read[k] + 3'd1 : 3'd0;|staging|-DFREE_CLOCKS"
   "staging_planted      fail rtl/ul_staging.sv    225 |slice_read[k] <= 3'd0;|slice_read[k] <= (k == 2) ? slice_read[k] : 3'd0;|staging"
@@ -193,9 +193,9 @@ cases=(
   "buffer_planted       fail rtl/packet_buffer.sv 56  |channel_read_issue[g] <= 1'b0;|channel_read_issue[g] <= (g == 0) ? 1'b1 : 1'b0;|buffer|-DINVARIANTS"
 
   # earlier survivor (mutant 14), which sign-off itself proves equivalent since run r08
-  "rx_capture           pass rtl/fh_rx_port.sv    90  |if (capture_enable & port_valid)|if (1'b1)|port"
-  "rx_capture_free      fail rtl/fh_rx_port.sv    90  |if (capture_enable & port_valid)|if (1'b1)|port|-DFREE_CLOCKS"
-  "rx_planted           fail rtl/fh_rx_port.sv    90  |if (capture_enable & port_valid)|if (1'b0)|port"
+  "rx_capture           pass rtl/fh_rx_port.sv    91  |if (capture_enable & port_valid)|if (1'b1)|port"
+  "rx_capture_free      fail rtl/fh_rx_port.sv    91  |if (capture_enable & port_valid)|if (1'b1)|port|-DFREE_CLOCKS"
+  "rx_planted           fail rtl/fh_rx_port.sv    91  |if (capture_enable & port_valid)|if (1'b0)|port"
 )
 
 for entry in "${cases[@]}"; do

@@ -81,6 +81,8 @@ module fh_rx_port_miter;
   wire         error_mutant;
   wire         cut_original;
   wire         cut_mutant;
+  wire         head_cut_original;
+  wire         head_cut_mutant;
 
   fh_rx_port original (
     .clk_half    (clk_half),
@@ -101,7 +103,8 @@ module fh_rx_port_miter;
     .rx_keep     (keep_original),
     .rx_last     (last_original),
     .rx_error    (error_original),
-    .rx_cut      (cut_original)
+    .rx_cut      (cut_original),
+    .rx_head_cut (head_cut_original)
   );
 
   fh_rx_port_mutant mutant (
@@ -123,7 +126,8 @@ module fh_rx_port_miter;
     .rx_keep     (keep_mutant),
     .rx_last     (last_mutant),
     .rx_error    (error_mutant),
-    .rx_cut      (cut_mutant)
+    .rx_cut      (cut_mutant),
+    .rx_head_cut (head_cut_mutant)
   );
 
   // Every output in every step
@@ -135,6 +139,7 @@ module fh_rx_port_miter;
     assert (last_original == last_mutant);
     assert (error_original == error_mutant);
     assert (cut_original == cut_mutant);
+    assert (head_cut_original == head_cut_mutant);
   end
 
 endmodule
