@@ -667,7 +667,7 @@ Gates in the routed block (ICGx4, SLVT)                      2,126
 =============
 
 The RTL is frozen at commit 1f1b5f0. Later RTL changes need a reason from a report, a review or a failing test.
-One has been made since (section 11.1). Synthesis changed once after the freeze, with the RTL unchanged: arrays are mapped to
+Two have been made since (section 11.1). Synthesis changed once after the freeze, with the RTL unchanged: arrays are mapped to
 flip-flops word by word, state machines keep their encoding and equal flip-flops are not merged, so that every
 flip-flop keeps its RTL name for the sign-off comparison with the RTL. The netlist went from 76,082 to 74,016
 cells.
@@ -687,5 +687,16 @@ slice of the write entry        through three buffer levels (28, 50 and 77 loads
 (`slice_read`, `slice_half`,    The copies load like the originals, and a bench assertion checks in every
 8 copies, 32 flip-flops)        cycle that each copy equals its original; a planted copy that skips its
                                 toggle fails it. The netlist grows from 74,016 to 74,109 cells.
+Downlink enable, cut frame and  Bench runs `reorder`, `reset_half` and `reset_quarter` failed on the frozen
+reset edge (commit 3dd3cb6):    rules of the interface specification, sections 4.2 and 7.1. A late frame or
+the parser drops a frame that   a copy that arrived while CONTROL was written to 0 reached the beamformer as
+sees dl_enable at 0 and         the first packet of a new window (38 of 46 and 12 of 15 timings). A frame
+withdraws a space request on a  cut by a half reset while it waited for space kept its request, so a gap was
+cut ahead in the receive port;  declared lost with no frame waiting. A last beat, terminator or PRB accepted
+the reorder unit keeps the      on the edge before the one at which the reset was first seen counted as
+window of a waiting commit; the taken, so no terminator followed and DL_PRB_DROPPED missed one. The
+transmit and beamformer ports   netlist grows from 74,087 to 74,195 cells (run r25).
+count such a transfer as not
+taken
 =============================== ============================================================================
 
