@@ -182,6 +182,7 @@ run_case() {
 # select copy 2 alone, and that increment then overrides the clear, which the
 # case writes into the clear. It shows only in a core reset of one edge.
 cases=(
+  # earlier survivor, the frame-open record of the transmit port, drawn up to run r24
   "tx_terminator        pass rtl/fh_tx_port.sv    211 |& ~terminator_at_port)|& 1'b1)|port"
   "tx_terminator_free   fail rtl/fh_tx_port.sv    211 |& ~terminator_at_port)|& 1'b1)|port|-DFREE_CLOCKS"
   "tx_planted           fail rtl/fh_tx_port.sv    211 |~terminator_at_port|terminator_at_port|port"
@@ -192,7 +193,6 @@ cases=(
   "buffer_enable_free   fail rtl/packet_buffer.sv 55  |channel_enable[g]     <= 1'b0;|channel_enable[g]     <= (g == 0) ? 1'b1 : 1'b0;|bmc|-DFREE_INPUTS"
   "buffer_planted       fail rtl/packet_buffer.sv 56  |channel_read_issue[g] <= 1'b0;|channel_read_issue[g] <= (g == 0) ? 1'b1 : 1'b0;|buffer|-DINVARIANTS"
 
-  # earlier survivor (mutant 14), which sign-off itself proves equivalent since run r08
   "rx_capture           pass rtl/fh_rx_port.sv    91  |if (capture_enable & port_valid)|if (1'b1)|port"
   "rx_capture_free      fail rtl/fh_rx_port.sv    91  |if (capture_enable & port_valid)|if (1'b1)|port|-DFREE_CLOCKS"
   "rx_planted           fail rtl/fh_rx_port.sv    91  |if (capture_enable & port_valid)|if (1'b0)|port"

@@ -147,17 +147,18 @@ run r24 did not meet the error. The global route's hold repair leaves the crossi
 both corners loaded it misjudges them.
 The lane count and the divided scan chains' lengths depart from the plan for the reasons given there.
 
-Three drawn mutants survive the bench in run r08, and the same three survive the mutant check repeated after the
-core reset run gained traffic through the staging memory (27 of 30 caught, 20 of 20 in control logic). `make
-mutant_equivalence` proves each equivalent, beside a case without its constraint and a planted mutant that must both
-fail. The frame-open record in the transmit port (mutant 13) is proved at the port's outputs with the real clock and
-reset unit as driver. Select copy 2 of the staging buffer (mutant 5) keeps counting on a core reset edge that meets a
+Three drawn mutants survive the bench (27 of 30 caught, 20 of 20 in control logic, in a CI run of
+commit 5ffcc0b): select copy 2 of the staging buffer (mutant 5), the keep copy in the receive port (mutant 14) and
+the buffer channel enable (mutant 24). `make mutant_equivalence` proves each equivalent, beside a case without its
+constraint and a planted mutant that must both fail. Select copy 2 keeps counting on a core reset edge that meets a
 spill write, and the next edge clears it, because the reset unit holds the core reset for at least two edges. It is
 proved by k-induction at the staging buffer's outputs and macro pins with the real reset unit, on one data bit of the
-slice by symmetry, and a reset of one edge makes the copy write a wrong word. The buffer channel enable (mutant 24) is
-proved under the rule that no line is read after a reset before it is written, which the RTL gives but which is not
-proved at the block's level. The keep copy in the receive port (mutant 14), which survived earlier runs, has been
-proved equivalent by the sign-off check itself since run r08, and its project proof is kept as an earlier survivor.
+slice by symmetry, and a reset of one edge makes the copy write a wrong word. The keep copy is proved at the receive
+port's outputs with the real clock and reset unit as driver; the sign-off check settled it itself from run r08 to
+run r24, and leaves it undecided since the port gained its cut lookahead (commit 3dd3cb6). The buffer channel enable
+is proved under the rule that no line is read after a reset before it is written, which the RTL gives but which is
+not proved at the block's level. The frame-open record in the transmit port, a survivor up to run r24 that the draw
+of the changed RTL no longer holds, keeps its proof as an earlier survivor.
 
 The project's clock check rejects its planted case (a delayed quarter_clk leaf cluster) on the final database
 since run r07, whose `make signoff` ran it.
