@@ -695,7 +695,7 @@ withdraws a space request on a  cut by a half reset while it waited for space ke
 cut ahead in the receive port;  declared lost with no frame waiting. A last beat, terminator or PRB accepted
 the reorder unit keeps the      on the edge before the one at which the reset was first seen counted as
 window of a waiting commit; the taken, so no terminator followed and DL_PRB_DROPPED missed one. The
-transmit and beamformer ports   netlist grows from 74,087 to 74,195 cells (run r25).
+transmit and beamformer ports   netlist grows from 74,087 to 74,173 cells (run r25).
 count such a transfer as not
 taken
 =============================== ============================================================================
