@@ -16,39 +16,40 @@ hard block, `fhc`, in ASAP7, with 22 SRAM macros inside. It takes one clock from
 and the beamformer, so every interface is clocked from the block. The functions, frame formats and registers are
 given in the Igualada-FHC interface specification, and the implementation in the Igualada-FHC specification.
 
-This datasheet describes release 1.1 of the block, commit dce06e9 (tag v1.1), whose flow is that of commit
-bb9a8a9. Its run r24, `make signoff` from a clean checkout of commit bb9a8a9, gave SIGNOFF PASS at every mode and
-corner, and the sign-off command's release run on that database gave SIGNOFF PASS. The core_clk insertion
-at SS and the timing abstract's missing arcs for the clock, reset, mode and scan ports remain open as the project's
-own items (section 10). The figures in this datasheet come from run r24 unless another run is named; the die, the
-pins and the placement are release 1.0's (run r17), so the pin tables of section 2, written from run r17's final
-database, hold for both releases. Release 1.1 differs from release 1.0 in its clock trees and hold cells; the two
-are compared below.
+This datasheet describes the block laid out in run r25, the RTL of commit 3dd3cb6 with release 1.1's flow. Run r25
+ran `make gds views` from a clean checkout of commit 3dd3cb6 and `make signoff` at commit dae1567, which changes
+only the bench and the documents, and gave SIGNOFF PASS at every mode and corner. The core_clk insertion at SS,
+the west band's inter-tree skew at SS, the timing abstract's missing arcs for the clock, reset, mode and scan
+ports and its difference from flat timing on `fh_tx_ready` remain open as the project's own items (section 10). The figures in this datasheet come from run r25 unless
+another run is named; the die, the pins and the placement rules are release 1.0's (run r17), so the pin tables of
+section 2, written from run r17's final database, hold. Run r25 differs from release 1.1 (commit dce06e9, tag v1.1,
+run r24) in the RTL change of the interface specification's sections 4.2 and 7.1 and in the layout that the flow
+made of it; the two are compared below.
 
 ==================================== ====================================== ======================================
-Figure                               Release 1.0 (commit 9effd32, run r17)   Release 1.1 (commit bb9a8a9, run r24)
+Figure                               Release 1.1 (commit bb9a8a9, run r24)   Run r25 (RTL of commit 3dd3cb6)
 ==================================== ====================================== ======================================
-core_clk insertion, SS / FF          342.3 to 408.8 / 232.2 to 289.4 ps      306.9 to 372.8 / 219.9 to 282.4 ps
-half_clk insertion, SS / FF          343.0 to 396.9 / 234.1 to 271.4 ps      346.5 to 387.5 / 228.2 to 260.7 ps
-quarter_clk insertion, SS / FF       328.2 to 399.4 / 210.0 to 258.7 ps      297.3 to 361.2 / 204.0 to 232.6 ps
-Skew, SS (core, half, quarter)       66.5, 53.9, 71.2 ps                     65.8, 41.1, 63.9 ps
-Skew, FF                             57.2, 37.3, 48.7 ps                     62.4, 32.6, 28.6 ps
-Inter-tree, north, SS / FF           11.2 / 11.5 and 18.6 / 11.0 ps          27.9 / 25.1 and 30.5 / 31.0 ps
-Inter-tree, west                     12.0 / 5.9 and 10.9 / 11.0 ps           28.4 / 28.5 and 29.1 / 31.3 ps
-Inter-tree, south                    30.5 / 18.4 and 21.7 / 28.9 ps          23.9 / 30.6 and 21.3 / 35.8 ps
-Inter-tree, macro rows               12.2 / 29.6 and 15.8 / 13.1 ps          31.0 / 9.2 and 27.7 / 18.3 ps
-Hold cells at SRAM inputs            3,291                                   626
-Hold cells, later rounds             3,056, 1,248, 975, 198 not split        2,282, 1,126, 0, 1,265, 417, 202, 139
-Hold cells, total                    8,768                                   6,057
-Cells, synthesized / placed          74,087 / 94,046                         74,087 / 90,213
-Standard-cell area                   16,055.3 um2                            15,763.9 um2
-Power, workload at TT                140.0 mW                                139.5 mW
-Setup SS func; hold FF func, shift   +2.5; +3.0, +0.7 ps                     +12.2; +2.7, +2.7 ps
-Static drop VDD / VSS                1.02% / 1.10%                           1.68% / 1.51%
+core_clk insertion, SS / FF          306.9 to 372.8 / 219.9 to 282.4 ps      296.6 to 362.8 / 212.8 to 271.7 ps
+half_clk insertion, SS / FF          346.5 to 387.5 / 228.2 to 260.7 ps      342.1 to 392.6 / 230.4 to 264.6 ps
+quarter_clk insertion, SS / FF       297.3 to 361.2 / 204.0 to 232.6 ps      297.1 to 343.3 / 203.1 to 229.7 ps
+Skew, SS (core, half, quarter)       65.8, 41.1, 63.9 ps                     66.2, 50.5, 46.2 ps
+Skew, FF                             62.4, 32.6, 28.6 ps                     59.0, 34.3, 26.5 ps
+Inter-tree, north, SS / FF           27.9 / 25.1 and 30.5 / 31.0 ps          30.5 / 18.6 and 39.2 / 23.0 ps
+Inter-tree, west                     28.4 / 28.5 and 29.1 / 31.3 ps          27.6 / 19.6 and 44.1 / 17.4 ps
+Inter-tree, south                    23.9 / 30.6 and 21.3 / 35.8 ps          29.4 / 30.4 and 20.3 / 30.4 ps
+Inter-tree, macro rows               31.0 / 9.2 and 27.7 / 18.3 ps           24.0 / 0.1 and 29.6 / 9.5 ps
+Hold cells at SRAM inputs            626                                     652
+Hold cells, later rounds             2,282, 1,126, 0, 1,265, 417, 202, 139   2,387, 1,252, 0, 970, 355, 87, 52
+Hold cells, total                    6,057                                   5,755
+Cells, synthesized / placed          74,087 / 90,213                         74,173 / 90,058
+Standard-cell area                   15,763.9 um2                            15,747.6 um2
+Power, workload at TT                139.5 mW                                139.4 mW
+Setup SS func; hold FF func, shift   +12.2; +2.7, +2.7 ps                    +8.7; +2.6, +2.6 ps
+Static drop VDD / VSS                1.68% / 1.51%                           1.21% / 1.14%
 ==================================== ====================================== ======================================
 
-Inter-tree skew is the worst per band in each direction (core to divided, then divided to core), against 40 ps.
-Release 1.1's hold rounds are the SRAM-input round, the macro, both-corner, FF and shift rounds, the global
+Inter-tree skew is the worst per band in each direction (core to divided, then divided to core), against 40 ps; run
+r25 misses it in the west band from half_clk to core_clk at SS. The hold rounds are the SRAM-input round, the macro, both-corner, FF and shift rounds, the global
 route and the ECO stage's two hold steps.
 
 ========================== ===================================================================
@@ -63,8 +64,8 @@ Supply                     VDD 0.70 V at TT (drop analysis), 0.63 V at SS, 0.77 
 Signal pins                1,606 on four edges
 SRAM macros                20 x fakeram_256x64 and 2 x fakeram7_256x34, 20 of them in two rows
                            across the middle, the section tables at the northwest corner
-Cells, routed              90,213 standard cells (run r24; release 1.0: 94,046)
-Power, workload at TT      139.5 mW (sign-off power check, run r24)
+Cells, routed              90,058 standard cells (run r25; release 1.1: 90,213)
+Power, workload at TT      139.4 mW (sign-off power check, run r25)
 ========================== ===================================================================
 
 2 Pins
@@ -226,8 +227,8 @@ scan_clk    west    5,000        every register in scan shift, through the root 
 
 The chip's clock tree ends at the `core_clk` pin. No port of the block is timed against `core_clk` itself, so the
 chip need not balance `core_clk` against the neighbours. Those take the forwarded clocks instead. The insertion
-delay from the pin to the registers was 306.9 to 372.8 ps at SS and 219.9 to 282.4 ps at FF in run r24 (release
-1.0, run r17: 342.3 to 408.8 and 232.2 to 289.4 ps), over the limit of 350 ps at SS (section 10).
+delay from the pin to the registers was 296.6 to 362.8 ps at SS and 212.8 to 271.7 ps at FF in run r25 (release
+1.1, run r24: 306.9 to 372.8 and 219.9 to 282.4 ps), over the limit of 350 ps at SS (section 10).
 
 The root muxes are plain AND-OR muxes, not glitch-free switches. `scan_mode` is therefore changed only while
 `core_rst_n` is asserted or both clocks are stopped, since the switch can cut a clock pulse short.
@@ -255,22 +256,22 @@ ant_clk     quarter_clk 3,555.56     south, M5          beamformer downlink and 
 
 Each forwarded clock is taken from the leaf of its divided tree nearest its pin. Its rising edge at the pin must lie
 within 30 ps of the mean clock arrival at the port registers of its interface, at SS and at FF, because the port
-budgets of section 4 count from that mean. The offsets measured on the routed block of run r24, with extracted
+budgets of section 4 count from that mean. The offsets measured on the routed block of run r25, with extracted
 parasitics, are listed below in ps. A positive
 offset means that the pin's edge is later than the mean.
 
 =========== ================ ============== ============== ==========
 Port        Port registers   Offset at SS   Offset at FF   Limit
 =========== ================ ============== ============== ==========
-fh_clk      588              +5.1           +2.9           30
-axi_aclk    108              +8.7           +2.0           30
-ant_clk     866              -13.1          -6.7           30
+fh_clk      588              +7.6           +1.8           30
+axi_aclk    108              +6.6           +2.0           30
+ant_clk     866              +11.1          +2.6           30
 =========== ================ ============== ============== ==========
 
 Each forwarded clock is taken above every clock gate, with balance cells where its pin would be early (commit
 61cde30; in run r12 `ant_clk` hung below the downlink port's load gate and toggled only while that gate was open).
-The duty cycle at the pins in run r24 was 51.42% (fh_clk), 51.45% (axi_aclk) and 50.53% (ant_clk) at SS and
-50.55%, 50.08% and 50.24% at FF; the requirements set no limit on it.
+The duty cycle at the pins in run r25 was 51.45% (fh_clk), 51.42% (axi_aclk) and 50.56% (ant_clk) at SS and
+50.57%, 50.19% and 50.24% at FF; the requirements set no limit on it.
 
 Seen from the forwarded clock at the pin, the windows of section 4 move by the offset. An input is then due at the
 pin at most the budget less the offset after the forwarded edge, and an output is valid the budget plus the offset
@@ -307,8 +308,8 @@ follows a change. In functional mode `scan_in` and `scan_out` keep only a bound 
 shift every data port, the interfaces' included, is timed against `scan_clk` with 40% of its period (2,000 ps) each
 way and minimum delays of 0.
 
-Every input meets its minimum delay of 0 in run r24, with hold met at SS, TT and FF in both modes (worst +2.7 ps,
-func and shift at FF; release 1.0: +0.7 ps). Run r08 missed hold on the receive inputs by up to 12.8 ps at FF.
+Every input meets its minimum delay of 0 in run r25, with hold met at SS, TT and FF in both modes (worst +2.6 ps,
+func and shift at FF; release 1.1: +2.7 ps). Run r08 missed hold on the receive inputs by up to 12.8 ps at FF.
 
 5 Resets
 ========
@@ -492,25 +493,25 @@ points.
 7.3 Static drop
 ---------------
 
-The sign-off drop analysis of run r24 is static, at TT and 0.70 V, with ideal supplies at the feed points and the
-power of the bench's sustained workload, 139.5 mW (run r08: 138.2 mW, of which 102.6 mW in the 22 SRAMs). Its
+The sign-off drop analysis of run r25 is static, at TT and 0.70 V, with ideal supplies at the feed points and the
+power of the bench's sustained workload, 139.4 mW (run r08: 138.2 mW, of which 102.6 mW in the 22 SRAMs). Its
 results are listed below.
 
 ======== ============ =========== ============================================= ==========================
 Rail     Drop (mV)    Drop        Worst place                                   Left of 2% (14 mV)
 ======== ============ =========== ============================================= ==========================
-VDD      11.75        1.68%       core tree buffer core_clock_node_0_1,          2.25 mV (0.32%)
-                                  x 134.6, y 103.4 um
-VSS      10.57        1.51%       core tree buffer core_clock_node_0_3,          3.43 mV (0.49%)
-                                  x 134.6, y 103.1 um
+VDD      8.45         1.21%       core tree buffer core_clock_node_3_48,         5.55 mV (0.79%)
+                                  x 85.3, y 101.8 um
+VSS      8.00         1.14%       core tree buffer core_clock_node_3_50,         6.00 mV (0.86%)
+                                  x 108.1, y 119.9 um
 ======== ============ =========== ============================================= ==========================
 
 The drops of the levels add. The specification gives the block the whole 2% of each rail, as the only level below
-the chip's bumps, and the block uses 1.68% of VDD and 1.51% of VSS of it (release 1.0, run r17: 1.02% and 1.10%,
-worst at the descriptor and section-table SRAMs). Any drop that the chip adds above the feed points, in its bumps,
-package or redistribution, must fit in the rest, 2.25 mV on VDD and 3.43 mV on VSS, for the sum to stay within 2%.
-Release 1.1's worst drop sits under the core tree's upper buffers at the die's centre; why it rose by 0.66 points
-on VDD was not analysed. The block's split of its share between mesh, straps and rails (3, 5 and 6 mV) is derived in
+the chip's bumps, and the block uses 1.21% of VDD and 1.14% of VSS of it (release 1.1, run r24: 1.68% and 1.51%;
+release 1.0, run r17: 1.02% and 1.10%). Any drop that the chip adds above the feed points, in its bumps, package or
+redistribution, must fit in the rest, 5.55 mV on VDD and 6.00 mV on VSS, for the sum to stay within 2%. The worst
+drop of release 1.1 and of run r25 sits under core tree buffers near the die's centre; why it moves by up to 0.47
+points between layouts of the same flow was not analysed. The block's split of its share between mesh, straps and rails (3, 5 and 6 mV) is derived in
 the specification, section 8, and is not measured part by part.
 
 8 Timing abstract and hand-off views
@@ -603,7 +604,13 @@ all outputs             -0.1             +0.8             -0.1             +0.3
 The largest differences are on `fh_tx_ready` (10.8 fF), where the abstract's hold slack is 4.6 ps better than flat
 timing at SS, and on `ant_ul_data[24]`, 3.5 ps at FF (run r08: 5.5 and 3.4 ps on `fh_tx_ready`). The chip top
 therefore keeps 6 ps of hold margin at the block's inputs. The check passed at both corners on all 6,232 slacks in
-runs r08 and r12. It failed, as it must, on a copy of the early SS view whose hold arc of
+runs r08 and r12.
+
+In run r25 the check fails at SS on `fh_tx_ready` alone, whose port net has grown to 15.1 fF: the abstract's setup
+slack is 8.3 ps worse and its hold slack 8.2 ps better than flat timing (rise; fall 7.7 and 7.6 ps), against 6 ps.
+Every other of the 6,232 slacks at SS, and all at FF (worst 5.6 ps, on the same port), lie within 6 ps. Until the
+abstract models the port net's wire, the chip top must keep 9 ps of hold margin at `fh_tx_ready` and 6 ps at the
+other inputs. The check failed, as it must, on a copy of the early SS view whose hold arc of
 `ant_ul_valid` was made 30 ps too lenient, on that slack alone, and the SDC check failed on a planted file that
 sources the sign-off helper, keeps a variable, lacks two reasons and names a missing port. `make views` took
 4 min 38 s on 4 threads and `make abstract_check` about 2 min 10 s.
@@ -634,12 +641,15 @@ Parasitics at SS and FF                      one set of RC extraction rules for 
 The items below stand open in the block's list of pending sign-off items, each with its key, its worst figure and
 the run that gave it. Run r12 also failed the sign-off's equivalence, RTL and gate-level checks and the project's
 two reset checks on the gated `ant_clk` (section 3); with the fix, all five pass since run r15. Setup, hold, slew,
-clock slew and the inter-tree skew, open in run r08, were all met in runs r16, r17 and r24.
+clock slew and the inter-tree skew, open in run r08, were all met in runs r16, r17 and r24; run r25 misses the
+inter-tree skew in one band and direction.
 
 ================== ====================================================================================== ========
 Key                Figure                                                                                 Run
 ================== ====================================================================================== ========
-clock_tree_targets core_clk insertion 306.9 to 372.8 ps at SS against 350 (every other target met)        r24
-timing_views       the timing abstract, the hand-off Liberty, has no arcs for the clock, reset, mode and   r24
-                   scan ports, no shift view, no TT view and no power data (section 8.2)
+clock_tree_targets core_clk insertion 296.6 to 362.8 ps at SS against 350; west band inter-tree skew,        r25
+                   half_clk to core_clk, 44.1 ps at SS against 40 (every other target met)
+timing_views       the timing abstract, the hand-off Liberty, has no arcs for the clock, reset, mode and   r25
+                   scan ports, no shift view, no TT view and no power data (section 8.2), and misses flat
+                   timing on `fh_tx_ready` at SS by 8.3 ps against 6 (section 8.3)
 ================== ====================================================================================== ========

@@ -40,6 +40,7 @@ r21   cda2522    route (failed)   -          -           -          0         51
 r22   cda2522    final            -77.5      -0.90       +2.8       0         0         -            r22_eco_route_from_guides.rst
 r23   cda2522    GDS, sign-off    +12.2      0.00        +2.7       0         0         15,764       r24_release_1_1.rst
 r24   cda2522    GDS, sign-off    +12.2      0.00        +2.7       0         0         15,764       r24_release_1_1.rst
+r25   3dd3cb6    GDS, sign-off    +8.7       0.00        +2.6       0         0         15,748       r25_rtl_change_layout.rst
 ===== ========== ================ ========== =========== ========== ========= ========= ============ =========================
 
 Area is that of the synthesized netlist with its macros for r01, of the placed design for r02 to r04, and the sign-off
@@ -79,4 +80,6 @@ stage's own timing with extracted parasitics (hold: shift at FF, TNS: func at SS
 Run r23 ran `make signoff` from a clean checkout of commit 55231ab; its checkout was moved to commit bb9a8a9
 during its ECO stage, before the route attempt that made its database, and it repeated run r24's figures. Run
 r24 ran `make signoff` once, uninterrupted, from a clean checkout of commit bb9a8a9 and gave SIGNOFF PASS; its
-hold figure is func and shift at FF. It is release 1.1.
+hold figure is func and shift at FF. It is release 1.1. Run r25 ran `make gds views` from a clean checkout of commit 3dd3cb6, the
+second RTL change after the freeze, and `make signoff` in the same checkout at commit dae1567 (bench and documents
+changed alone), and gave SIGNOFF PASS; its hold figure is func and shift at FF.

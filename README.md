@@ -7,57 +7,71 @@ beamformer with block floating point and sends eCPRI packets to the MAC. It runs
 on-block 2:1 and 4:1 divided clocks for the MAC and beamformer ports, holds 22 SRAM macros, and is implemented in
 ASAP7 with an own Yosys and OpenROAD flow.
 
-![Routed layout](runs/images/routed_r24.png)
+![Routed layout](runs/images/routed_r25.png)
 
-The picture shows the routed block of run r24 (release 1.1): two macro rows of packet-buffer banks in facing pairs,
-the descriptor macros at their west end, the staging macros at their east end, the section tables at the northwest
+The picture shows the routed block of run r25: two macro rows of packet-buffer banks in facing pairs, the
+descriptor macros at their west end, the staging macros at their east end, the section tables at the northwest
 corner and the PLL keep-out at the southwest corner. M4 wiring is drawn in blue and M5 in orange.
 
 ## Status
 
-Release 1.1 is commit dce06e9 (tag v1.1), whose flow is that of commit bb9a8a9. Run r24, `make signoff` once from
-a clean checkout of commit bb9a8a9 with an empty build folder and an empty HOME (3 h 5 min), gave SIGNOFF PASS (27
-checks passed): setup and hold in both modes at SS, TT and FF, slew and capacitance, routing, DRC, LVS, drop,
-equivalence and the gate-level benches. The sign-off command's release run, `signoff run signoff/fhc.toml
---release`, on a checkout of commit dce06e9 (bb9a8a9 with run r24's figures in `runs/signoff.csv`) and run r24's
-database, gave SIGNOFF PASS (28 checks passed, its record check included); the record is `runs/r24_release_1_1.rst`. Release 1.0 (commit 9effd32, tag v1.0, run r17) stays buildable
-from its tag. The RTL was frozen at commit 1f1b5f0; one change with its reason has followed (commit cda2522,
-specification section 11.1).
+The layout of record is run r25, which lays out the RTL of commit 3dd3cb6. It ran `make gds views` from a clean
+checkout of commit 3dd3cb6 with an empty build folder and an empty HOME, then `make signoff` in the same checkout at
+commit dae1567, which changes only the bench, the documents and a proof script, so every flow stage was taken from
+its checkpoint (2 h 19 min to the views, then 49 min of sign-off and 20 min of the project's checks). The sign-off command gave SIGNOFF PASS
+(27 checks passed): setup and hold in both modes at SS, TT and FF, slew and capacitance, routing, DRC, LVS, drop,
+equivalence, the bench with its new tests, coverage, mutants and the gate-level benches. The record is
+`runs/r25_rtl_change_layout.rst`. Run r25 is not a release. Release 1.1 (commit dce06e9, tag v1.1, run r24) and
+release 1.0 (commit 9effd32, tag v1.0, run r17) stay buildable from their tags.
 
-Release 1.1 builds the clock trees from the flow's own buffers, every gate clone and ungated leaf at the same
-depth, places the SRAM clocks from their paths, trims the crossings' clocks on the routed database by
+The RTL was frozen at commit 1f1b5f0. Two changes with their reasons have followed (commits cda2522 and 3dd3cb6,
+specification section 11.1). The second mends three breaches of the interface specification that new bench tests
+showed on the frozen RTL: a frame received while `dl_enable` fell could reach the beamformer as the first packet of
+a new window, a frame cut by a half reset while it waited for space kept its request so that a gap was declared
+lost with no frame waiting, and a last beat, terminator or PRB accepted on the edge before a reset was first seen
+counted as taken. Each test fails on the RTL before the change and passes after it (record r25, section 1).
+
+The flow is release 1.1's. It builds the clock trees from the flow's own buffers, every gate clone and ungated leaf
+at the same depth, places the SRAM clocks from their paths, trims the crossings' clocks on the routed database by
 threshold-voltage swaps, and routes the ECO stage's changes from the global-route stage's guides (specification,
 section 9.2; records `runs/r19_clock_trees.rst`, `runs/r20_clock_trim_and_wide_wires.rst`,
 `runs/r22_eco_route_from_guides.rst` and `runs/r24_release_1_1.rst`).
 
 Two items stay open in `signoff/pending`, as the project's own rows, which the sign-off command does not judge.
-Of the project's own checks, all pass but the clock targets: core_clk's insertion at SS is 306.9 to 372.8 ps
-against 350 ps, open after four recorded attempts, limited by the gate clones at the leaves. The hand-off Liberty
+Of the project's own checks, all pass but the clock targets and the timing abstract's check. core_clk's insertion
+at SS is 296.6 to 362.8 ps
+against 350 ps, open after four recorded attempts and limited by the gate clones at the leaves. The west band's
+inter-tree skew from half_clk to core_clk is 44.1 ps at SS against 40 ps (release 1.1: 29.1 ps), on AXI write-data
+pairs into the control registers that the ECO's clock trim leaves with no swap that mends them. The hand-off Liberty
 is the project's timing abstract, which has arcs for every interface port and forwarded clock but none for the
-clock, reset, mode and scan ports, and no shift, TT or power data. The table gives the specification's targets
+clock, reset, mode and scan ports, and no shift, TT or power data. Its check fails at SS on `fh_tx_ready` alone,
+whose port net grew to 15.1 fF: the abstract's hold slack is 8.2 ps better than flat timing against the check's 6 ps,
+because the abstract lumps the port net into one pin capacitance (integration datasheet, section 8.3). The table gives the specification's targets
 against the figures measured, each with the run that gave it.
 
-### Release 1.0 and release 1.1
+### Release 1.1 and run r25
 
-| Figure | Release 1.0 (commit 9effd32, run r17) | Release 1.1 (commit bb9a8a9, run r24) |
+Run r25 lays out the changed RTL with release 1.1's flow. Its figures against release 1.1's are given below.
+
+| Figure | Release 1.1 (commit bb9a8a9, run r24) | Run r25 (RTL of commit 3dd3cb6) |
 |---|---|---|
-| core_clk insertion, SS / FF | 342.3 to 408.8 / 232.2 to 289.4 ps | 306.9 to 372.8 / 219.9 to 282.4 ps |
-| half_clk insertion, SS / FF | 343.0 to 396.9 / 234.1 to 271.4 ps | 346.5 to 387.5 / 228.2 to 260.7 ps |
-| quarter_clk insertion, SS / FF | 328.2 to 399.4 / 210.0 to 258.7 ps | 297.3 to 361.2 / 204.0 to 232.6 ps |
-| Skew at SS / FF (core, half, quarter) | 66.5, 53.9, 71.2 / 57.2, 37.3, 48.7 ps | 65.8, 41.1, 63.9 / 62.4, 32.6, 28.6 ps |
-| Inter-tree, north, SS / FF (core to half; half to core) | 11.2 / 11.5; 18.6 / 11.0 ps | 27.9 / 25.1; 30.5 / 31.0 ps |
-| Inter-tree, west | 12.0 / 5.9; 10.9 / 11.0 ps | 28.4 / 28.5; 29.1 / 31.3 ps |
-| Inter-tree, south (core to quarter; quarter to core) | 30.5 / 18.4; 21.7 / 28.9 ps | 23.9 / 30.6; 21.3 / 35.8 ps |
-| Inter-tree, macro rows | 12.2 / 29.6; 15.8 / 13.1 ps | 31.0 / 9.2; 27.7 / 18.3 ps |
-| Hold cells by round | 3,291 at SRAM inputs; 3,056, 1,248, 975; 198 other | 626 at SRAM inputs; 2,282, 1,126, 0, 1,265; 417 at global route; 202 and 139 in the ECO |
-| Hold cells, total | 8,768 | 6,057 |
-| Cells, synthesized / placed | 74,087 / 94,046 | 74,087 / 90,213 |
-| Standard-cell area | 16,055.3 um2 | 15,763.9 um2 |
-| Power, workload at TT | 140.0 mW | 139.5 mW |
-| Setup SS func; hold FF func / shift | +2.5; +3.0 / +0.7 ps | +12.2; +2.7 / +2.7 ps |
-| Static drop VDD / VSS | 1.02% / 1.10% | 1.68% / 1.51% |
+| core_clk insertion, SS / FF | 306.9 to 372.8 / 219.9 to 282.4 ps | 296.6 to 362.8 / 212.8 to 271.7 ps |
+| half_clk insertion, SS / FF | 346.5 to 387.5 / 228.2 to 260.7 ps | 342.1 to 392.6 / 230.4 to 264.6 ps |
+| quarter_clk insertion, SS / FF | 297.3 to 361.2 / 204.0 to 232.6 ps | 297.1 to 343.3 / 203.1 to 229.7 ps |
+| Skew at SS / FF (core, half, quarter) | 65.8, 41.1, 63.9 / 62.4, 32.6, 28.6 ps | 66.2, 50.5, 46.2 / 59.0, 34.3, 26.5 ps |
+| Inter-tree, north, SS / FF (core to half; half to core) | 27.9 / 25.1; 30.5 / 31.0 ps | 30.5 / 18.6; 39.2 / 23.0 ps |
+| Inter-tree, west | 28.4 / 28.5; 29.1 / 31.3 ps | 27.6 / 19.6; 44.1 (missed) / 17.4 ps |
+| Inter-tree, south (core to quarter; quarter to core) | 23.9 / 30.6; 21.3 / 35.8 ps | 29.4 / 30.4; 20.3 / 30.4 ps |
+| Inter-tree, macro rows | 31.0 / 9.2; 27.7 / 18.3 ps | 24.0 / 0.1; 29.6 / 9.5 ps |
+| Hold cells by round | 626 at SRAM inputs; 2,282, 1,126, 0, 1,265; 417 at global route; 202 and 139 in the ECO | 652 at SRAM inputs; 2,387, 1,252, 0, 970; 355 at global route; 87 and 52 in the ECO |
+| Hold cells, total | 6,057 | 5,755 |
+| Cells, synthesized / placed | 74,087 / 90,213 | 74,173 / 90,058 |
+| Standard-cell area | 15,763.9 um2 | 15,747.6 um2 |
+| Power, workload at TT | 139.5 mW | 139.4 mW |
+| Setup SS func; hold FF func / shift | +12.2; +2.7 / +2.7 ps | +8.7; +2.6 / +2.6 ps |
+| Static drop VDD / VSS | 1.68% / 1.51% | 1.21% / 1.14% |
 
-Release 1.0's hold cells by round come from a clean rerun of its flow; 198 of them are not split by round.
+Release 1.0 (run r17) is compared with release 1.1 in `runs/r24_release_1_1.rst`, section 6.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,21 +80,21 @@ Release 1.0's hold cells by round come from a clean rerun of its flow; 198 of th
 | Uplink latency | at most 26 core cycles | 20 (workload), 22 (every width 6 to 16) | bench workload, ul_widths |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20; the three survivors proved equivalent | signoff mutants, mutant_equivalence |
 | Line and branch coverage | 90% | 100% and 100% | signoff coverage, r06 to r08 |
-| Setup at SS, routed, func | slack not negative | +12.2 ps (core_clk); TT +202.5, FF +306.6; shift +1,563.9, +1,790.4, +1,894.9 at SS, TT, FF; TNS 0 in every mode and corner | r24 sign-off |
-| Hold in func, routed | slack not negative | +2.7 ps at FF, +14.0 at TT, +16.4 at SS | r24 sign-off |
-| Hold in scan shift, routed | slack not negative | +2.7 ps at FF, +17.8 at TT, +32.0 at SS | r24 sign-off |
-| Routing, DRC, LVS | clean | 0 overflow, 0 DRC after routing and after the ECO; sign-off DRC and LVS passed; no antenna rules in the kit | r24 |
-| Clock pin slew at TT | 60 ps | 28.7 ps at worst (r08: 61.3 ps on 7 pins) | r24 sign-off clocks |
-| Signal slew | 320 ps (Liberty) | 309.7 ps at SS, 295.0 at TT, 308.6 at FF at worst, after the ECO's driver sizing (r15, before the ECO's slew step: 10 pins at SS up to 383.2 ps) | r24 sign-off electrical |
-| Clock insertion | 350 ps core, 420 ps divided | core 306.9 to 372.8 ps at SS (missed; release 1.0: 342.3 to 408.8), half 346.5 to 387.5, quarter 297.3 to 361.2; at FF core 219.9 to 282.4, all within limits | r24 clock_targets |
-| Clock skew | 80 ps | core 65.8, half 41.1, quarter 63.9 ps at SS; 62.4, 32.6, 28.6 at FF | r24 clock_targets |
-| Inter-tree skew at crossings | 40 ps | worst 31.0 ps at SS (macro rows, core to half), 35.8 at FF (south band, quarter to core); every band and direction within 40 | r24 clock_targets |
-| Forwarded clock alignment | 30 ps | +5.1, +8.7, -13.1 ps at SS, +2.9, +2.0, -6.7 at FF (fh_clk, axi_aclk, ant_clk), every one taken above the clock gates | r24 forwarded_clocks |
-| Synthesized cells | about 50,000 planned, 100,000 ceiling | 74,087 at three lanes (74,065 without buffers and ties) | r17 sign-off size (r01 for the lane count) |
-| SLVT share | at most 25% of cells | 3,774 of 90,213 cells (4.18%), routed | r24 check_final |
+| Setup at SS, routed, func | slack not negative | +8.7 ps (core_clk); TT +228.1, FF +346.2; shift +742.9, +786.0, +808.0 at SS, TT, FF; TNS 0 in every mode and corner | r25 sign-off |
+| Hold in func, routed | slack not negative | +2.6 ps at FF, +7.7 at TT, +11.3 at SS | r25 sign-off |
+| Hold in scan shift, routed | slack not negative | +2.6 ps at FF, +14.7 at TT, +31.6 at SS | r25 sign-off |
+| Routing, DRC, LVS | clean | 0 overflow, 0 DRC after routing and after the ECO; sign-off DRC and LVS passed; no antenna rules in the kit | r25 |
+| Clock pin slew at TT | 60 ps | 30.4 ps at worst (r08: 61.3 ps on 7 pins) | r25 sign-off clocks |
+| Signal slew | 320 ps (Liberty) | 317.9 ps at SS, 271.7 at TT, 283.1 at FF at worst, after the ECO's driver sizing (r15, before the ECO's slew step: 10 pins at SS up to 383.2 ps) | r25 sign-off electrical |
+| Clock insertion | 350 ps core, 420 ps divided | core 296.6 to 362.8 ps at SS (missed; release 1.1: 306.9 to 372.8), half 342.1 to 392.6, quarter 297.1 to 343.3; at FF core 212.8 to 271.7, all within limits | r25 clock_targets |
+| Clock skew | 80 ps | core 66.2, half 50.5, quarter 46.2 ps at SS; 59.0, 34.3, 26.5 at FF | r25 clock_targets |
+| Inter-tree skew at crossings | 40 ps | 44.1 ps at SS in the west band, half to core (missed; release 1.1: 29.1); every other band and direction within 40 at SS, worst 39.2 (north, half to core); 30.4 at FF (south band, both directions) | r25 clock_targets |
+| Forwarded clock alignment | 30 ps | +7.6, +6.6, +11.1 ps at SS, +1.8, +2.0, +2.6 at FF (fh_clk, axi_aclk, ant_clk), every one taken above the clock gates | r25 forwarded_clocks |
+| Synthesized cells | about 50,000 planned, 100,000 ceiling | 74,173 at three lanes (74,151 without buffers and ties) | r25 sign-off size (r01 for the lane count) |
+| SLVT share | at most 25% of cells | 3,854 of 90,058 cells (4.28%), routed | r25 check_final |
 | Utilization at the start | 48%, outline 1.4:1 | 48.0% at freeze, die 284.904 x 203.310 um kept since (47.8% in r06 and r07) | r05, r06, r07 |
-| Static IR drop | 2% per rail | 1.68% VDD, 1.51% VSS at 139.5 mW (sign-off ir, workload activity) | r24 |
-| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run, in the RTL runs and on the final netlist of r16, r17 and r24 (deposits 0 to 3, each reset alone and power-up); the final netlist of r12 failed on its gated ant_clk | bench reset runs, r12, r15, r16, r17 and r24 divider_phase |
+| Static IR drop | 2% per rail | 1.21% VDD, 1.14% VSS at 139.4 mW (sign-off ir, workload activity) | r25 |
+| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run, in the RTL runs and on the final netlist of r16, r17, r24 and r25 (deposits 0 to 3, each reset alone and power-up); the final netlist of r12 failed on its gated ant_clk | bench reset runs, r12, r15, r16, r17, r24 and r25 divider_phase |
 
 The lane count departs from the plan's rule of the count nearest 50,000, which would pick two lanes: at two lanes
 the uplink latency exceeds 26 core cycles below W = 12 (run r01). The scan chains keep to their clock trees, so
@@ -118,8 +132,8 @@ which must also reject a database with planted faults, and the proofs of the sur
 | `make model` | the Murphi reorder models and the reference model's self-test (outside CI; needs `rumur`) |
 | `make cases` | writes the reference model's vectors to `tests/cases` |
 
-A whole `make signoff` takes three to seven hours on 8 threads (run r24: 3 h 5 min, with another whole run beside
-it; run r17: 3 h 22 min, of which 7 minutes to the placement, 21 of clock tree and hold rounds, 6 of global route,
+A whole `make signoff` takes three to seven hours on 8 threads (run r25: 2 h 19 min to the views, 49 min of
+sign-off and 20 of the project's checks, alone on the machine; run r24: 3 h 5 min, with another whole run beside it; run r17: 3 h 22 min, of which 7 minutes to the placement, 21 of clock tree and hold rounds, 6 of global route,
 46 of detailed routing, 65 of ECO with one route retry, 11 of finishing, GDS and views, 32 of sign-off and 14 of
 the project's checks). Stage times vary with the machine and its load: run r18, with other jobs beside it, took
 4,287 s in detailed routing against r17's 2,758 s, and at twice r17's stage times a whole run takes about seven
@@ -137,13 +151,15 @@ side by side on a 48 GB machine with their routes kept apart (runs r23 and r24).
 
 ## Open items
 
-What is not met stands in `signoff/pending`: the core_clk insertion at SS (run r24: 306.9 to 372.8 ps against 350,
+What is not met stands in `signoff/pending`: the core_clk insertion at SS (run r25: 296.6 to 362.8 ps against 350,
 after four recorded attempts; `runs/r18_release_tree_breakdown.rst` breaks release 1.0's trees down stage by
-stage), and the timing abstract's missing arcs for the clock, reset, mode and scan ports, with no shift, TT or power
-data. Up to run r22 the ECO stage's route kept the untouched nets' wires and stopped on DRT-1231 at a pin of an
+stage), the west band's inter-tree skew from half_clk to core_clk at SS (run r25: 44.1 ps against 40, which the
+ECO's clock trim leaves on AXI write-data pairs into the control registers; the cause was not analysed further),
+and the timing abstract's missing arcs for the clock, reset, mode and scan ports, with no shift, TT or power
+data, and its 8.3 ps difference from flat timing on `fh_tx_ready` at SS (run r25). Up to run r22 the ECO stage's route kept the untouched nets' wires and stopped on DRT-1231 at a pin of an
 untouched register in every run, in the router's second iteration, while a pin access alone gives that pin an
 access point; why was not found. Since commit bb9a8a9 the route releases every wire and routes from the guides, and
-run r24 did not meet the error. The global route's hold repair leaves the crossings to the ECO stage, since with
+runs r24 and r25 did not meet the error. The global route's hold repair leaves the crossings to the ECO stage, since with
 both corners loaded it misjudges them.
 The lane count and the divided scan chains' lengths depart from the plan for the reasons given there.
 
