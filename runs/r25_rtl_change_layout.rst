@@ -182,6 +182,17 @@ axi_aclk +6.6 / +2.0, ant_clk +11.1 / +2.6 ps (30).
 core_clk's insertion at SS misses 350 ps by 12.8 ps (release 1.1: 22.8 ps). `make clock_breakdown` was not run on
 run r25's database.
 
+The sign-off command was also run with its release bars, on a checkout of commit 899de35 (commit dae1567 with run
+r25's `runs/signoff.csv` and two document corrections) and run r25's database: `signoff run signoff/fhc.toml
+--release -j 12 --out` a folder of its own, with an empty HOME, 03:04 to 03:38 on 2026-12-25:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fhc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+No release tag was set on it, since two of the project's own checks fail on this database (above).
+
 4 Release 1.1 and run r25
 =========================
 

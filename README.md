@@ -18,18 +18,21 @@ corner and the PLL keep-out at the southwest corner. M4 wiring is drawn in blue 
 The layout of record is run r25, which lays out the RTL of commit 3dd3cb6. It ran `make gds views` from a clean
 checkout of commit 3dd3cb6 with an empty build folder and an empty HOME, then `make signoff` in the same checkout at
 commit dae1567, which changes only the bench, the documents and a proof script, so every flow stage was taken from
-its checkpoint (2 h 19 min to the views, then 49 min of sign-off and 20 min of the project's checks). The sign-off command gave SIGNOFF PASS
-(27 checks passed): setup and hold in both modes at SS, TT and FF, slew and capacitance, routing, DRC, LVS, drop,
-equivalence, the bench with its new tests, coverage, mutants and the gate-level benches. The record is
-`runs/r25_rtl_change_layout.rst`. Run r25 is not a release. Release 1.1 (commit dce06e9, tag v1.1, run r24) and
-release 1.0 (commit 9effd32, tag v1.0, run r17) stay buildable from their tags.
+its checkpoint (2 h 19 min to the views, then 49 min of sign-off and 20 min of the project's checks). The sign-off
+command gave SIGNOFF PASS (27 checks passed): setup and hold in both modes at SS, TT and FF, slew and capacitance,
+routing, DRC, LVS, drop, equivalence, the bench with its new tests, coverage, mutants and the gate-level benches.
+The record is `runs/r25_rtl_change_layout.rst`. The sign-off command's run with its release bars on commit 899de35
+(run r25's figures in `runs/signoff.csv`) and run r25's database also gave SIGNOFF PASS (28 checks, its record check
+included). Run r25 is not tagged as a release, because two of the project's own checks fail on it (below). Release
+1.1 (commit dce06e9, tag v1.1, run r24) and release 1.0 (commit 9effd32, tag v1.0, run r17) stay buildable from
+their tags.
 
 The RTL was frozen at commit 1f1b5f0. Two changes with their reasons have followed (commits cda2522 and 3dd3cb6,
 specification section 11.1). The second mends three breaches of the interface specification that new bench tests
 showed on the frozen RTL: a frame received while `dl_enable` fell could reach the beamformer as the first packet of
-a new window, a frame cut by a half reset while it waited for space kept its request so that a gap was declared
-lost with no frame waiting, and a last beat, terminator or PRB accepted on the edge before a reset was first seen
-counted as taken. Each test fails on the RTL before the change and passes after it (record r25, section 1).
+a new window, a frame cut by a half reset while it waited for space kept its request so that a gap was declared lost
+with no frame waiting, and a last beat, terminator or PRB accepted on the edge before a reset was first seen counted
+as taken. Each test fails on the RTL before the change and passes after it (record r25, section 1).
 
 The flow is release 1.1's. It builds the clock trees from the flow's own buffers, every gate clone and ungated leaf
 at the same depth, places the SRAM clocks from their paths, trims the crossings' clocks on the routed database by
@@ -37,17 +40,17 @@ threshold-voltage swaps, and routes the ECO stage's changes from the global-rout
 section 9.2; records `runs/r19_clock_trees.rst`, `runs/r20_clock_trim_and_wide_wires.rst`,
 `runs/r22_eco_route_from_guides.rst` and `runs/r24_release_1_1.rst`).
 
-Two items stay open in `signoff/pending`, as the project's own rows, which the sign-off command does not judge.
-Of the project's own checks, all pass but the clock targets and the timing abstract's check. core_clk's insertion
-at SS is 296.6 to 362.8 ps
-against 350 ps, open after four recorded attempts and limited by the gate clones at the leaves. The west band's
-inter-tree skew from half_clk to core_clk is 44.1 ps at SS against 40 ps (release 1.1: 29.1 ps), on AXI write-data
-pairs into the control registers that the ECO's clock trim leaves with no swap that mends them. The hand-off Liberty
-is the project's timing abstract, which has arcs for every interface port and forwarded clock but none for the
-clock, reset, mode and scan ports, and no shift, TT or power data. Its check fails at SS on `fh_tx_ready` alone,
-whose port net grew to 15.1 fF: the abstract's hold slack is 8.2 ps better than flat timing against the check's 6 ps,
-because the abstract lumps the port net into one pin capacitance (integration datasheet, section 8.3). The table gives the specification's targets
-against the figures measured, each with the run that gave it.
+Two items stay open in `signoff/pending`, as the project's own rows, which the sign-off command does not judge. Of
+the project's own checks, all pass but the clock targets and the timing abstract's check. core_clk's insertion at SS
+is 296.6 to 362.8 ps against 350 ps, open after four recorded attempts and limited by the gate clones at the leaves.
+The west band's inter-tree skew from half_clk to core_clk is 44.1 ps at SS against 40 ps (release 1.1: 29.1 ps), on
+AXI write-data pairs into the control registers that the ECO's clock trim leaves with no swap that mends them. The
+hand-off Liberty is the project's timing abstract, which has arcs for every interface port and forwarded clock but
+none for the clock, reset, mode and scan ports, and no shift, TT or power data. Its check fails at SS on
+`fh_tx_ready` alone, whose port net grew to 15.1 fF: the abstract's hold slack is 8.2 ps better than flat timing
+against the check's 6 ps, because the abstract lumps the port net into one pin capacitance (integration datasheet,
+section 8.3). The table gives the specification's targets against the figures measured, each with the run that gave
+it.
 
 ### Release 1.1 and run r25
 
