@@ -249,13 +249,20 @@ module fh_tx_port (
   // Events and status
   // ===========================================================================
 
+  // A cut that finds a frame open at the MAC and a recent last beat of the
+  // frame before it ends two packets, so it counts twice, the second time in
+  // the next core cycle. Cuts are a launch apart, so the pulses never meet.
+  logic cut_second;
+
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       tx_packet_done <= 1'b0;
       tx_cut         <= 1'b0;
+      cut_second     <= 1'b0;
     end else begin
       tx_packet_done <= launch & accepted_last & ~accepted_error;
-      tx_cut         <= cut_frame;
+      tx_cut         <= cut_frame | cut_second;
+      cut_second     <= cut_frame & frame_open & (closed_recent != 2'd0);
     end
   end
 
