@@ -322,9 +322,10 @@ domain. `half_rst_n` and `quarter_rst_n` clear only their own synchronizers, and
 core reset holds both divided domains. The ready and valid outputs of each interface are ANDed with its domain's
 synchronizer output. They fall at the assertion, without a clock edge, and stay at 0 until the domain leaves reset.
 An assertion close to a clock edge can still meet a transfer on that edge, which the neighbour sees or not. The
-block counts a transfer that it records on the edge at which it first samples the reset, or on the edge before, as
-not taken: a last beat or terminator on `fh_tx_` is followed by a terminator after the release, and a PRB on
-`ant_dl_` is counted in DL_PRB_DROPPED. `axi_irq` is a register output and falls on the second
+block counts a transfer that it sends and records on the edge at which it first samples the reset, or on the edge
+before, as not taken: a last beat or terminator on `fh_tx_` is followed by a terminator after the release, and a
+PRB on `ant_dl_` is counted in DL_PRB_DROPPED. At `fh_rx_` and `ant_ul_` a beat or PRB taken on those edges counts
+as taken. `axi_irq` is a register output and falls on the second
 `axi_aclk` edge after a half or core reset is asserted. The other outputs are meaningful only with a valid.
 
 What each reset does alone at the ports is given below. The interface specification, section 7, gives the same

@@ -414,11 +414,14 @@ quarter_rst_n    Resets the beamformer ports. A downlink PRB held in the port is
 ================ ===============================================================================================
 
 The assertion reaches the port registers at a time that no timing check bounds, so a transfer on the edge
-around it may be seen by the block and not by the neighbour. The block therefore counts a transfer that it
-records on the edge at which it first samples the reset asserted, or on the edge before, as not taken. A last beat
-on `fh_tx_` so recorded leaves its frame open, so its packet counts in UL_PACKETS and in UL_CUT. A terminator so
-recorded is sent again after release, which the MAC discards when no frame is open. A PRB on `ant_dl_` so recorded is counted in DL_PRB_DROPPED as well, though the
-beamformer may have taken it.
+around it may be seen by the block and not by the neighbour. The block therefore counts a transfer that it sends
+on `fh_tx_` or `ant_dl_` and records on the edge at which it first samples the reset asserted, or on the edge
+before, as not taken. At `fh_rx_` and `ant_ul_` a beat or PRB taken on those edges counts as taken, so a frame or
+packet whose last beat or PRB came then is received whole. A last beat on `fh_tx_` so recorded leaves its frame
+open, so its packet counts in UL_PACKETS and in UL_CUT; if a beat of the next frame was offered as well, that
+packet is dropped and counts in UL_CUT too, and one terminator ends both. A terminator so recorded is sent again
+after release, which the MAC discards when no frame is open. A PRB on `ant_dl_` so recorded is counted in
+DL_PRB_DROPPED as well, though the beamformer may have taken it.
 
 7.2 First access after release
 ------------------------------

@@ -137,8 +137,9 @@ divided clocks therefore rise together on the fourth core edge after every relea
 needed. The half and quarter synchronizers are cleared by their own reset or by `core_rst_n`, and their domains'
 resets are also held while the core is in reset. Ready and valid outputs are ANDed with the synchronizer output of
 their domain, which falls at once when a reset is asserted. The fall reaches the neighbour and the port registers
-at times that no timing check bounds, so the block counts a transfer that it records on the edge at which it first
-samples the reset, or on the edge before, as not taken (interface specification, section 7.1).
+at times that no timing check bounds, so the block counts a transfer that it sends on `fh_tx_` or `ant_dl_` and
+records on the edge at which it first samples the reset, or on the edge before, as not taken. At `fh_rx_` and
+`ant_ul_` a beat or PRB taken on those edges counts as taken (interface specification, section 7.1).
 The effect of each reset alone is given in the interface specification, section 7.
 
 The divided clocks must rise on the same core edge after every reset release. `make divider_phase` shows this in
