@@ -505,6 +505,13 @@ proc route_touched_nets {} {
 # core_clk's late end), and no register that it delays
 # launches a path with less than eco(trim_setup_margin) of setup slack. At FF
 # a swap's change is taken as eco(trim_ff_share) of its change at SS.
+#
+# A pair over eco(trim_limit) would fail sign-off, while the setup slack that
+# its swap costs is won back by the setup repair that follows. For such a
+# pair the launched paths need only keep eco(trim_setup_floor). Run r25 left
+# six AXI write-data pairs at 44.6 ps: their gate clone also clocks
+# high_word, whose path had 10.9 ps before the repair and 47.0 after it, and
+# the first swap would have left it 3.2 ps.
 
 proc clock_pin_name {cell} {
   set pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK || lib_pin_name == clk"]
@@ -720,7 +727,8 @@ proc trim_clocks {ff_file} {
       if {$ok && [lindex [pair_skew $worst] 2] >= $worst_value} { set ok 0 }
       if {$ok} {
         set slack_after [launch_slack $moved]
-        if {$slack_after < min($::eco(trim_setup_margin), $slack_before)} { set ok 0 }
+        set margin [expr {$worst_value > $::eco(trim_limit) ? $::eco(trim_setup_floor) : $::eco(trim_setup_margin)}]
+        if {$slack_after < min($margin, $slack_before)} { set ok 0 }
       }
       if {!$ok} {
         set ::trim_ss $saved_ss

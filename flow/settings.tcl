@@ -317,6 +317,10 @@ set eco(trim_target)        30.0
 set eco(trim_ff_share)      0.35
 set eco(trim_iterations)    400
 set eco(trim_setup_margin)  15.0
+# A pair over this, 4 ps inside the sign-off limit of 40 ps, may cost a
+# launched path its slack down to the floor (see eco.tcl)
+set eco(trim_limit)         36.0
+set eco(trim_setup_floor)   0.0
 set eco(trim_flavours)      {SL L R}
 set eco(trim_sinks)         200
 
