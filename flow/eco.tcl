@@ -511,7 +511,12 @@ proc route_touched_nets {} {
 # pair the launched paths need only keep eco(trim_setup_floor). Run r25 left
 # six AXI write-data pairs at 44.6 ps: their gate clone also clocks
 # high_word, whose path had 10.9 ps before the repair and 47.0 after it, and
-# the first swap would have left it 3.2 ps.
+# the first swap would have left it 3.2 ps. Such a pair's swap may also move
+# pins past their clock's late end, as far as eco(trim_skew_bound) after the
+# clock's early end, which keeps the clock's skew: one gate's pins spread by
+# up to 17 ps, and in run r26 the AXI read-data pairs stopped at 51.0 ps,
+# their early pins 22 ps ahead of core_clk's late end and a late pin under
+# the same gate 1 ps ahead of it. The insertion at SS then grows instead.
 
 proc clock_pin_name {cell} {
   set pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK || lib_pin_name == clk"]
@@ -653,8 +658,10 @@ proc trim_clocks {ff_file} {
       dict lappend of_pin $name $pair
     }
   }
-  # Each clock's late end at SS, which no trimmed pin may pass
+  # Each clock's late end at SS, which no trimmed pin may pass, and its early
+  # end, the divider flops ahead of the core tree aside
   set late_end [dict create]
+  set early_end [dict create]
   foreach clock {core_clk half_clk quarter_clk} {
     set pins [all_registers -rise_clock [get_clocks $clock] -clock_pins -edge_triggered]
     if {$clock eq "core_clk"} {
@@ -663,11 +670,17 @@ proc trim_clocks {ff_file} {
       }
     }
     set late -1e30
+    set early 1e30
     foreach pin $pins {
-      set late [expr {max($late, [midway $pin])}]
+      set arrival [midway $pin]
+      set late [expr {max($late, $arrival)}]
+      if {![string match u_clock_reset.u_*_divider.* [get_full_name [get_cells -of_objects $pin]]]} {
+        set early [expr {min($early, $arrival)}]
+      }
       dict set late_end [get_full_name $pin] clock $clock
     }
     dict set late_end $clock $late
+    dict set early_end $clock $early
   }
   set worst_before 0.0
   foreach pair $pairs { set worst_before [expr {max($worst_before, [lindex [pair_skew $pair] 2])}] }
@@ -686,6 +699,7 @@ proc trim_clocks {ff_file} {
     lassign [pair_skew $worst] ss ff
     lassign $worst launch capture
     set early [expr {$ss + $ff > 0 ? $launch : $capture}]
+    set over [expr {$worst_value > $::eco(trim_limit)}]
     set done 0
     foreach inst [trim_candidates $early] {
       set from [[$inst getMaster] getName]
@@ -711,6 +725,7 @@ proc trim_clocks {ff_file} {
           set clock [dict get $late_end $name clock]
           set bound [dict get $late_end $clock]
           if {$clock ne "core_clk"} { set bound [expr {max($bound, [dict get $late_end core_clk])}] }
+          if {$over} { set bound [expr {max($bound, [dict get $early_end $clock] + $::eco(trim_skew_bound))}] }
           if {$now > $bound} { set ok 0; break }
         }
         if {[dict exists $::trim_ss $name]} {
@@ -727,7 +742,7 @@ proc trim_clocks {ff_file} {
       if {$ok && [lindex [pair_skew $worst] 2] >= $worst_value} { set ok 0 }
       if {$ok} {
         set slack_after [launch_slack $moved]
-        set margin [expr {$worst_value > $::eco(trim_limit) ? $::eco(trim_setup_floor) : $::eco(trim_setup_margin)}]
+        set margin [expr {$over ? $::eco(trim_setup_floor) : $::eco(trim_setup_margin)}]
         if {$slack_after < min($margin, $slack_before)} { set ok 0 }
       }
       if {!$ok} {
