@@ -46,7 +46,13 @@ proc use_step {index} {
 
 proc step_input {index} {
   if {!$index && [file exists $::build_dir/8_eco_trim.odb]} { return 8_eco_trim.odb }
-  return [expr {$index ? "8_eco_step[expr {$index - 1}].odb" : $::input}]
+  if {!$index} { return [trim_input] }
+  return 8_eco_step[expr {$index - 1}].odb
+}
+
+# The trim starts from the setup room's database where that step ran
+proc trim_input {} {
+  return [expr {[file exists $::build_dir/8_eco_room.odb] ? "8_eco_room.odb" : $::input}]
 }
 
 # A cell whose master changed only in threshold voltage, in place, as the
@@ -506,17 +512,20 @@ proc route_touched_nets {} {
 # launches a path with less than eco(trim_setup_margin) of setup slack. At FF
 # a swap's change is taken as eco(trim_ff_share) of its change at SS.
 #
-# A pair over eco(trim_limit) would fail sign-off, while the setup slack that
-# its swap costs is won back by the setup repair that follows. For such a
-# pair the launched paths need only keep eco(trim_setup_floor). Run r25 left
-# six AXI write-data pairs at 44.6 ps: their gate clone also clocks
-# high_word, whose path had 10.9 ps before the repair and 47.0 after it, and
-# the first swap would have left it 3.2 ps. Such a pair's swap may also move
-# pins past their clock's late end, as far as eco(trim_skew_bound) after the
+# A pair over eco(trim_limit) would fail sign-off. Its swap may move pins
+# past their clock's late end, as far as eco(trim_skew_bound) after the
 # clock's early end, which keeps the clock's skew: one gate's pins spread by
 # up to 17 ps, and in run r26 the AXI read-data pairs stopped at 51.0 ps,
 # their early pins 22 ps ahead of core_clk's late end and a late pin under
 # the same gate 1 ps ahead of it. The insertion at SS then grows instead.
+#
+# The setup margin holds for every pair, since the route after the repairs
+# moves paths by more than the repairs' own margin: in run r26 a trim that let
+# such pairs take the AXI address decode from +1.7 to -10 ps, for the setup
+# repair to win back, left it at -22.0 ps after the route. Instead, a setup
+# repair by sizing ahead of the trim gives every path under
+# eco(trim_setup_room) at SS room for the trim (run r25's six AXI write-data
+# pairs stopped at 44.6 ps on high_word, whose path had 10.9 ps).
 
 proc clock_pin_name {cell} {
   set pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK || lib_pin_name == clk"]
@@ -742,8 +751,7 @@ proc trim_clocks {ff_file} {
       if {$ok && [lindex [pair_skew $worst] 2] >= $worst_value} { set ok 0 }
       if {$ok} {
         set slack_after [launch_slack $moved]
-        set margin [expr {$over ? $::eco(trim_setup_floor) : $::eco(trim_setup_margin)}]
-        if {$slack_after < min($margin, $slack_before)} { set ok 0 }
+        if {$slack_after < min($::eco(trim_setup_margin), $slack_before)} { set ok 0 }
       }
       if {!$ok} {
         set ::trim_ss $saved_ss
@@ -803,14 +811,27 @@ if {[info exists ::env(ECO_PART)]} {
       }
       write_db $build_dir/8_eco_step$::env(ECO_INDEX).odb
     }
+    room {
+      set ::corner ss
+      set ::check setup
+      set ::margin $eco(trim_setup_room)
+      load_mode $build_dir/$input func $spef
+      report_timing_line "before" func setup
+      global_route -start_incremental
+      repair_timing -setup -setup_margin $eco(trim_setup_room) -skip_vt_swap -skip_buffer_removal -skip_buffering \
+        -skip_gate_cloning
+      global_route -end_incremental -allow_congestion
+      report_timing_line "room" func setup
+      write_db $build_dir/8_eco_room.odb
+    }
     trim_read {
       set ::corner ff
-      load_mode $build_dir/$input func $spef
+      load_mode $build_dir/[trim_input] func $spef
       trim_read $build_dir/8_eco_trim_ff.txt
     }
     trim {
       set ::corner ss
-      load_mode $build_dir/$input func $spef
+      load_mode $build_dir/[trim_input] func $spef
       if {[trim_clocks $build_dir/8_eco_trim_ff.txt]} { write_db $build_dir/8_eco_trim.odb }
     }
     route {
@@ -825,7 +846,7 @@ if {[info exists ::env(ECO_PART)]} {
   exit
 }
 
-file delete $report $split_nets $build_dir/8_eco_trim.odb $build_dir/8_eco_trim_ff.txt
+file delete $report $split_nets $build_dir/8_eco_room.odb $build_dir/8_eco_trim.odb $build_dir/8_eco_trim_ff.txt
 if {!$eco(enabled)} {
   report_text "ECO off in the settings, database passed on unchanged"
   file copy -force $build_dir/$input $build_dir/$output
@@ -834,6 +855,7 @@ if {!$eco(enabled)} {
 report_text [format "%-9s %-6s %-6s %-6s %10s %10s %13s" step mode corner check "WNS (ps)" "under 0" "under margin"]
 run_part extract
 if {$eco(clock_trim)} {
+  run_part room
   run_part trim_read
   run_part trim
 }

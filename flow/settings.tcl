@@ -317,13 +317,13 @@ set eco(trim_target)        30.0
 set eco(trim_ff_share)      0.35
 set eco(trim_iterations)    400
 set eco(trim_setup_margin)  15.0
-# A pair over this, 4 ps inside the sign-off limit of 40 ps, may cost a
-# launched path its slack down to the floor, which the setup repair after the
-# trim wins back, and may move pins as far as the skew bound after their
-# clock's early end, 5 ps inside the skew limit of 80 ps (see eco.tcl)
+# A pair over this, 4 ps inside the sign-off limit of 40 ps, may move pins as
+# far as the skew bound after their clock's early end, 5 ps inside the skew
+# limit of 80 ps; ahead of the trim, sizing gives every path under the room
+# at SS slack for it (see eco.tcl)
 set eco(trim_limit)         36.0
-set eco(trim_setup_floor)   -10.0
 set eco(trim_skew_bound)    75.0
+set eco(trim_setup_room)    30.0
 set eco(trim_flavours)      {SL L R}
 set eco(trim_sinks)         200
 
