@@ -117,7 +117,14 @@ $(FLOW)/8_eco.odb: $(call stamps,$(FLOW)/7_2_route.odb flow/eco.tcl flow/procedu
                    $(call settings,floorplan power_grid placement clock_tree routing eco finishing)
 	$(call run,8_eco,$(OPENROAD) flow/eco.tcl)
 
-$(FLOW)/final.odb: $(call stamps,$(FLOW)/8_eco.odb flow/final.tcl flow/procedures.tcl) \
+# A second pass of the same stage on its routed database, in a folder of its own
+$(FLOW)/8_eco2.odb: $(call stamps,$(FLOW)/8_eco.odb flow/eco.tcl flow/procedures.tcl $(CONSTRAINTS)) \
+                    $(call settings,floorplan power_grid placement clock_tree routing eco second_eco_pass finishing)
+	@rm -rf $(FLOW)/eco2 && mkdir -p $(FLOW)/eco2 && ln -s ../8_eco.odb $(FLOW)/eco2/7_2_route.odb
+	$(call run,8_eco2,env BUILD_DIR=$(FLOW)/eco2 ECO_PASS=2 $(OPENROAD) flow/eco.tcl)
+	cp $(FLOW)/eco2/8_eco.odb $@
+
+$(FLOW)/final.odb: $(call stamps,$(FLOW)/8_eco2.odb flow/final.tcl flow/procedures.tcl) \
                    $(call settings,floorplan power_grid placement clock_tree routing eco finishing)
 	$(call run,9_final,$(OPENROAD) flow/final.tcl)
 
@@ -151,7 +158,7 @@ clock_tree:   $(FLOW)/6_1_clock_tree.odb
 hold:         $(FLOW)/6_2_hold.odb
 global_route: $(FLOW)/7_1_global_route.odb
 route:        $(FLOW)/7_2_route.odb
-eco:          $(FLOW)/8_eco.odb
+eco:          $(FLOW)/8_eco2.odb
 final:        $(FLOW)/final.odb
 gds:          $(FLOW)/final.gds
 views:        $(FLOW)/views/fhc.lef

@@ -328,6 +328,22 @@ set eco(trim_flavours)      {SL L R}
 set eco(trim_sinks)         200
 
 # =============================================================================
+# Second eco pass
+# =============================================================================
+# The ECO stage runs a second time on its own routed database, in a folder of
+# its own, where every repair reads parasitics extracted from its final
+# wires. The first pass's route releases every wire, which moved paths by
+# more than its repairs' margins: in run r27 it left one setup endpoint at
+# -6.4 ps at SS, one hold endpoint at -2.6 ps at FF and 14 pins up to 5.9 ps
+# over the slew limit at FF, from +16.9 ps, +5.8 ps and no miss before its
+# route. The second pass keeps the untouched nets' wires, unless a route
+# stops (see eco.tcl), and trims no clock.
+if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) == 2} {
+  set eco(clock_trim) 0
+  set eco(route_all)  0
+}
+
+# =============================================================================
 # Finishing
 # =============================================================================
 
