@@ -124,7 +124,13 @@ $(FLOW)/8_eco2.odb: $(call stamps,$(FLOW)/8_eco.odb flow/eco.tcl flow/procedures
 	$(call run,8_eco2,env BUILD_DIR=$(FLOW)/eco2 ECO_PASS=2 $(OPENROAD) flow/eco.tcl)
 	cp $(FLOW)/eco2/8_eco.odb $@
 
-$(FLOW)/final.odb: $(call stamps,$(FLOW)/8_eco2.odb flow/final.tcl flow/procedures.tcl) \
+# Threshold-voltage swaps for the last misses, with every wire kept
+$(FLOW)/8_eco3.odb: $(call stamps,$(FLOW)/8_eco2.odb flow/eco_vt.tcl flow/procedures.tcl $(CONSTRAINTS)) \
+                    $(call settings,floorplan power_grid placement clock_tree routing eco threshold-voltage_pass finishing)
+	$(call run,8_eco3,$(OPENROAD) flow/eco_vt.tcl)
+	@cat $(FLOW)/8_eco3.rpt
+
+$(FLOW)/final.odb: $(call stamps,$(FLOW)/8_eco3.odb flow/final.tcl flow/procedures.tcl) \
                    $(call settings,floorplan power_grid placement clock_tree routing eco finishing)
 	$(call run,9_final,$(OPENROAD) flow/final.tcl)
 
@@ -158,7 +164,7 @@ clock_tree:   $(FLOW)/6_1_clock_tree.odb
 hold:         $(FLOW)/6_2_hold.odb
 global_route: $(FLOW)/7_1_global_route.odb
 route:        $(FLOW)/7_2_route.odb
-eco:          $(FLOW)/8_eco2.odb
+eco:          $(FLOW)/8_eco3.odb
 final:        $(FLOW)/final.odb
 gds:          $(FLOW)/final.gds
 views:        $(FLOW)/views/fhc.lef

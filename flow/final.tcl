@@ -57,7 +57,7 @@ if {[info exists ::env(FINAL_MODE)]} {
   exit
 }
 
-load_checkpoint $build_dir/8_eco2.odb [lindex $finish(corners) 0]
+load_checkpoint $build_dir/8_eco3.odb [lindex $finish(corners) 0]
 
 # =============================================================================
 # Fill

@@ -344,6 +344,17 @@ if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) == 2} {
 }
 
 # =============================================================================
+# Threshold-voltage pass
+# =============================================================================
+
+# Swaps at most this many cells a check, each the slowest cell of the worst
+# path, until setup at SS keeps the setup margin and hold at FF the hold margin
+set vt(rounds)          40
+set vt(setup_margin)    3.0
+set vt(hold_margin)     2.0
+set vt(hold_setup_room) 30.0
+
+# =============================================================================
 # Finishing
 # =============================================================================
 
