@@ -127,11 +127,13 @@ if {[info exists ::env(VT_PART)]} {
   set corner $::env(VT_CORNER)
   switch $::env(VT_PART) {
     extract {
+      # Extraction rewrites the wires and drops the router's patches, so the
+      # database is written before it
       load_checkpoint $build_dir/$input $corner
+      write_db $work
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $finish(rc_rules)
       write_spef $spef
-      write_db $work
     }
     setup {
       load_work $mode $corner
