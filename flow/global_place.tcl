@@ -51,6 +51,34 @@ if {$place(timing_driven)} {
 
 foreach buffer $held { $buffer setPlacementStatus PLACED }
 
+# =============================================================================
+# Keep-out
+# =============================================================================
+# The placer takes the keep-out's blockage as density only, so a cell can
+# come to rest inside it: without the timing-driven passes, a half divider
+# inverter and a scan-enable buffer did, beside the reset buffers held just
+# north of it. Each such cell moves to the nearer of the keep-out's north and
+# east edges.
+
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $floorplan(keepout) { expr {round($value * $dbu)} }] keepout_x1 keepout_y1 keepout_x2 keepout_y2
+set moved 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [$inst isFixed]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] >= $keepout_x2 || [$box xMax] <= $keepout_x1 ||
+      [$box yMin] >= $keepout_y2 || [$box yMax] <= $keepout_y1} continue
+  lassign [$inst getLocation] x y
+  if {$keepout_x2 - $x < $keepout_y2 - $y} {
+    set x $keepout_x2
+  } else {
+    set y $keepout_y2
+  }
+  $inst setLocation $x $y
+  incr moved
+}
+puts "cells moved out of the keep-out: $moved"
+
 global_connect
 check_supply_pins
 
