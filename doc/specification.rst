@@ -337,6 +337,14 @@ A facing pair is one bank mirrored (MY, pins east), a 10 um channel and one bank
 pairs above and below one channel form one 4-bank group, and the channel holds that group's address, write-data and
 read-data registers. The macros block M1 to M4 only, so wires cross them on M5 to M7.
 
+Each switching port gets a buffer of its own at the floorplan. An input's buffer is held at its pin, just inside
+the core, while the global placer runs, and is then let go for legalization where it stands, since the timing
+abstract gives each input's port net to the chip top as one pin capacitance (section 9.3). Left free, the placer
+put `fh_tx_ready`'s buffer at the middle of its loads, 102 um from the pin (run r25, 15.1 fF of port net); held,
+739 of the 794 input port nets come within 5 um of their buffer after placement and the longest within 25 um (run
+r26). The placer takes the keep-out's blockage as density only, so any cell that ends inside it moves to the nearer
+of its north and east edges before legalization.
+
 8 Power grid
 ============
 
@@ -580,7 +588,17 @@ half_clk gates launched from core_clk 508.2 and 55.8 ps.
    pins stay the same, so every wire stays and the swapped cell's nets are not routed again. A swap stands only if
    the worst pair improves, no pair that it moves ends worse than 30 ps or than it was, no pin passes its clock's
    late end at SS (a divided clock's pin may reach core_clk's late end), and no register whose clock it delays
-   launches a path with less than 15 ps of setup slack (or less than it had). At FF a swap's change is taken as
+   launches a path with less than 15 ps of setup slack (or less than it had). A pair over 36 ps, 4 ps inside the
+   sign-off limit, would fail sign-off, so its swap may move pins past their clock's late end up to 75 ps after the
+   clock's early end, 5 ps inside the skew limit; core_clk's insertion at SS then grows instead. Without this rule
+   run r26 left the AXI read data at 51.0 ps, where one gate's pins spread by 17 ps and a late pin under the same
+   gate stood 1 ps ahead of core_clk's late end. Ahead of the trim, a setup repair at SS by sizing and pin swaps
+   gives every path under 30 ps room for it (15 endpoints on run r26's routed database): run r25 left six AXI
+   write-data pairs at 44.6 ps, their gate clone shared with `high_word`, whose path had 10.9 ps, and run r26 the
+   AXI address pairs at 43.3 ps behind an address decode at +1.7 ps. The setup margin stays, since the ECO's route
+   moves paths by more than the repairs' own margin: a trim that let such pairs take the decode down to -10 ps
+   for the setup repair after it to win back left the path at -22.0 ps after the route (run r26's first ECO). At
+   FF a swap's change is taken as
    0.35 of its change at SS, the median over 592 pins that the trim moved on run r19's database, read again at both
    corners. On that database the trim made 259 swaps and brought the worst pair from 61.6 to 38.3 ps at SS and
    from 43.6 to 32.1 ps at FF (clock-target check, both corners), with four pairs left over 30 ps.
@@ -605,6 +623,14 @@ half_clk gates launched from core_clk 508.2 and 55.8 ps.
    global-route stage wherever they cover each of its pins, and only the others are routed globally again: routed
    globally in the ECO with the block already wired, long nets came out on M2 (run r22: 117 um of one 14-load net,
    460 ps of slew and -77.5 ps of setup at SS; run r24 with the guides kept: +12.2 ps). Antennas are checked, and repaired once, after the ECO route. Run r10 so repaired 76 cells and rerouted 1,173 nets with no DRC violation.
+10. Releasing every wire moves paths by more than the repairs' 5 ps margins: run r27's first pass, at +16.9 ps of
+    setup at SS and +5.8 ps of hold before its route, came out at -6.4 ps of setup at SS, -2.6 ps of hold at FF and
+    14 pins up to 5.9 ps over the slew limit at FF. The stage therefore runs a second time on its own routed
+    database (build/flow/eco2), with parasitics extracted from its final wires, no trim, and the untouched nets'
+    wires kept unless a route stops on DRT-1231 twice. A threshold-voltage pass (flow/eco_vt.tcl) then mends what is
+    left with swaps that keep every wire and parasitic: faster cells on the worst setup path at SS and on the
+    drivers of slew misses, and slower cells on the worst hold path at FF, only where the cell keeps 30 ps of setup
+    slack at SS. Every mode and corner is timed again for its report.
 
 9.3 Timing abstract
 -------------------
@@ -668,7 +694,7 @@ Gates in the routed block (ICGx4, SLVT)                      2,126
 =============
 
 The RTL is frozen at commit 1f1b5f0. Later RTL changes need a reason from a report, a review or a failing test.
-Two have been made since (section 11.1). Synthesis changed once after the freeze, with the RTL unchanged: arrays are mapped to
+Three have been made since (section 11.1). Synthesis changed once after the freeze, with the RTL unchanged: arrays are mapped to
 flip-flops word by word, state machines keep their encoding and equal flip-flops are not merged, so that every
 flip-flop keeps its RTL name for the sign-off comparison with the RTL. The netlist went from 76,082 to 74,016
 cells.
@@ -699,5 +725,9 @@ window of a waiting commit; the taken, so no terminator followed and DL_PRB_DROP
 transmit and beamformer ports   netlist grows from 74,087 to 74,173 cells (run r25).
 count such a transfer as not
 taken
+UL_CUT at a half reset that     Bench run `reset_half` failed on interface specification 7.1: a half reset
+cuts two packets (commit        in the fh_clk cycle after the MAC took a packet's last beat, with the next
+2399155): the transmit port     frame's first beat already offered, cut both packets but raised UL_CUT by
+gives a second cut pulse        1, since one cut event stood for both.
 =============================== ============================================================================
 
