@@ -16,41 +16,40 @@ hard block, `fhc`, in ASAP7, with 22 SRAM macros inside. It takes one clock from
 and the beamformer, so every interface is clocked from the block. The functions, frame formats and registers are
 given in the Igualada-FHC interface specification, and the implementation in the Igualada-FHC specification.
 
-This datasheet describes the block laid out in run r25, the RTL of commit 3dd3cb6 with release 1.1's flow. Run r25
-ran `make gds views` from a clean checkout of commit 3dd3cb6 and `make signoff` at commit dae1567, which changes
-only the bench and the documents, and gave SIGNOFF PASS at every mode and corner. The core_clk insertion at SS,
-the west band's inter-tree skew at SS, the timing abstract's missing arcs for the clock, reset, mode and scan
-ports and its difference from flat timing on `fh_tx_ready` remain open as the project's own items (section 10). The figures in this datasheet come from run r25 unless
-another run is named; the die, the pins and the placement rules are release 1.0's (run r17), so the pin tables of
-section 2, written from run r17's final database, hold. Run r25 differs from release 1.1 (commit dce06e9, tag v1.1,
-run r24) in the RTL change of the interface specification's sections 4.2 and 7.1 and in the layout that the flow
-made of it; the two are compared below.
+This datasheet describes the block laid out in run r27, the RTL of commit 2399155 with the flow of commit 28ae35b.
+Run r27 took run r26's placement, clock trees and routing (a clean checkout of commit 5b7afb2), ran the ECO passes,
+the final stage and the views at commit 28ae35b, and gave SIGNOFF PASS at every mode and corner. The core_clk
+insertion at SS and the timing abstract's missing arcs for the clock, reset, mode and scan ports remain open as the
+project's own items (section 10). The figures in this datasheet come from run r27 unless another run is named; the
+die, the pins and the placement rules are release 1.0's (run r17), so the pin tables of section 2, written from run
+r17's final database, hold. Run r27 differs from run r25 in the RTL change of the interface specification's section
+7.1 (UL_CUT) and in the layout that the changed flow made of it; the two are compared below.
 
 ==================================== ====================================== ======================================
-Figure                               Release 1.1 (commit bb9a8a9, run r24)   Run r25 (RTL of commit 3dd3cb6)
+Figure                               Run r25 (RTL of commit 3dd3cb6)         Run r27 (RTL of commit 2399155)
 ==================================== ====================================== ======================================
-core_clk insertion, SS / FF          306.9 to 372.8 / 219.9 to 282.4 ps      296.6 to 362.8 / 212.8 to 271.7 ps
-half_clk insertion, SS / FF          346.5 to 387.5 / 228.2 to 260.7 ps      342.1 to 392.6 / 230.4 to 264.6 ps
-quarter_clk insertion, SS / FF       297.3 to 361.2 / 204.0 to 232.6 ps      297.1 to 343.3 / 203.1 to 229.7 ps
-Skew, SS (core, half, quarter)       65.8, 41.1, 63.9 ps                     66.2, 50.5, 46.2 ps
-Skew, FF                             62.4, 32.6, 28.6 ps                     59.0, 34.3, 26.5 ps
-Inter-tree, north, SS / FF           27.9 / 25.1 and 30.5 / 31.0 ps          30.5 / 18.6 and 39.2 / 23.0 ps
-Inter-tree, west                     28.4 / 28.5 and 29.1 / 31.3 ps          27.6 / 19.6 and 44.1 / 17.4 ps
-Inter-tree, south                    23.9 / 30.6 and 21.3 / 35.8 ps          29.4 / 30.4 and 20.3 / 30.4 ps
-Inter-tree, macro rows               31.0 / 9.2 and 27.7 / 18.3 ps           24.0 / 0.1 and 29.6 / 9.5 ps
-Hold cells at SRAM inputs            626                                     652
-Hold cells, later rounds             2,282, 1,126, 0, 1,265, 417, 202, 139   2,387, 1,252, 0, 970, 355, 87, 52
-Hold cells, total                    6,057                                   5,755
-Cells, synthesized / placed          74,087 / 90,213                         74,173 / 90,058
-Standard-cell area                   15,763.9 um2                            15,747.6 um2
-Power, workload at TT                139.5 mW                                139.4 mW
-Setup SS func; hold FF func, shift   +12.2; +2.7, +2.7 ps                    +8.7; +2.6, +2.6 ps
-Static drop VDD / VSS                1.68% / 1.51%                           1.21% / 1.14%
+core_clk insertion, SS / FF          296.6 to 362.8 / 212.8 to 271.7 ps      288.2 to 358.7 / 203.8 to 256.6 ps
+half_clk insertion, SS / FF          342.1 to 392.6 / 230.4 to 264.6 ps      341.5 to 384.8 / 231.2 to 259.6 ps
+quarter_clk insertion, SS / FF       297.1 to 343.3 / 203.1 to 229.7 ps      308.1 to 333.1 / 211.0 to 227.0 ps
+Skew, SS (core, half, quarter)       66.2, 50.5, 46.2 ps                     70.5, 43.3, 25.0 ps
+Skew, FF                             59.0, 34.3, 26.5 ps                     52.8, 28.4, 16.1 ps
+Inter-tree, north, SS / FF           30.5 / 18.6 and 39.2 / 23.0 ps          31.4 / 23.0 and 34.5 / 16.1 ps
+Inter-tree, west                     27.6 / 19.6 and 44.1 / 17.4 ps          32.6 / 9.9 and 34.0 / 8.0 ps
+Inter-tree, south                    29.4 / 30.4 and 20.3 / 30.4 ps          18.2 / 29.0 and 13.8 / 29.5 ps
+Inter-tree, macro rows               24.0 / 0.1 and 29.6 / 9.5 ps            28.0 / 5.1 and 28.8 / 10.2 ps
+Hold cells at SRAM inputs            652                                     687
+Hold cells, later rounds             2,387, 1,252, 0, 970, 355, 87, 52       2,220, 1,150, 0, 1,127, 271, 54, 12
+Hold cells, total                    5,755                                   5,521
+Cells, synthesized / placed          74,173 / 90,058                         74,241 / 89,810
+Standard-cell area                   15,747.6 um2                            15,724 um2
+Power, workload at TT                139.4 mW                                139.4 mW
+Setup SS func; hold FF func, shift   +8.7; +2.6, +2.6 ps                     +26.5; +4.8, +4.8 ps
+Static drop VDD / VSS                1.21% / 1.14%                           1.10% / 1.14%
 ==================================== ====================================== ======================================
 
 Inter-tree skew is the worst per band in each direction (core to divided, then divided to core), against 40 ps; run
-r25 misses it in the west band from half_clk to core_clk at SS. The hold rounds are the SRAM-input round, the macro, both-corner, FF and shift rounds, the global
-route and the ECO stage's two hold steps.
+r27 meets it in every band at both corners. The hold rounds are the SRAM-input round, the macro, both-corner, FF and
+shift rounds, the global route and the two ECO passes.
 
 ========================== ===================================================================
 Item                       Value
@@ -64,8 +63,8 @@ Supply                     VDD 0.70 V at TT (drop analysis), 0.63 V at SS, 0.77 
 Signal pins                1,606 on four edges
 SRAM macros                20 x fakeram_256x64 and 2 x fakeram7_256x34, 20 of them in two rows
                            across the middle, the section tables at the northwest corner
-Cells, routed              90,058 standard cells (run r25; release 1.1: 90,213)
-Power, workload at TT      139.4 mW (sign-off power check, run r25)
+Cells, routed              89,810 standard cells (run r27; run r25: 90,058)
+Power, workload at TT      139.4 mW (sign-off power check, run r27)
 ========================== ===================================================================
 
 2 Pins
@@ -227,8 +226,8 @@ scan_clk    west    5,000        every register in scan shift, through the root 
 
 The chip's clock tree ends at the `core_clk` pin. No port of the block is timed against `core_clk` itself, so the
 chip need not balance `core_clk` against the neighbours. Those take the forwarded clocks instead. The insertion
-delay from the pin to the registers was 296.6 to 362.8 ps at SS and 212.8 to 271.7 ps at FF in run r25 (release
-1.1, run r24: 306.9 to 372.8 and 219.9 to 282.4 ps), over the limit of 350 ps at SS (section 10).
+delay from the pin to the registers was 288.2 to 358.7 ps at SS and 203.8 to 256.6 ps at FF in run r27 (run r25:
+296.6 to 362.8 and 212.8 to 271.7 ps), over the limit of 350 ps at SS (section 10).
 
 The root muxes are plain AND-OR muxes, not glitch-free switches. `scan_mode` is therefore changed only while
 `core_rst_n` is asserted or both clocks are stopped, since the switch can cut a clock pulse short.
@@ -256,22 +255,22 @@ ant_clk     quarter_clk 3,555.56     south, M5          beamformer downlink and 
 
 Each forwarded clock is taken from the leaf of its divided tree nearest its pin. Its rising edge at the pin must lie
 within 30 ps of the mean clock arrival at the port registers of its interface, at SS and at FF, because the port
-budgets of section 4 count from that mean. The offsets measured on the routed block of run r25, with extracted
+budgets of section 4 count from that mean. The offsets measured on the routed block of run r27, with extracted
 parasitics, are listed below in ps. A positive
 offset means that the pin's edge is later than the mean.
 
 =========== ================ ============== ============== ==========
 Port        Port registers   Offset at SS   Offset at FF   Limit
 =========== ================ ============== ============== ==========
-fh_clk      588              +7.6           +1.8           30
-axi_aclk    108              +6.6           +2.0           30
-ant_clk     866              +11.1          +2.6           30
+fh_clk      588              +14.1          +11.0          30
+axi_aclk    108              +5.8           -1.1           30
+ant_clk     866              +0.5           -1.3           30
 =========== ================ ============== ============== ==========
 
 Each forwarded clock is taken above every clock gate, with balance cells where its pin would be early (commit
 61cde30; in run r12 `ant_clk` hung below the downlink port's load gate and toggled only while that gate was open).
-The duty cycle at the pins in run r25 was 51.45% (fh_clk), 51.42% (axi_aclk) and 50.56% (ant_clk) at SS and
-50.57%, 50.19% and 50.24% at FF; the requirements set no limit on it.
+The duty cycle at the pins in run r27 was 51.49% (fh_clk), 51.44% (axi_aclk) and 50.52% (ant_clk) at SS and
+50.72%, 50.09% and 50.23% at FF; the requirements set no limit on it.
 
 Seen from the forwarded clock at the pin, the windows of section 4 move by the offset. An input is then due at the
 pin at most the budget less the offset after the forwarded edge, and an output is valid the budget plus the offset
@@ -308,8 +307,8 @@ follows a change. In functional mode `scan_in` and `scan_out` keep only a bound 
 shift every data port, the interfaces' included, is timed against `scan_clk` with 40% of its period (2,000 ps) each
 way and minimum delays of 0.
 
-Every input meets its minimum delay of 0 in run r25, with hold met at SS, TT and FF in both modes (worst +2.6 ps,
-func and shift at FF; release 1.1: +2.7 ps). Run r08 missed hold on the receive inputs by up to 12.8 ps at FF.
+Every input meets its minimum delay of 0 in run r27, with hold met at SS, TT and FF in both modes (worst +4.8 ps,
+func and shift at FF; run r25: +2.6 ps). Run r08 missed hold on the receive inputs by up to 12.8 ps at FF.
 
 5 Resets
 ========
@@ -494,25 +493,25 @@ points.
 7.3 Static drop
 ---------------
 
-The sign-off drop analysis of run r25 is static, at TT and 0.70 V, with ideal supplies at the feed points and the
+The sign-off drop analysis of run r27 is static, at TT and 0.70 V, with ideal supplies at the feed points and the
 power of the bench's sustained workload, 139.4 mW (run r08: 138.2 mW, of which 102.6 mW in the 22 SRAMs). Its
 results are listed below.
 
 ======== ============ =========== ============================================= ==========================
 Rail     Drop (mV)    Drop        Worst place                                   Left of 2% (14 mV)
 ======== ============ =========== ============================================= ==========================
-VDD      8.45         1.21%       core tree buffer core_clock_node_3_48,         5.55 mV (0.79%)
-                                  x 85.3, y 101.8 um
-VSS      8.00         1.14%       core tree buffer core_clock_node_3_50,         6.00 mV (0.86%)
-                                  x 108.1, y 119.9 um
+VDD      7.73         1.10%       core tree buffer core_clock_node_3_50,         6.27 mV (0.90%)
+                                  x 85.4, y 137.4 um
+VSS      7.96         1.14%       core tree buffer core_clock_node_3_48,         6.04 mV (0.86%)
+                                  x 85.4, y 106.9 um
 ======== ============ =========== ============================================= ==========================
 
 The drops of the levels add. The specification gives the block the whole 2% of each rail, as the only level below
-the chip's bumps, and the block uses 1.21% of VDD and 1.14% of VSS of it (release 1.1, run r24: 1.68% and 1.51%;
-release 1.0, run r17: 1.02% and 1.10%). Any drop that the chip adds above the feed points, in its bumps, package or
-redistribution, must fit in the rest, 5.55 mV on VDD and 6.00 mV on VSS, for the sum to stay within 2%. The worst
-drop of release 1.1 and of run r25 sits under core tree buffers near the die's centre; why it moves by up to 0.47
-points between layouts of the same flow was not analysed. The block's split of its share between mesh, straps and rails (3, 5 and 6 mV) is derived in
+the chip's bumps, and the block uses 1.10% of VDD and 1.14% of VSS of it (run r25: 1.21% and 1.14%; release 1.1,
+run r24: 1.68% and 1.51%; release 1.0, run r17: 1.02% and 1.10%). Any drop that the chip adds above the feed points,
+in its bumps, package or redistribution, must fit in the rest, 6.27 mV on VDD and 6.04 mV on VSS, for the sum to
+stay within 2%. The worst drop of release 1.1 and of runs r25 and r27 sits under core tree buffers near the die's
+centre; why it moves by up to 0.58 points between layouts of the same flow was not analysed. The block's split of its share between mesh, straps and rails (3, 5 and 6 mV) is derived in
 the specification, section 8, and is not measured part by part.
 
 8 Timing abstract and hand-off views
@@ -607,11 +606,11 @@ timing at SS, and on `ant_ul_data[24]`, 3.5 ps at FF (run r08: 5.5 and 3.4 ps on
 therefore keeps 6 ps of hold margin at the block's inputs. The check passed at both corners on all 6,232 slacks in
 runs r08 and r12.
 
-In run r25 the check fails at SS on `fh_tx_ready` alone, whose port net has grown to 15.1 fF: the abstract's setup
-slack is 8.3 ps worse and its hold slack 8.2 ps better than flat timing (rise; fall 7.7 and 7.6 ps), against 6 ps.
-Every other of the 6,232 slacks at SS, and all at FF (worst 5.6 ps, on the same port), lie within 6 ps. Until the
-abstract models the port net's wire, the chip top must keep 9 ps of hold margin at `fh_tx_ready` and 6 ps at the
-other inputs. The check failed, as it must, on a copy of the early SS view whose hold arc of
+In run r25 the check failed at SS on `fh_tx_ready` alone, whose buffer the placer had put 102 um from the pin
+(15.1 fF of port net). Since then every input's buffer is held at its pin in placement (specification, section 7.2),
+and in run r27 the check passes at both corners on all 6,232 slacks: the worst differences are +1.71 ps in setup
+and +1.65 ps in hold at SS, and +0.64 and +1.06 ps at FF. The chip top keeps 6 ps of hold margin at every input.
+The check failed, as it must, on a copy of the early SS view whose hold arc of
 `ant_ul_valid` was made 30 ps too lenient, on that slack alone, and the SDC check failed on a planted file that
 sources the sign-off helper, keeps a variable, lacks two reasons and names a missing port. `make views` took
 4 min 38 s on 4 threads and `make abstract_check` about 2 min 10 s.
@@ -642,15 +641,15 @@ Parasitics at SS and FF                      one set of RC extraction rules for 
 The items below stand open in the block's list of pending sign-off items, each with its key, its worst figure and
 the run that gave it. Run r12 also failed the sign-off's equivalence, RTL and gate-level checks and the project's
 two reset checks on the gated `ant_clk` (section 3); with the fix, all five pass since run r15. Setup, hold, slew,
-clock slew and the inter-tree skew, open in run r08, were all met in runs r16, r17 and r24; run r25 misses the
+clock slew and the inter-tree skew, open in run r08, were all met in runs r16, r17, r24 and r27; run r25 missed the
 inter-tree skew in one band and direction.
 
 ================== ====================================================================================== ========
 Key                Figure                                                                                 Run
 ================== ====================================================================================== ========
-clock_tree_targets core_clk insertion 296.6 to 362.8 ps at SS against 350; west band inter-tree skew,        r25
-                   half_clk to core_clk, 44.1 ps at SS against 40 (every other target met)
-timing_views       the timing abstract, the hand-off Liberty, has no arcs for the clock, reset, mode and   r25
-                   scan ports, no shift view, no TT view and no power data (section 8.2), and misses flat
-                   timing on `fh_tx_ready` at SS by 8.3 ps against 6 (section 8.3)
+clock_tree_targets core_clk insertion 288.2 to 358.7 ps at SS against 350 (every other target met, every   r27
+                   inter-tree band within 40 ps at SS and FF)
+timing_views       the timing abstract, the hand-off Liberty, has no arcs for the clock, reset, mode and   r27
+                   scan ports, no shift view, no TT view and no power data (section 8.2); it lies within
+                   1.7 ps of flat timing at both corners (section 8.3)
 ================== ====================================================================================== ========

@@ -340,9 +340,10 @@ read-data registers. The macros block M1 to M4 only, so wires cross them on M5 t
 Each switching port gets a buffer of its own at the floorplan. An input's buffer is held at its pin, just inside
 the core, while the global placer runs, and is then let go for legalization where it stands, since the timing
 abstract gives each input's port net to the chip top as one pin capacitance (section 9.3). Left free, the placer
-put `fh_tx_ready`'s buffer at the middle of its loads, 102 um from the pin (run r25, 15.1 fF of port net); held,
-739 of the 794 input port nets come within 5 um of their buffer after placement and the longest within 25 um (run
-r26). The placer takes the keep-out's blockage as density only, so any cell that ends inside it moves to the nearer
+put `fh_tx_ready`'s buffer at the middle of its loads, 102 um from the pin (run r25, 15.1 fF of port net). In run
+r27's final database, where the hold stage has put a delay cell between 791 of the 810 input pins and their
+buffers, 473 input port nets end within 5 um of their pin, the longest 24.3 um away (`fh_rx_data[2]`, beside the
+section tables), and `fh_tx_ready`'s within 2.2 um. The placer takes the keep-out's blockage as density only, so any cell that ends inside it moves to the nearer
 of its north and east edges before legalization.
 
 8 Power grid
@@ -728,6 +729,7 @@ taken
 UL_CUT at a half reset that     Bench run `reset_half` failed on interface specification 7.1: a half reset
 cuts two packets (commit        in the fh_clk cycle after the MAC took a packet's last beat, with the next
 2399155): the transmit port     frame's first beat already offered, cut both packets but raised UL_CUT by
-gives a second cut pulse        1, since one cut event stood for both.
+gives a second cut pulse        1, since one cut event stood for both. The netlist grows from 74,173 to
+                                74,241 cells (run r27).
 =============================== ============================================================================
 

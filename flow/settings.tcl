@@ -330,6 +330,7 @@ set eco(trim_sinks)         200
 # =============================================================================
 # Second eco pass
 # =============================================================================
+
 # The ECO stage runs a second time on its own routed database, in a folder of
 # its own, where every repair reads parasitics extracted from its final
 # wires. The first pass's route releases every wire, which moved paths by

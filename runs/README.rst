@@ -41,6 +41,8 @@ r22   cda2522    final            -77.5      -0.90       +2.8       0         0 
 r23   cda2522    GDS, sign-off    +12.2      0.00        +2.7       0         0         15,764       r24_release_1_1.rst
 r24   cda2522    GDS, sign-off    +12.2      0.00        +2.7       0         0         15,764       r24_release_1_1.rst
 r25   3dd3cb6    GDS, sign-off    +8.7       0.00        +2.6       0         0         15,748       r25_rtl_change_layout.rst
+r26   2399155    final            -22.0      -0.09       +0.7       0         0         -            r27_inter_tree_and_abstract.rst
+r27   2399155    GDS, sign-off    +26.5      0.00        +4.8       0         0         15,724       r27_inter_tree_and_abstract.rst
 ===== ========== ================ ========== =========== ========== ========= ========= ============ =========================
 
 Area is that of the synthesized netlist with its macros for r01, of the placed design for r02 to r04, and the sign-off
@@ -82,4 +84,8 @@ during its ECO stage, before the route attempt that made its database, and it re
 r24 ran `make signoff` once, uninterrupted, from a clean checkout of commit bb9a8a9 and gave SIGNOFF PASS; its
 hold figure is func and shift at FF. It is release 1.1. Run r25 ran `make gds views` from a clean checkout of commit 3dd3cb6, the
 second RTL change after the freeze, and `make signoff` in the same checkout at commit dae1567 (bench and documents
-changed alone), and gave SIGNOFF PASS; its hold figure is func and shift at FF.
+changed alone), and gave SIGNOFF PASS; its hold figure is func and shift at FF. Run r26 ran `make gds views` from a clean checkout of commit
+5b7afb2 (the third RTL change, commit 2399155, with input port buffers held at their pins); its ECO stage ran with
+the clock trim of commit 79da15e, its slack figures are the final stage's, with extracted parasitics, and its hold
+figure is func at FF. Run r27 took run r26's stages up to the detailed route and ran the ECO stage, the second ECO
+pass, the threshold-voltage pass, the final stage, the views and the sign-off command and the project's checks at commit 28ae35b, and gave SIGNOFF PASS; its hold figure is func and shift at FF.

@@ -7,97 +7,99 @@ beamformer with block floating point and sends eCPRI packets to the MAC. It runs
 on-block 2:1 and 4:1 divided clocks for the MAC and beamformer ports, holds 22 SRAM macros, and is implemented in
 ASAP7 with an own Yosys and OpenROAD flow.
 
-![Routed layout](runs/images/routed_r25.png)
+![Routed layout](runs/images/routed_r27.png)
 
-The picture shows the routed block of run r25: two macro rows of packet-buffer banks in facing pairs, the
+The picture shows the routed block of run r27: two macro rows of packet-buffer banks in facing pairs, the
 descriptor macros at their west end, the staging macros at their east end, the section tables at the northwest
 corner and the PLL keep-out at the southwest corner. M4 wiring is drawn in blue and M5 in orange.
 
 ## Status
 
-The layout of record is run r25, which lays out the RTL of commit 3dd3cb6. It ran `make gds views` from a clean
-checkout of commit 3dd3cb6 with an empty build folder and an empty HOME, then `make signoff` in the same checkout at
-commit dae1567, which changes only the bench, the documents and a proof script, so every flow stage was taken from
-its checkpoint (2 h 19 min to the views, then 49 min of sign-off and 20 min of the project's checks). The sign-off
-command gave SIGNOFF PASS (27 checks passed): setup and hold in both modes at SS, TT and FF, slew and capacitance,
-routing, DRC, LVS, drop, equivalence, the bench with its new tests, coverage, mutants and the gate-level benches.
-The record is `runs/r25_rtl_change_layout.rst`. The sign-off command's run with its release bars on commit 899de35
-(run r25's figures in `runs/signoff.csv`) and run r25's database also gave SIGNOFF PASS (28 checks, its record check
-included). Run r25 is not tagged as a release, because two of the project's own checks fail on it (below). Release
-1.1 (commit dce06e9, tag v1.1, run r24) and release 1.0 (commit 9effd32, tag v1.0, run r17) stay buildable from
-their tags.
+The layout of record is run r27, which lays out the RTL of commit 2399155. Run r26 ran `make gds views` from a clean
+checkout of commit 5b7afb2 with an empty build folder and an empty HOME; its ECO stage left setup at SS at -22.0 ps.
+Run r27 took run r26's stages up to the detailed route, with their content stamps, ran the ECO stage, the second
+ECO pass and the threshold-voltage pass, and at commit 28ae35b the threshold-voltage pass again, the final stage and
+the views (`make gds views`), then the sign-off command (`signoff run signoff/fhc.toml --record`, 11:20 to 11:54 on
+2026-12-25) and the project's checks as `make signoff` runs them. The sign-off command gave SIGNOFF PASS (27
+checks passed): setup and hold in both modes at SS, TT and FF, slew and capacitance, routing, DRC, LVS, drop,
+equivalence, the bench with its new tests, coverage, mutants and the gate-level benches. Of the project's own checks
+all pass but the clock targets, which miss core_clk's insertion at SS alone: every inter-tree band and direction is
+within 40 ps at SS and FF (worst 34.5 ps), and the timing abstract lies within 1.7 ps of flat timing at both
+corners. The record is `runs/r27_inter_tree_and_abstract.rst`. Release 1.1 (commit dce06e9, tag v1.1, run r24) and
+release 1.0 (commit 9effd32, tag v1.0, run r17) stay buildable from their tags.
 
-The RTL was frozen at commit 1f1b5f0. Two changes with their reasons have followed (commits cda2522 and 3dd3cb6,
-specification section 11.1). The second mends three breaches of the interface specification that new bench tests
-showed on the frozen RTL: a frame received while `dl_enable` fell could reach the beamformer as the first packet of
-a new window, a frame cut by a half reset while it waited for space kept its request so that a gap was declared lost
-with no frame waiting, and a last beat, terminator or PRB accepted on the edge before a reset was first seen counted
-as taken. Each test fails on the RTL before the change and passes after it (record r25, section 1).
+The flow at HEAD differs from run r27's commit in one step that came after run r26's placement: global placement
+moves any cell that rests inside the PLL keep-out to its nearer edge (commit 68c6cd3). On run
+r26's global placement it has one cell to move, a scan-enable buffer that the scan-chain stage removes and
+rebuilds, so run r27 stands for the flow at HEAD; `make` at HEAD reruns every stage, since the script changed.
 
-The flow is release 1.1's. It builds the clock trees from the flow's own buffers, every gate clone and ungated leaf
-at the same depth, places the SRAM clocks from their paths, trims the crossings' clocks on the routed database by
-threshold-voltage swaps, and routes the ECO stage's changes from the global-route stage's guides (specification,
-section 9.2; records `runs/r19_clock_trees.rst`, `runs/r20_clock_trim_and_wide_wires.rst`,
-`runs/r22_eco_route_from_guides.rst` and `runs/r24_release_1_1.rst`).
+The RTL was frozen at commit 1f1b5f0. Three changes with their reasons have followed (commits cda2522, 3dd3cb6 and
+2399155, specification section 11.1). The second mends three breaches of the interface specification that new bench
+tests showed on the frozen RTL (record r25, section 1). The third counts both packets in UL_CUT when a half reset
+in the fh_clk cycle after the MAC took a packet's last beat finds the next frame's first beat already offered; its
+test fails on the RTL before the change and passes after it (record r27, section 1).
 
-Two items stay open in `signoff/pending`, as the project's own rows, which the sign-off command does not judge. Of
-the project's own checks, all pass but the clock targets and the timing abstract's check. core_clk's insertion at SS
-is 296.6 to 362.8 ps against 350 ps, open after four recorded attempts and limited by the gate clones at the leaves.
-The west band's inter-tree skew from half_clk to core_clk is 44.1 ps at SS against 40 ps (release 1.1: 29.1 ps), on
-AXI write-data pairs into the control registers that the ECO's clock trim leaves with no swap that mends them. The
-hand-off Liberty is the project's timing abstract, which has arcs for every interface port and forwarded clock but
-none for the clock, reset, mode and scan ports, and no shift, TT or power data. Its check fails at SS on
-`fh_tx_ready` alone, whose port net grew to 15.1 fF: the abstract's hold slack is 8.2 ps better than flat timing
-against the check's 6 ps, because the abstract lumps the port net into one pin capacitance (integration datasheet,
-section 8.3). The table gives the specification's targets against the figures measured, each with the run that gave
-it.
+The flow is release 1.1's with these changes (specification, sections 7.2 and 9.2; record r27): global placement
+holds each input port's buffer at its pin, so that the timing abstract's lumped port nets stay short, and moves any
+cell out of the PLL keep-out; the ECO stage's clock trim repairs setup by sizing ahead of its swaps and lets a pair
+over 36 ps move pins past their clock's late end within the skew limit; the ECO stage runs a second time on its own
+routed database; and a threshold-voltage pass mends the last misses with swaps that keep every wire. The clock
+trees are built from the flow's own buffers, every gate clone and ungated leaf at the same depth, the SRAM clocks
+are placed from their paths, and the ECO stage routes its changes from the global-route stage's guides (records
+`runs/r19_clock_trees.rst`, `runs/r20_clock_trim_and_wide_wires.rst`, `runs/r22_eco_route_from_guides.rst` and
+`runs/r24_release_1_1.rst`).
 
-### Release 1.1 and run r25
+Two items stay open in `signoff/pending`, as the project's own rows, which the sign-off command does not judge.
+core_clk's insertion at SS is 288.2 to 358.7 ps against 350 ps, open after four recorded attempts; the ECO's clock
+trim lets it grow to keep every crossing within 40 ps. The hand-off Liberty is the project's timing abstract, which
+has arcs for every interface port and forwarded clock but none for the clock, reset, mode and scan ports, and no
+shift, TT or power data. The table gives the specification's targets against the figures measured, each with the run that gave it.
 
-Run r25 lays out the changed RTL with release 1.1's flow. Its figures against release 1.1's are given below.
+### Run r25 and run r27
 
-| Figure | Release 1.1 (commit bb9a8a9, run r24) | Run r25 (RTL of commit 3dd3cb6) |
+| Figure | Run r25 (RTL of commit 3dd3cb6) | Run r27 (RTL of commit 2399155) |
 |---|---|---|
-| core_clk insertion, SS / FF | 306.9 to 372.8 / 219.9 to 282.4 ps | 296.6 to 362.8 / 212.8 to 271.7 ps |
-| half_clk insertion, SS / FF | 346.5 to 387.5 / 228.2 to 260.7 ps | 342.1 to 392.6 / 230.4 to 264.6 ps |
-| quarter_clk insertion, SS / FF | 297.3 to 361.2 / 204.0 to 232.6 ps | 297.1 to 343.3 / 203.1 to 229.7 ps |
-| Skew at SS / FF (core, half, quarter) | 65.8, 41.1, 63.9 / 62.4, 32.6, 28.6 ps | 66.2, 50.5, 46.2 / 59.0, 34.3, 26.5 ps |
-| Inter-tree, north, SS / FF (core to half; half to core) | 27.9 / 25.1; 30.5 / 31.0 ps | 30.5 / 18.6; 39.2 / 23.0 ps |
-| Inter-tree, west | 28.4 / 28.5; 29.1 / 31.3 ps | 27.6 / 19.6; 44.1 (missed) / 17.4 ps |
-| Inter-tree, south (core to quarter; quarter to core) | 23.9 / 30.6; 21.3 / 35.8 ps | 29.4 / 30.4; 20.3 / 30.4 ps |
-| Inter-tree, macro rows | 31.0 / 9.2; 27.7 / 18.3 ps | 24.0 / 0.1; 29.6 / 9.5 ps |
-| Hold cells by round | 626 at SRAM inputs; 2,282, 1,126, 0, 1,265; 417 at global route; 202 and 139 in the ECO | 652 at SRAM inputs; 2,387, 1,252, 0, 970; 355 at global route; 87 and 52 in the ECO |
-| Hold cells, total | 6,057 | 5,755 |
-| Cells, synthesized / placed | 74,087 / 90,213 | 74,173 / 90,058 |
-| Standard-cell area | 15,763.9 um2 | 15,747.6 um2 |
-| Power, workload at TT | 139.5 mW | 139.4 mW |
-| Setup SS func; hold FF func / shift | +12.2; +2.7 / +2.7 ps | +8.7; +2.6 / +2.6 ps |
-| Static drop VDD / VSS | 1.68% / 1.51% | 1.21% / 1.14% |
+| core_clk insertion, SS / FF | 296.6 to 362.8 / 212.8 to 271.7 ps | 288.2 to 358.7 / 203.8 to 256.6 ps |
+| half_clk insertion, SS / FF | 342.1 to 392.6 / 230.4 to 264.6 ps | 341.5 to 384.8 / 231.2 to 259.6 ps |
+| quarter_clk insertion, SS / FF | 297.1 to 343.3 / 203.1 to 229.7 ps | 308.1 to 333.1 / 211.0 to 227.0 ps |
+| Skew at SS / FF (core, half, quarter) | 66.2, 50.5, 46.2 / 59.0, 34.3, 26.5 ps | 70.5, 43.3, 25.0 / 52.8, 28.4, 16.1 ps |
+| Inter-tree, north, SS / FF (core to half; half to core) | 30.5 / 18.6; 39.2 / 23.0 ps | 31.4 / 23.0; 34.5 / 16.1 ps |
+| Inter-tree, west | 27.6 / 19.6; 44.1 (missed) / 17.4 ps | 32.6 / 9.9; 34.0 / 8.0 ps |
+| Inter-tree, south (core to quarter; quarter to core) | 29.4 / 30.4; 20.3 / 30.4 ps | 18.2 / 29.0; 13.8 / 29.5 ps |
+| Inter-tree, macro rows | 24.0 / 0.1; 29.6 / 9.5 ps | 28.0 / 5.1; 28.8 / 10.2 ps |
+| Timing abstract against flat timing, worst, SS / FF | 8.3 (missed) / 5.6 ps | 1.7 / 1.1 ps |
+| Hold cells by round | 652 at SRAM inputs; 2,387, 1,252, 0, 970; 355 at global route; 87 and 52 in the ECO | 687 at SRAM inputs; 2,220, 1,150, 0, 1,127; 271 at global route; 54 in the first ECO pass and 12 in the second |
+| Cells, synthesized / placed | 74,173 / 90,058 | 74,241 / 89,810 |
+| Standard-cell area | 15,747.6 um2 | 15,724 um2 |
+| Power, workload at TT | 139.4 mW | 139.4 mW |
+| Setup SS func; hold FF func / shift | +8.7; +2.6 / +2.6 ps | +26.5; +4.8 / +4.8 ps |
+| Static drop VDD / VSS | 1.21% / 1.14% | 1.10% / 1.14% |
 
-Release 1.0 (run r17) is compared with release 1.1 in `runs/r24_release_1_1.rst`, section 6.
+Release 1.1 (run r24) is compared with run r25 in `runs/r25_rtl_change_layout.rst`, section 4, and release 1.0
+(run r17) with release 1.1 in `runs/r24_release_1_1.rst`, section 6.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Downlink throughput | at least 245 M PRB/s | 281.2 M PRB/s | bench workload, r06 to r08 |
 | Uplink throughput | at least 245 M PRB/s | 281.2 M PRB/s | bench workload, r06 to r08 |
 | Uplink latency | at most 26 core cycles | 20 (workload), 22 (every width 6 to 16) | bench workload, ul_widths |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20; the three survivors proved equivalent | signoff mutants, mutant_equivalence |
-| Line and branch coverage | 90% | 100% and 100% | signoff coverage, r06 to r08 |
-| Setup at SS, routed, func | slack not negative | +8.7 ps (core_clk); TT +228.1, FF +346.2; shift +742.9, +786.0, +808.0 at SS, TT, FF; TNS 0 in every mode and corner | r25 sign-off |
-| Hold in func, routed | slack not negative | +2.6 ps at FF, +7.7 at TT, +11.3 at SS | r25 sign-off |
-| Hold in scan shift, routed | slack not negative | +2.6 ps at FF, +14.7 at TT, +31.6 at SS | r25 sign-off |
-| Routing, DRC, LVS | clean | 0 overflow, 0 DRC after routing and after the ECO; sign-off DRC and LVS passed; no antenna rules in the kit | r25 |
-| Clock pin slew at TT | 60 ps | 30.4 ps at worst (r08: 61.3 ps on 7 pins) | r25 sign-off clocks |
-| Signal slew | 320 ps (Liberty) | 317.9 ps at SS, 271.7 at TT, 283.1 at FF at worst, after the ECO's driver sizing (r15, before the ECO's slew step: 10 pins at SS up to 383.2 ps) | r25 sign-off electrical |
-| Clock insertion | 350 ps core, 420 ps divided | core 296.6 to 362.8 ps at SS (missed; release 1.1: 306.9 to 372.8), half 342.1 to 392.6, quarter 297.1 to 343.3; at FF core 212.8 to 271.7, all within limits | r25 clock_targets |
-| Clock skew | 80 ps | core 66.2, half 50.5, quarter 46.2 ps at SS; 59.0, 34.3, 26.5 at FF | r25 clock_targets |
-| Inter-tree skew at crossings | 40 ps | 44.1 ps at SS in the west band, half to core (missed; release 1.1: 29.1); every other band and direction within 40 at SS, worst 39.2 (north, half to core); 30.4 at FF (south band, both directions) | r25 clock_targets |
-| Forwarded clock alignment | 30 ps | +7.6, +6.6, +11.1 ps at SS, +1.8, +2.0, +2.6 at FF (fh_clk, axi_aclk, ant_clk), every one taken above the clock gates | r25 forwarded_clocks |
-| Synthesized cells | about 50,000 planned, 100,000 ceiling | 74,173 at three lanes (74,151 without buffers and ties) | r25 sign-off size (r01 for the lane count) |
-| SLVT share | at most 25% of cells | 3,854 of 90,058 cells (4.28%), routed | r25 check_final |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20; the three survivors proved equivalent | r27 sign-off mutants, mutant_equivalence |
+| Line and branch coverage | 90% | 100% and 100% | r27 sign-off coverage |
+| Setup at SS, routed, func | slack not negative | +26.5 ps (core_clk); TT +247.8, FF +361.3; shift +760.6, +803.8, +827.3 at SS, TT, FF; TNS 0 in every mode and corner | r27 sign-off |
+| Hold in func, routed | slack not negative | +4.8 ps at FF, +5.7 at TT, +5.8 at SS | r27 sign-off |
+| Hold in scan shift, routed | slack not negative | +4.8 ps at FF, +15.8 at TT, +30.0 at SS | r27 sign-off |
+| Routing, DRC, LVS | clean | 0 overflow, 0 DRC after routing and after each ECO pass; sign-off DRC and LVS passed; no antenna rules in the kit | r26, r27 |
+| Clock pin slew at TT | 60 ps | 28.9 ps at worst (r08: 61.3 ps on 7 pins) | r27 sign-off clocks |
+| Signal slew | 320 ps (Liberty) | 307.4 ps at SS, 263.2 at TT, 274.1 at FF at worst | r27 sign-off electrical |
+| Clock insertion | 350 ps core, 420 ps divided | core 288.2 to 358.7 ps at SS (missed; run r25: 296.6 to 362.8), half 341.5 to 384.8, quarter 308.1 to 333.1; at FF core 203.8 to 256.6, all within limits | r27 clock_targets |
+| Clock skew | 80 ps | core 70.5, half 43.3, quarter 25.0 ps at SS; 52.8, 28.4, 16.1 at FF | r27 clock_targets |
+| Inter-tree skew at crossings | 40 ps | every band and direction within 40 ps: worst 34.5 ps at SS (north, half to core; west 34.0), 29.5 at FF (south, quarter to core) | r27 clock_targets |
+| Forwarded clock alignment | 30 ps | +14.1, +5.8, +0.5 ps at SS, +11.0, -1.1, -1.3 at FF (fh_clk, axi_aclk, ant_clk), every one taken above the clock gates | r27 forwarded_clocks |
+| Synthesized cells | about 50,000 planned, 100,000 ceiling | 74,241 at three lanes (74,219 without buffers and ties) | r27 sign-off size (r01 for the lane count) |
+| SLVT share | at most 25% of cells | 3,813 of 89,810 cells (4.25%), routed | r27 check_final |
 | Utilization at the start | 48%, outline 1.4:1 | 48.0% at freeze, die 284.904 x 203.310 um kept since (47.8% in r06 and r07) | r05, r06, r07 |
-| Static IR drop | 2% per rail | 1.21% VDD, 1.14% VSS at 139.4 mW (sign-off ir, workload activity) | r25 |
-| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run, in the RTL runs and on the final netlist of r16, r17, r24 and r25 (deposits 0 to 3, each reset alone and power-up); the final netlist of r12 failed on its gated ant_clk | bench reset runs, r12, r15, r16, r17, r24 and r25 divider_phase |
+| Static IR drop | 2% per rail | 1.10% VDD, 1.14% VSS at 139.4 mW (sign-off ir, workload activity) | r27 |
+| Divider phase after every reset release | both divided clocks rise together, no short period | holds in every bench run, in the RTL runs and on the final netlist of r16, r17, r24, r25 and r27 (deposits 0 to 3, each reset alone and power-up); the final netlist of r12 failed on its gated ant_clk | bench reset runs, r12, r15, r16, r17, r24, r25 and r27 divider_phase |
 
 The lane count departs from the plan's rule of the count nearest 50,000, which would pick two lanes: at two lanes
 the uplink latency exceeds 26 core cycles below W = 12 (run r01). The scan chains keep to their clock trees, so
@@ -136,7 +138,8 @@ which must also reject a database with planted faults, and the proofs of the sur
 | `make cases` | writes the reference model's vectors to `tests/cases` |
 
 A whole `make signoff` takes three to seven hours on 8 threads (run r25: 2 h 19 min to the views, 49 min of
-sign-off and 20 of the project's checks, alone on the machine; run r24: 3 h 5 min, with another whole run beside it; run r17: 3 h 22 min, of which 7 minutes to the placement, 21 of clock tree and hold rounds, 6 of global route,
+sign-off and 20 of the project's checks, alone on the machine; run r27 from the ECO stage: 47 min for the first
+ECO pass, 58 for the second, 17 for the threshold-voltage pass, 11 to the views and 34 of sign-off; run r24: 3 h 5 min, with another whole run beside it; run r17: 3 h 22 min, of which 7 minutes to the placement, 21 of clock tree and hold rounds, 6 of global route,
 46 of detailed routing, 65 of ECO with one route retry, 11 of finishing, GDS and views, 32 of sign-off and 14 of
 the project's checks). Stage times vary with the machine and its load: run r18, with other jobs beside it, took
 4,287 s in detailed routing against r17's 2,758 s, and at twice r17's stage times a whole run takes about seven
@@ -154,20 +157,19 @@ side by side on a 48 GB machine with their routes kept apart (runs r23 and r24).
 
 ## Open items
 
-What is not met stands in `signoff/pending`: the core_clk insertion at SS (run r25: 296.6 to 362.8 ps against 350,
-after four recorded attempts; `runs/r18_release_tree_breakdown.rst` breaks release 1.0's trees down stage by
-stage), the west band's inter-tree skew from half_clk to core_clk at SS (run r25: 44.1 ps against 40, which the
-ECO's clock trim leaves on AXI write-data pairs into the control registers; the cause was not analysed further),
-and the timing abstract's missing arcs for the clock, reset, mode and scan ports, with no shift, TT or power
-data, and its 8.3 ps difference from flat timing on `fh_tx_ready` at SS (run r25). Up to run r22 the ECO stage's route kept the untouched nets' wires and stopped on DRT-1231 at a pin of an
-untouched register in every run, in the router's second iteration, while a pin access alone gives that pin an
-access point; why was not found. Since commit bb9a8a9 the route releases every wire and routes from the guides, and
-runs r24 and r25 did not meet the error. The global route's hold repair leaves the crossings to the ECO stage, since with
-both corners loaded it misjudges them.
+What is not met stands in `signoff/pending`: the core_clk insertion at SS (run r27: 288.2 to 358.7 / 203.8 to 256.6 psINS against 350, after
+four recorded attempts; `runs/r18_release_tree_breakdown.rst` breaks release 1.0's trees down stage by stage; the
+ECO's clock trim now lets it grow to bring crossing pairs within 40 ps) and the timing abstract's missing arcs for
+the clock, reset, mode and scan ports, with no shift, TT or power data. The ECO stage's route releases every wire
+and routes the block again from its guides, since attempts that kept the untouched nets' wires stopped on DRT-1231
+at a pin of an untouched register (runs r06 to r22, and twice in run r27's second ECO pass, at
+`u_packer.frame_symbol[20]_reg/SE` and two more); why the router finds no access point there was not found. A full
+reroute moves paths by up to 23 ps, more than the repairs' 5 ps margins, so the last misses are mended by the
+threshold-voltage pass, which keeps every wire. The global route's hold repair leaves the crossings to the ECO
+stage, since with both corners loaded it misjudges them.
 The lane count and the divided scan chains' lengths depart from the plan for the reasons given there.
 
-Three drawn mutants survive the bench (27 of 30 caught, 20 of 20 in control logic, in a CI run of
-commit 5ffcc0b): select copy 2 of the staging buffer (mutant 5), the keep copy in the receive port (mutant 14) and
+Three drawn mutants survive the bench (27 of 30 caught, 20 of 20 in control logic, in run r27's sign-off): select copy 2 of the staging buffer (mutant 5), the keep copy in the receive port (mutant 14) and
 the buffer channel enable (mutant 24). `make mutant_equivalence` proves each equivalent, beside a case without its
 constraint and a planted mutant that must both fail. Select copy 2 keeps counting on a core reset edge that meets a
 spill write, and the next edge clears it, because the reset unit holds the core reset for at least two edges. It is
