@@ -28,10 +28,12 @@ within 40 ps at SS and FF (worst 34.5 ps), and the timing abstract lies within 1
 corners. The record is `runs/r27_inter_tree_and_abstract.rst`. Release 1.1 (commit dce06e9, tag v1.1, run r24) and
 release 1.0 (commit 9effd32, tag v1.0, run r17) stay buildable from their tags.
 
-The flow at HEAD differs from run r27's commit in one step that came after run r26's placement: global placement
-moves any cell that rests inside the PLL keep-out to its nearer edge (commit 68c6cd3). On run
-r26's global placement it has one cell to move, a scan-enable buffer that the scan-chain stage removes and
-rebuilds, so run r27 stands for the flow at HEAD; `make` at HEAD reruns every stage, since the script changed.
+The flow at HEAD differs from run r27's commit 28ae35b in two ways that came after run r26's placement: global
+placement moves any cell that rests inside the PLL keep-out to its nearer edge (commit 68c6cd3), and the settings'
+second-ECO-pass section is stamped with its body (commit 40e3875). On run r26's global placement the keep-out step
+has one cell to move, a scan-enable buffer that the scan-chain stage removes and rebuilds, and the settings change
+alters no value, so run r27 stands for the flow at HEAD; `make` at HEAD reruns every stage, since the scripts
+changed.
 
 The RTL was frozen at commit 1f1b5f0. Three changes with their reasons have followed (commits cda2522, 3dd3cb6 and
 2399155, specification section 11.1). The second mends three breaches of the interface specification that new bench
