@@ -159,7 +159,7 @@ side by side on a 48 GB machine with their routes kept apart (runs r23 and r24).
 
 ## Open items
 
-What is not met stands in `signoff/pending`: the core_clk insertion at SS (run r27: 288.2 to 358.7 / 203.8 to 256.6 psINS against 350, after
+What is not met stands in `signoff/pending`: the core_clk insertion (run r27: 288.2 to 358.7 ps at SS against 350, and 203.8 to 256.6 ps at FF; after
 four recorded attempts; `runs/r18_release_tree_breakdown.rst` breaks release 1.0's trees down stage by stage; the
 ECO's clock trim now lets it grow to bring crossing pairs within 40 ps) and the timing abstract's missing arcs for
 the clock, reset, mode and scan ports, with no shift, TT or power data. The ECO stage's route releases every wire
