@@ -227,8 +227,8 @@ forwarded_clocks: $(DB)
 	  cat $(FLOW)/forwarded_clocks_$$corner.rpt 2>/dev/null || tail -n 5 $(FLOW)/forwarded_clocks_$$corner.log; \
 	done; exit $$status
 
-# Hand-off SDC of both modes and the timing abstract against flat timing at
-# both corners, each beside a planted case that must fail
+# Hand-off SDC of both modes and the timing abstract of both modes against
+# flat timing at every corner, each beside a planted case that must fail
 ABSTRACT_CHECK := $(FLOW)/abstract_check
 
 abstract_check: $(FLOW)/views/fhc.lef
@@ -244,10 +244,11 @@ abstract_check: $(FLOW)/views/fhc.lef
 	@if VIEWS=$(FLOW)/views ABSTRACT=$(ABSTRACT_CHECK)/planted/views OUT=$(ABSTRACT_CHECK)/planted \
 	  tclsh scripts/abstract_check.tcl > $(ABSTRACT_CHECK)/planted.log 2>&1; then \
 	  echo "abstract_check passed the planted wrong arc"; exit 1; fi
-	@test "$$(grep -c '^  MISS' $(ABSTRACT_CHECK)/planted/abstract_check.rpt)" = 1 && \
-	  grep -q '^  MISS  ant_ul_valid hold rise' $(ABSTRACT_CHECK)/planted/abstract_check.rpt || \
-	  { cat $(ABSTRACT_CHECK)/planted.log; echo "abstract_check failed, but not on the planted arc alone"; exit 1; }
-	@echo "abstract_check rejects the planted wrong arc of ant_ul_valid"
+	@test "$$(grep -c '^  MISS' $(ABSTRACT_CHECK)/planted/abstract_check.rpt)" = 2 && \
+	  grep -q '^  MISS  ant_ul_valid hold rise' $(ABSTRACT_CHECK)/planted/abstract_check.rpt && \
+	  grep -q '^  MISS  scan_in\[3\] setup rise' $(ABSTRACT_CHECK)/planted/abstract_check.rpt || \
+	  { cat $(ABSTRACT_CHECK)/planted.log; echo "abstract_check failed, but not on the planted arcs alone"; exit 1; }
+	@echo "abstract_check rejects the planted wrong arcs of ant_ul_valid (func, SS) and scan_in[3] (shift, TT)"
 
 # Four-state reset simulation of a netlist, the final one by default
 NETLIST ?= $(FLOW)/final.v

@@ -374,10 +374,19 @@ set finish(cell_gds)     [lmap flavour {R L SL} { string cat $platform_dir/gds/a
 # Views
 # =============================================================================
 
-# The hand-off SDC picks its reference registers at the slow corner; the
-# timing abstract is written in the functional mode
-set views(mode)        func
+# The hand-off SDC picks its reference registers at the slow corner. The
+# timing abstract is written for each mode at each corner of the kit's
+# Liberty; in scan shift its ports refer to scan_clk, the scan ports among them
 set views(sdc_corner)  ss
+set views(modes)       {func shift}
+set views(corners)     {ss tt ff}
+set views(shift_clock) scan_clk
+set views(shift_ports) {scan_in* scan_out*}
+# The timer passes no clock edge through a clock gate whose test enable is
+# held at 1, so the scan shift abstract, and the flat timing that checks it,
+# leave scan_en free, as the flow's repair rounds do: every register is then
+# timed, through its data input and its scan input alike
+set views(shift_enable) scan_en
 # Forwarded clock of each interface, the divided clock it carries, its ports
 set views(forwarded)   {fh_clk   {half_clk    {fh_rx_* fh_tx_*}}
                         axi_aclk {half_clk    {axi_*}}

@@ -27,13 +27,14 @@ if {[info exists ::env(VIEW_MODE)]} {
   exit
 }
 
-# Timing abstract of one corner
+# Timing abstract of one mode and corner
 # With several corners loaded the fast view takes the slow clock-to-output,
 # so each corner is written in a session of its own. The driving cells would
 # count into every arc and the abstract sets its own port delays, so the
 # hand-off SDC is read without either.
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
+  set abstract_mode $::env(VIEW_ABSTRACT_MODE)
   load_checkpoint $build_dir/final.odb $corner
   read_spef $build_dir/final.spef
 
@@ -41,11 +42,12 @@ if {[info exists ::env(VIEW_CORNER)]} {
     rename $command ${command}_kept
     proc $command {args} {}
   }
-  read_sdc $views_dir/$synth(top)_$views(mode).sdc
+  read_sdc $views_dir/$synth(top)_$abstract_mode.sdc
   foreach command {set_driving_cell set_input_delay set_output_delay} {
     rename $command {}
     rename ${command}_kept $command
   }
+  if {$abstract_mode eq "shift"} { unset_case_analysis [get_ports $views(shift_enable)] }
 
   source scripts/timing_abstract.tcl
   exit
@@ -63,14 +65,17 @@ file copy -force $build_dir/final.v $views_dir/$synth(top).v
 # maximum RC of the slow corner and the minimum RC of the fast one alike.
 file copy -force $build_dir/final.spef $views_dir/$synth(top).spef
 
-# Constraints by mode, timing abstract by corner
+# Constraints by mode, timing abstract by mode and corner
 foreach mode [dict keys $finish(modes)] {
   set ::env(VIEW_MODE) $mode
   exec openroad -no_init -exit flow/views.tcl >@ stdout 2>@ stderr
 }
 unset ::env(VIEW_MODE)
 
-foreach corner $finish(corners) {
-  set ::env(VIEW_CORNER) $corner
-  exec openroad -no_init -exit flow/views.tcl >@ stdout 2>@ stderr
+foreach abstract_mode $views(modes) {
+  set ::env(VIEW_ABSTRACT_MODE) $abstract_mode
+  foreach corner $views(corners) {
+    set ::env(VIEW_CORNER) $corner
+    exec openroad -no_init -exit flow/views.tcl >@ stdout 2>@ stderr
+  }
 }
