@@ -18,9 +18,9 @@ given in the Igualada-FHC interface specification, and the implementation in the
 
 This datasheet describes the block laid out in run r27, the RTL of commit 2399155 with the flow of commit 28ae35b.
 Run r27 took run r26's placement, clock trees and routing (a clean checkout of commit 5b7afb2), ran the ECO passes,
-the final stage and the views at commit 28ae35b, and gave SIGNOFF PASS at every mode and corner. The core_clk
-insertion at SS and the timing abstract's missing arcs for the clock, reset, mode and scan ports remain open as the
-project's own items (section 10). The figures in this datasheet come from run r27 unless another run is named; the
+the final stage and the views at commit 28ae35b, and gave SIGNOFF PASS at every mode and corner. The timing abstract
+was rewritten from run r27's database by the views stage of commit e6cfc96 (run r27v, section 8). The core_clk
+insertion at SS remains open as the project's own item (section 10). The figures in this datasheet come from run r27 unless another run is named; the
 die, the pins and the placement rules are release 1.0's (run r17), so the pin tables of section 2, written from run
 r17's final database, hold. Run r27 differs from run r25 in the RTL change of the interface specification's section
 7.1 (UL_CUT) and in the layout that the changed flow made of it; the two are compared below.
@@ -520,26 +520,36 @@ the specification, section 8, and is not measured part by part.
 8.1 Views
 ---------
 
-`make views` writes the hand-off views into the folder `views` of the build. The views of run r12 are listed below.
+`make views` writes the hand-off views into the folder `views` of the build. The views below are those of run r27's
+routed database: the GDS, LEF, netlist, SPEF and SDC files as run r27 wrote them, and the timing abstract as the
+views stage of commit e6cfc96 rewrote it (run r27v, section 8.3).
 
-=================== ====================================================================== ==============
-File                Content                                                                Size (bytes)
-=================== ====================================================================== ==============
-fhc.gds             final layout with fill, a copy of the final stage's GDS                 138,841,710
-fhc.lef             abstract LEF, pins and the blockage of every occupied layer            9,860,927
-fhc.v               final netlist, without filler and tap cells                            13,156,382
-fhc.spef            extracted parasitics, one set for both corners (see below)             154,601,371
-fhc_func.sdc        constraints of the functional mode, every value resolved               664,861
-fhc_shift.sdc       constraints of scan shift, every value resolved                        706,167
-fhc_ss_late.lib     timing abstract at SS, late view                                       1,012,020
-fhc_ss_early.lib    timing abstract at SS, early view                                      1,012,021
-fhc_ff_late.lib     timing abstract at FF, late view                                       991,794
-fhc_ff_early.lib    timing abstract at FF, early view                                      990,356
-=================== ====================================================================== ==============
+======================= =============================================================== ==============
+File                    Content                                                         Size (bytes)
+======================= =============================================================== ==============
+fhc.gds                 final layout with fill, a copy of the final stage's GDS          134,688,436
+fhc.lef                 abstract LEF, pins and the blockage of every occupied layer     9,860,927
+fhc.v                   final netlist, without filler and tap cells                     12,499,946
+fhc.spef                extracted parasitics, one set for every corner (see below)      148,707,517
+fhc_func.sdc            constraints of the functional mode, every value resolved        683,367
+fhc_shift.sdc           constraints of scan shift, every value resolved                 690,207
+fhc_func_ss_late.lib    timing abstract, functional mode, SS, late view                 1,016,494
+fhc_func_ss_early.lib   timing abstract, functional mode, SS, early view                1,016,414
+fhc_func_tt_late.lib    timing abstract, functional mode, TT, late view                 1,006,762
+fhc_func_tt_early.lib   timing abstract, functional mode, TT, early view                1,006,240
+fhc_func_ff_late.lib    timing abstract, functional mode, FF, late view                 994,737
+fhc_func_ff_early.lib   timing abstract, functional mode, FF, early view                993,728
+fhc_shift_ss_late.lib   timing abstract, scan shift, SS, late view                      2,225,836
+fhc_shift_ss_early.lib  timing abstract, scan shift, SS, early view                     2,225,837
+fhc_shift_tt_late.lib   timing abstract, scan shift, TT, late view                      2,207,421
+fhc_shift_tt_early.lib  timing abstract, scan shift, TT, early view                     2,207,422
+fhc_shift_ff_late.lib   timing abstract, scan shift, FF, late view                      2,206,599
+fhc_shift_ff_early.lib  timing abstract, scan shift, FF, early view                     2,206,600
+======================= =============================================================== ==============
 
 The kit's extraction rules hold one process corner, and sign-off extracts once with them for every corner. The one
-SPEF therefore stands for the maximum RC of the slow corner and the minimum RC of the fast corner alike. It is the
-same extraction that sign-off times.
+SPEF therefore stands for the maximum RC of the slow corner, the typical corner and the minimum RC of the fast corner
+alike. It is the same extraction that sign-off times.
 
 Each SDC is the project's constraint file of its mode, read on the routed database with the clock trees built and
 written back by the timer. Port delays name the clock and the reference register whose clock arrival they count
@@ -549,18 +559,22 @@ a comment. Both files read without a warning in a fresh sta session with the kit
 8.2 Timing abstract
 -------------------
 
-The abstract covers the functional mode. Every interface port has setup and hold arcs, or clock-to-output arcs, at
-SS and at FF against the forwarded clock of its interface, and each forwarded clock has an arc from `core_clk`. The
-late view holds the late delays and the early view the early ones, and both carry the same check arcs, with the
-block's derates in every arc and no clock uncertainty. The chip top reads and declares the following, with the
-block instance named `u_fhc` here.
+The abstract has a view for each mode at SS, TT and FF, each written in a session of its own with one corner loaded.
+The late view holds the late delays and the early view the early ones, and both carry the same check arcs, with the
+block's derates in every arc and no clock uncertainty. Each view gives the block's area and its leakage at the corner
+(run r27v: 4.36 mW at SS, 3.04 at TT and 2.96 at FF, the SRAMs' part from their typical-only views). It carries no
+switching power: the block's power on the sign-off workload is 139.4 mW at TT (section 1).
+
+In the functional mode every interface port has setup and hold arcs, or clock-to-output arcs, against the forwarded
+clock of its interface, and each forwarded clock has an arc from `core_clk`. The chip top reads and declares the
+following, with the block instance named `u_fhc` here.
 
 .. code-block:: tcl
 
-   read_liberty -corner ss -max fhc_ss_late.lib
-   read_liberty -corner ss -min fhc_ss_early.lib
-   read_liberty -corner ff -max fhc_ff_late.lib
-   read_liberty -corner ff -min fhc_ff_early.lib
+   read_liberty -corner ss -max fhc_func_ss_late.lib
+   read_liberty -corner ss -min fhc_func_ss_early.lib
+   read_liberty -corner ff -max fhc_func_ff_late.lib
+   read_liberty -corner ff -min fhc_func_ff_early.lib
    create_generated_clock -name fh_clk   -source [get_pins u_fhc/core_clk] -divide_by 2 [get_pins u_fhc/fh_clk]
    create_generated_clock -name axi_aclk -source [get_pins u_fhc/core_clk] -divide_by 2 [get_pins u_fhc/axi_aclk]
    create_generated_clock -name ant_clk  -source [get_pins u_fhc/core_clk] -divide_by 4 [get_pins u_fhc/ant_clk]
@@ -573,47 +587,75 @@ beamformer are clocked from the forwarded clocks and timed against them in one c
 false path. The chip top sets its own uncertainty on every clock. The derates of 1.0 on the instance keep the top's
 OCV out of arcs that already carry the block's.
 
-The arcs count from the forwarded clock at the loads of section 4 (4, 6 and 20 fF). The forwarded clock arcs are
-tables of `core_clk` transition and load, and the check arcs are tables of the input's transition. An input pin
-carries the whole capacitance of its port net, wire included, up to 23.2 fF. The abstract gives no credit for the
-clock path that the block's port registers share with the forwarded clock, so it is pessimistic by up to 20.6 ps at
-SS and 11.6 ps at FF against flat timing with that credit (run r12). Six ports have no arc, because the block never reads
-`axi_araddr[1:0]` and `axi_awaddr[1:0]` and holds `axi_bresp[0]` and `axi_rresp[0]` at 0. The clock, reset, mode
-and scan ports have pins without arcs. Scan shift is integrated with `fhc_shift.sdc`, the netlist and the SPEF.
+In scan shift every register runs on `scan_clk`. Every interface port and every `scan_in` and `scan_out` port has its
+arcs against `scan_clk`, and each forwarded clock carries `scan_clk` through the root muxes as a combinational arc
+from it. The chip top reads the shift views in its shift mode and declares `scan_clk` at the block's pin:
+
+.. code-block:: tcl
+
+   read_liberty -corner ss -max fhc_shift_ss_late.lib
+   read_liberty -corner ss -min fhc_shift_ss_early.lib
+   create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+   set_propagated_clock [get_clocks scan_clk]
+
+In the functional mode the arcs count from the forwarded clock at the loads of section 4 (4, 6 and 20 fF); the
+forwarded clock arcs are tables of `core_clk` transition and load, and the check arcs tables of the input's
+transition. In scan shift every table has the transition at `scan_clk` as its first variable and the port's
+transition or load as its second. An input pin carries the whole capacitance of its port net, wire included, up to
+23.2 fF. The abstract gives no credit for the clock path that the block's port registers share with the forwarded
+clock, so in the functional mode it is pessimistic by up to 20.6 ps at SS, 14.8 ps at TT and 11.6 ps at FF against
+flat timing with that credit (run r27v).
+
+Ports without arcs carry a comment in each view that says why. Six have none in either mode, because the block never
+reads `axi_araddr[1:0]` and `axi_awaddr[1:0]` and holds `axi_bresp[0]` and `axi_rresp[0]` at 0. The resets
+`core_rst_n`, `half_rst_n` and `quarter_rst_n` are asynchronous: their assertion must reach every reset
+synchronizer within one `core_clk` period, which the block's constraints bound from the pin, and their release is
+synchronized inside the block, so they have no arc to a clock. `scan_mode` and `scan_en` are held in both modes.
+The scan ports have no arcs in the functional mode, `core_clk` none in scan shift and `scan_clk` none in the
+functional mode.
+
+The timer passes no clock edge through a clock gate whose test enable is held at 1, so the shift views, and the flat
+timing that checks them, are measured with `scan_en` free. Every register is then timed, through its scan input and
+its data input alike, so the data ports' shift arcs come from the data inputs of the port registers: a bound that is
+safe, since in shift those registers take their scan inputs.
 
 8.3 Validation
 --------------
 
-`make abstract_check` times each corner twice. The block is timed flat from `fhc.v`, `fhc.spef` and `fhc_func.sdc`,
-and the abstract is timed in a top that holds the port budgets of section 4 from the same mean arrivals, with the
-same drivers and loads. Common path credit is off in both. The check also reads both SDC files alone. Every slack of
-the abstract must lie within 6 ps of the flat slack. The abstract lumps each port net into one pin capacitance, while
-flat timing sees the wire's resistance shield part of it, so the driving cell's edge at the pin differs. On the port
-nets of 10 to 11 fF this moves a check by up to 6 ps, and the interpolation between table points adds under 0.5 ps.
-The worst differences of run r12, abstract slack less flat slack, are listed below in ps.
+`make abstract_check` times each mode at each corner twice. The block is timed flat from `fhc.v`, `fhc.spef` and the
+mode's SDC, and the abstract is timed in a top that holds the port budgets of section 4 (in scan shift, the same
+shares of the `scan_clk` period) from the same mean arrivals, with the same drivers and loads. Common path credit is
+off in both. In scan shift the check also compares each forwarded clock's arrival at its pin, late and early, rise
+and fall. The check also reads both SDC files alone. Every slack and arrival of the abstract must lie within 6 ps of
+flat timing. The abstract lumps each port net into one pin capacitance, while flat timing sees the wire's resistance
+shield part of it, so the driving cell's edge at the pin differs. On the port nets of 10 to 11 fF this moves a check
+by up to 6 ps, and the interpolation between table points adds under 0.5 ps. The chip top therefore keeps 6 ps of
+hold margin at the block's inputs.
 
-======================= ================ ================ ================ ================
-Ports                   Setup at SS      Hold at SS       Setup at FF      Hold at FF
-======================= ================ ================ ================ ================
-fronthaul inputs        -4.3 to +0.7     +0.6 to +4.6     -3.1 to +0.3     +0.3 to +3.1
-beamformer inputs       -3.5 to +1.3     -0.3 to +4.4     -3.4 to +0.4     0.0 to +3.5
-AXI4-Lite inputs        +0.2 to +0.7     +0.3 to +1.2     -0.1 to +0.3     +0.1 to +0.6
-all outputs             -0.1             +0.8             -0.1             +0.3
-======================= ================ ================ ================ ================
+Run r27v wrote the views of run r27's routed database with commit e6cfc96 and ran the check: all 37,812 slacks and
+arrivals lie within 6 ps. The worst differences, abstract less flat, are listed below in ps.
 
-The largest differences are on `fh_tx_ready` (10.8 fF), where the abstract's hold slack is 4.6 ps better than flat
-timing at SS, and on `ant_ul_data[24]`, 3.5 ps at FF (run r08: 5.5 and 3.4 ps on `fh_tx_ready`). The chip top
-therefore keeps 6 ps of hold margin at the block's inputs. The check passed at both corners on all 6,232 slacks in
-runs r08 and r12.
+======== ========= ================ ================ ================ =====================
+Mode     Corner    Compared         Setup            Hold             Forwarded clock
+======== ========= ================ ================ ================ =====================
+func     SS        6,232            +1.71            +1.65
+func     TT        6,232            +0.89            +1.29
+func     FF        6,232            +0.64            +1.06
+shift    SS        6,372            +1.69            +1.68             +0.77 (fh_clk)
+shift    TT        6,372            +0.88            +1.30             +0.48 (fh_clk)
+shift    FF        6,372            +0.63            +1.08             +0.34 (ant_clk)
+======== ========= ================ ================ ================ =====================
 
-In run r25 the check failed at SS on `fh_tx_ready` alone, whose buffer the placer had put 102 um from the pin
-(15.1 fF of port net). Since then every input's buffer is held at its pin in placement (specification, section 7.2),
-and in run r27 the check passes at both corners on all 6,232 slacks: the worst differences are +1.71 ps in setup
-and +1.65 ps in hold at SS, and +0.64 and +1.06 ps at FF. The chip top keeps 6 ps of hold margin at every input.
-The check failed, as it must, on a copy of the early SS view whose hold arc of
-`ant_ul_valid` was made 30 ps too lenient, on that slack alone, and the SDC check failed on a planted file that
-sources the sign-off helper, keeps a variable, lacks two reasons and names a missing port. `make views` took
-4 min 38 s on 4 threads and `make abstract_check` about 2 min 10 s.
+The worst setup difference is at `ant_dl_ready` and the worst hold difference at `fh_rx_data[4]` in every case. The
+check failed, as it must, on a copy of the views in which the functional SS early view's hold arc of `ant_ul_valid`
+was made 30 ps too lenient and the shift TT late view's setup arc of `scan_in[3]` 30 ps too strict, on those two
+slacks alone (+30.4 and -29.7 ps), and the SDC check failed on a planted file that sources the sign-off helper,
+keeps a variable, lacks two reasons and names a missing port. Each abstract session took about 1 min 40 s on 3 to 4
+threads, and the check about 4 min on 6 threads.
+
+In run r25 the check, then at SS and FF in the functional mode alone, failed at SS on `fh_tx_ready`, whose buffer
+the placer had put 102 um from the pin (15.1 fF of port net). Since then every input's buffer is held at its pin in
+placement (specification, section 7.2).
 
 9 Estimates
 ===========
@@ -649,7 +691,4 @@ Key                Figure                                                       
 ================== ====================================================================================== ========
 clock_tree_targets core_clk insertion 288.2 to 358.7 ps at SS against 350 (every other target met, every   r27
                    inter-tree band within 40 ps at SS and FF)
-timing_views       the timing abstract, the hand-off Liberty, has no arcs for the clock, reset, mode and   r27
-                   scan ports, no shift view, no TT view and no power data (section 8.2); it lies within
-                   1.7 ps of flat timing at both corners (section 8.3)
 ================== ====================================================================================== ========

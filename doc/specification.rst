@@ -637,13 +637,17 @@ half_clk gates launched from core_clk 508.2 and 55.8 ps.
 -------------------
 
 The chip top times the block from a timing abstract (flow/views.tcl, scripts/timing_abstract.tcl), since the views
-that OpenROAD's write_timing_model gives have no arc for a port timed against a generated clock. Each interface port
-gets its setup and hold, or clock-to-output, arcs against the forwarded clock of its interface, and each forwarded
-clock an arc from `core_clk`, at SS and at FF, each corner written in a session of its own. The abstract is checked
-against flat timing of the block with the same port budgets (scripts/abstract_check.tcl): every port's slack must lie
-within 6 ps of the flat slack at both corners. The abstract gives each input pin the whole capacitance of its port
-net, up to 23.2 fF, while flat timing sees the wire's resistance shield part of it, which moves a check by up to 6 ps
-on the port nets of 10 to 11 fF. The chip top keeps 6 ps of hold margin at the block's inputs for the same reason.
+that OpenROAD's write_timing_model gives have no arc for a port timed against a generated clock. In the functional
+mode each interface port gets its setup and hold, or clock-to-output, arcs against the forwarded clock of its
+interface, and each forwarded clock an arc from `core_clk`. In scan shift every interface and scan port gets its arcs
+against `scan_clk`, and each forwarded clock a combinational arc from it; these views are measured with `scan_en`
+free, since the timer passes no clock through a clock gate whose test enable is held. Each mode is written at SS, TT
+and FF, each corner in a session of its own, with the block's leakage at the corner. The abstract is checked against
+flat timing of the block with the same port budgets (scripts/abstract_check.tcl): every port's slack, and in scan
+shift each forwarded clock's arrival, must lie within 6 ps of flat timing at every corner. The abstract gives each
+input pin the whole capacitance of its port net, up to 23.2 fF, while flat timing sees the wire's resistance shield
+part of it, which moves a check by up to 6 ps on the port nets of 10 to 11 fF. The chip top keeps 6 ps of hold
+margin at the block's inputs for the same reason.
 
 10 Test
 =======

@@ -25,7 +25,10 @@ checks passed): setup and hold in both modes at SS, TT and FF, slew and capacita
 equivalence, the bench with its new tests, coverage, mutants and the gate-level benches. Of the project's own checks
 all pass but the clock targets, which miss core_clk's insertion at SS alone: every inter-tree band and direction is
 within 40 ps at SS and FF (worst 34.5 ps), and the timing abstract lies within 1.7 ps of flat timing at both
-corners. The record is `runs/r27_inter_tree_and_abstract.rst`. Release 1.1 (commit dce06e9, tag v1.1, run r24) and
+corners. The record is `runs/r27_inter_tree_and_abstract.rst`. Run r27v rewrote the timing abstract from run r27's
+database with commit e6cfc96, which adds the scan shift views, the TT views and the leakage (record
+`runs/r27v_abstract_by_mode.rst`): all 37,812 slacks and arrivals of both modes at SS, TT and FF lie within 1.71 ps
+of flat timing. Release 1.1 (commit dce06e9, tag v1.1, run r24) and
 release 1.0 (commit 9effd32, tag v1.0, run r17) stay buildable from their tags.
 
 The flow at HEAD differs from run r27's commit 28ae35b in two ways that came after run r26's placement: global
@@ -51,11 +54,12 @@ are placed from their paths, and the ECO stage routes its changes from the globa
 `runs/r19_clock_trees.rst`, `runs/r20_clock_trim_and_wide_wires.rst`, `runs/r22_eco_route_from_guides.rst` and
 `runs/r24_release_1_1.rst`).
 
-Two items stay open in `signoff/pending`, as the project's own rows, which the sign-off command does not judge.
+One item stays open in `signoff/pending`, as the project's own row, which the sign-off command does not judge:
 core_clk's insertion at SS is 288.2 to 358.7 ps against 350 ps, open after four recorded attempts; the ECO's clock
-trim lets it grow to keep every crossing within 40 ps. The hand-off Liberty is the project's timing abstract, which
-has arcs for every interface port and forwarded clock but none for the clock, reset, mode and scan ports, and no
-shift, TT or power data. The table gives the specification's targets against the figures measured, each with the run that gave it.
+trim lets it grow to keep every crossing within 40 ps. The hand-off Liberty is the project's timing abstract, with
+a view for each mode at SS, TT and FF: in the functional mode every interface port has arcs against its forwarded
+clock and each forwarded clock an arc from `core_clk`; in scan shift every interface and scan port has arcs against
+`scan_clk`. The table gives the specification's targets against the figures measured, each with the run that gave it.
 
 ### Run r25 and run r27
 
@@ -69,7 +73,7 @@ shift, TT or power data. The table gives the specification's targets against the
 | Inter-tree, west | 27.6 / 19.6; 44.1 (missed) / 17.4 ps | 32.6 / 9.9; 34.0 / 8.0 ps |
 | Inter-tree, south (core to quarter; quarter to core) | 29.4 / 30.4; 20.3 / 30.4 ps | 18.2 / 29.0; 13.8 / 29.5 ps |
 | Inter-tree, macro rows | 24.0 / 0.1; 29.6 / 9.5 ps | 28.0 / 5.1; 28.8 / 10.2 ps |
-| Timing abstract against flat timing, worst, SS / FF | 8.3 (missed) / 5.6 ps | 1.7 / 1.1 ps |
+| Timing abstract against flat timing, worst, SS / FF | 8.3 (missed) / 5.6 ps | 1.7 / 1.1 ps (run r27v: both modes, 1.71 / 1.30 / 1.08 ps at SS / TT / FF) |
 | Hold cells by round | 652 at SRAM inputs; 2,387, 1,252, 0, 970; 355 at global route; 87 and 52 in the ECO | 687 at SRAM inputs; 2,220, 1,150, 0, 1,127; 271 at global route; 54 in the first ECO pass and 12 in the second |
 | Cells, synthesized / placed | 74,173 / 90,058 | 74,241 / 89,810 |
 | Standard-cell area | 15,747.6 um2 | 15,724 um2 |
@@ -129,8 +133,8 @@ which must also reject a database with planted faults, and the proofs of the sur
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `scan_chains`, `place` | one flow stage each, from its checkpoint in `build/flow` |
 | `make clock_tree`, `hold`, `global_route`, `route`, `eco`, `final`, `gds` | the later stages, to `build/flow/final.gds` |
-| `make views` | hand-off views in `build/flow/views`: GDS, abstract LEF, netlist, SPEF, each mode's resolved SDC and the timing abstract (late and early Liberty at SS and FF) |
-| `make abstract_check` | reads both hand-off SDCs in a bare session and compares every port's slack in the timing abstract with flat timing at SS and FF (6 ps), each beside a planted case that must fail |
+| `make views` | hand-off views in `build/flow/views`: GDS, abstract LEF, netlist, SPEF, each mode's resolved SDC and the timing abstract (late and early Liberty of each mode at SS, TT and FF, with the leakage) |
+| `make abstract_check` | reads both hand-off SDCs in a bare session and compares every port's slack in the timing abstract of each mode, and in scan shift each forwarded clock's arrival, with flat timing at SS, TT and FF (6 ps), each beside a planted case that must fail |
 | `make signoff` | the whole flow, `signoff run signoff/fhc.toml --record`, then every project check below; fails if any fails |
 | `make check_final`, `scan_shift`, `reset_xcheck`, `divider_phase`, `clock_targets`, `clock_targets_fault`, `forwarded_clocks` | the project's own checks of what the sign-off command does not measure |
 | `make clock_breakdown` | the insertion delay of the earliest and the latest sink of each tree, stage by stage, at SS and FF (a report) |
@@ -161,8 +165,9 @@ side by side on a 48 GB machine with their routes kept apart (runs r23 and r24).
 
 What is not met stands in `signoff/pending`: the core_clk insertion (run r27: 288.2 to 358.7 ps at SS against 350, and 203.8 to 256.6 ps at FF; after
 four recorded attempts; `runs/r18_release_tree_breakdown.rst` breaks release 1.0's trees down stage by stage; the
-ECO's clock trim now lets it grow to bring crossing pairs within 40 ps) and the timing abstract's missing arcs for
-the clock, reset, mode and scan ports, with no shift, TT or power data. The ECO stage's route releases every wire
+ECO's clock trim now lets it grow to bring crossing pairs within 40 ps). The timing abstract carries the block's
+leakage but no switching power (the workload's power is in the integration datasheet), and the reset and mode ports
+have no arcs, since the resets are synchronized inside the block and the mode ports are held in both modes. The ECO stage's route releases every wire
 and routes the block again from its guides, since attempts that kept the untouched nets' wires stopped on DRT-1231
 at a pin of an untouched register (runs r06 to r22, and twice in run r27's second ECO pass, at
 `u_packer.frame_symbol[20]_reg/SE` and two more); why the router finds no access point there was not found. A full
