@@ -650,8 +650,8 @@ The worst setup difference is at `ant_dl_ready` and the worst hold difference at
 check failed, as it must, on a copy of the views in which the functional SS early view's hold arc of `ant_ul_valid`
 was made 30 ps too lenient and the shift TT late view's setup arc of `scan_in[3]` 30 ps too strict, on those two
 slacks alone (+30.4 and -29.7 ps), and the SDC check failed on a planted file that sources the sign-off helper,
-keeps a variable, lacks two reasons and names a missing port. Each abstract session took about 1 min 40 s on 3 to 4
-threads, and the check about 4 min on 6 threads.
+keeps a variable, lacks two reasons and names a missing port. The views stage's script took 687 s on 3 threads,
+each abstract session about 1 min 40 s of it, and the check about 4 min on 6 threads.
 
 In run r25 the check, then at SS and FF in the functional mode alone, failed at SS on `fh_tx_ready`, whose buffer
 the placer had put 102 um from the pin (15.1 fF of port net). Since then every input's buffer is held at its pin in
