@@ -53,7 +53,9 @@ if {[info exists ::env(VIEW_CORNER)]} {
   exit
 }
 
-# Layout, abstract and netlist
+# Layout, abstract and netlist. Liberty views of an earlier build would stay
+# beside the new ones under names that the stage no longer writes.
+file delete {*}[glob -nocomplain $views_dir/*.lib]
 load_checkpoint $build_dir/final.odb [lindex $finish(corners) 0]
 write_abstract_lef -bloat_occupied_layers $views_dir/$synth(top).lef
 
