@@ -18,8 +18,11 @@ given in the Igualada-FHC interface specification, and the implementation in the
 
 This datasheet describes the block laid out in run r27, the RTL of commit 2399155 with the flow of commit 28ae35b.
 Run r27 took run r26's placement, clock trees and routing (a clean checkout of commit 5b7afb2), ran the ECO passes,
-the final stage and the views at commit 28ae35b, and gave SIGNOFF PASS at every mode and corner. The timing abstract
-was rewritten from run r27's database by the views stage of commit e6cfc96 (run r27v, section 8). The core_clk
+the final stage and the views at commit 28ae35b, and gave SIGNOFF PASS at every mode and corner. Run r28, one `make
+signoff` from a clean checkout (commit 101ee05 to the GDS, commit f7ff8b6 for the views, the sign-off command and
+the checks), made the same layout byte for byte and gave SIGNOFF PASS with the same figures. The timing abstract was
+rewritten from run r27's database by the views stage of commit e6cfc96 (run r27v, section 8); run r28's views stage
+wrote the same files. The core_clk
 insertion at SS remains open as the project's own item (section 10). The figures in this datasheet come from run r27 unless another run is named; the
 die, the pins and the placement rules are release 1.0's (run r17), so the pin tables of section 2, written from run
 r17's final database, hold. Run r27 differs from run r25 in the RTL change of the interface specification's section

@@ -44,6 +44,7 @@ r25   3dd3cb6    GDS, sign-off    +8.7       0.00        +2.6       0         0 
 r26   2399155    final            -22.0      -0.09       +0.7       0         0         -            r27_inter_tree_and_abstract.rst
 r27   2399155    GDS, sign-off    +26.5      0.00        +4.8       0         0         15,724       r27_inter_tree_and_abstract.rst
 r27v  2399155    views            -          -           -          -         -         -            r27v_abstract_by_mode.rst
+r28   2399155    GDS, sign-off    +26.5      0.00        +4.8       0         0         15,724       r28_clean_checkout_repeat.rst
 ===== ========== ================ ========== =========== ========== ========= ========= ============ =========================
 
 Area is that of the synthesized netlist with its macros for r01, of the placed design for r02 to r04, and the sign-off
@@ -90,4 +91,6 @@ changed alone), and gave SIGNOFF PASS; its hold figure is func and shift at FF. 
 the clock trim of commit 79da15e, its slack figures are the final stage's, with extracted parasitics, and its hold
 figure is func at FF. Run r27 took run r26's stages up to the detailed route and ran the ECO stage, the second ECO
 pass, the threshold-voltage pass, the final stage, the views and the sign-off command and the project's checks at commit 28ae35b, and gave SIGNOFF PASS; its hold figure is func and shift at FF. Run r27v ran the views stage of commit e6cfc96 and the abstract check on run r27's final database, and has no
-layout figures of its own.
+layout figures of its own. Run r28 ran `make signoff` from a clean checkout of commit 101ee05 to the views, and again in the same
+checkout at commit f7ff8b6, where only the views stage, the sign-off command and the project's checks ran; it made
+run r27's layout byte for byte and gave SIGNOFF PASS; its hold figure is func and shift at FF.

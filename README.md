@@ -15,28 +15,21 @@ corner and the PLL keep-out at the southwest corner. M4 wiring is drawn in blue 
 
 ## Status
 
-The layout of record is run r27, which lays out the RTL of commit 2399155. Run r26 ran `make gds views` from a clean
-checkout of commit 5b7afb2 with an empty build folder and an empty HOME; its ECO stage left setup at SS at -22.0 ps.
-Run r27 took run r26's stages up to the detailed route, with their content stamps, ran the ECO stage, the second
-ECO pass and the threshold-voltage pass, and at commit 28ae35b the threshold-voltage pass again, the final stage and
-the views (`make gds views`), then the sign-off command (`signoff run signoff/fhc.toml --record`, 11:20 to 11:54 on
-2026-12-25) and the project's checks as `make signoff` runs them. The sign-off command gave SIGNOFF PASS (27
-checks passed): setup and hold in both modes at SS, TT and FF, slew and capacitance, routing, DRC, LVS, drop,
-equivalence, the bench with its new tests, coverage, mutants and the gate-level benches. Of the project's own checks
-all pass but the clock targets, which miss core_clk's insertion at SS alone: every inter-tree band and direction is
-within 40 ps at SS and FF (worst 34.5 ps), and the timing abstract lies within 1.7 ps of flat timing at both
-corners. The record is `runs/r27_inter_tree_and_abstract.rst`. Run r27v rewrote the timing abstract from run r27's
-database with commit e6cfc96, which adds the scan shift views, the TT views and the leakage (record
-`runs/r27v_abstract_by_mode.rst`): all 37,812 slacks and arrivals of both modes at SS, TT and FF lie within 1.71 ps
-of flat timing. Release 1.1 (commit dce06e9, tag v1.1, run r24) and
-release 1.0 (commit 9effd32, tag v1.0, run r17) stay buildable from their tags.
-
-The flow at HEAD differs from run r27's commit 28ae35b in two ways that came after run r26's placement: global
-placement moves any cell that rests inside the PLL keep-out to its nearer edge (commit 68c6cd3), and the settings'
-second-ECO-pass section is stamped with its body (commit 40e3875). On run r26's global placement the keep-out step
-has one cell to move, a scan-enable buffer that the scan-chain stage removes and rebuilds, and the settings change
-alters no value, so run r27 stands for the flow at HEAD; `make` at HEAD reruns every stage, since the scripts
-changed.
+The layout of record is run r28, which lays out the RTL of commit 2399155 with one `make signoff` from a clean
+checkout and an empty build folder: the flow of commit 101ee05 to the GDS and the views, then, in the same build at
+commit f7ff8b6, the views stage again (the stages before it were unchanged by their content stamps), the sign-off
+command (16:43 to 17:18 on 2026-12-25) and the project's checks. Run r28 made run r27's layout byte for byte (the
+final database and netlist; the SPEF and GDS apart from their time stamps), so the figures below, which name run
+r27, are run r28's as well. The sign-off command gave SIGNOFF PASS (27 checks passed): setup and hold in both modes
+at SS, TT and FF, slew and capacitance, routing, DRC, LVS, drop, equivalence, the bench with its new tests,
+coverage, mutants and the gate-level benches. Of the project's own checks all pass but the clock targets, which
+miss core_clk's insertion at SS alone: every inter-tree band and direction is within 40 ps at SS and FF (worst 34.5
+ps), and the timing abstract of both modes lies within 1.71 ps of flat timing at SS, TT and FF on all 37,812 slacks
+and arrivals. The block is therefore not signed off: one target stays open (below). The records are
+`runs/r28_clean_checkout_repeat.rst`, `runs/r27_inter_tree_and_abstract.rst` (the layout, first made in parts as
+runs r26 and r27) and `runs/r27v_abstract_by_mode.rst` (the timing abstract by mode and corner). Release 1.2 (tag
+v1.2) is run r28's layout with these documents; release 1.1 (commit dce06e9, tag v1.1, run r24) and release 1.0
+(commit 9effd32, tag v1.0, run r17) stay buildable from their tags.
 
 The RTL was frozen at commit 1f1b5f0. Three changes with their reasons have followed (commits cda2522, 3dd3cb6 and
 2399155, specification section 11.1). The second mends three breaches of the interface specification that new bench
@@ -143,7 +136,7 @@ which must also reject a database with planted faults, and the proofs of the sur
 | `make model` | the Murphi reorder models and the reference model's self-test (outside CI; needs `rumur`) |
 | `make cases` | writes the reference model's vectors to `tests/cases` |
 
-A whole `make signoff` takes three to seven hours on 8 threads (run r25: 2 h 19 min to the views, 49 min of
+A whole `make signoff` takes three to seven hours on 8 threads (run r28: 3 h 27 min to the GDS, 11 min of views, 35 of sign-off and 15 of the project's checks; run r25: 2 h 19 min to the views, 49 min of
 sign-off and 20 of the project's checks, alone on the machine; run r27 from the ECO stage: 47 min for the first
 ECO pass, 58 for the second, 17 for the threshold-voltage pass, 11 to the views and 34 of sign-off; run r24: 3 h 5 min, with another whole run beside it; run r17: 3 h 22 min, of which 7 minutes to the placement, 21 of clock tree and hold rounds, 6 of global route,
 46 of detailed routing, 65 of ECO with one route retry, 11 of finishing, GDS and views, 32 of sign-off and 14 of
