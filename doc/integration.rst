@@ -636,7 +636,7 @@ by up to 6 ps, and the interpolation between table points adds under 0.5 ps. The
 hold margin at the block's inputs.
 
 Run r27v wrote the views of run r27's routed database with commit e6cfc96 and ran the check: all 37,812 slacks and
-arrivals lie within 6 ps. The worst differences, abstract less flat, are listed below in ps.
+arrivals lie within 6 ps. Run r28's `make signoff` wrote the same views and its check gave the same figures. The worst differences, abstract less flat, are listed below in ps.
 
 ======== ========= ================ ================ ================ =====================
 Mode     Corner    Compared         Setup            Hold             Forwarded clock
